@@ -1,0 +1,150 @@
+============================
+Haddock-IRCR design review
+============================
+
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second round of cases was read against the plan later. Each fault below
+came with a failing case; the fix is now part of the specification, and the last column names the test or run
+that covers it. Where that test or run does not exist yet, the row says so.
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Modems 10 samples apart (gains 1000 and 700). After de-rotation at the first, the pair average keeps 99.8%
+       of the second, so one subtraction removes both and the count is 1.
+     - high
+     - Estimator window of 2 to 64 bins set by ``WINDOW``; the specification gives the separation each window
+       resolves, from the model.
+     - bench run ``cases``: ``close_w2`` (count 1, the failing case kept) and ``close_wide`` (count 2);
+       ``model/separation.py``
+   * - R2
+     - Preamble entries of plus or minus 1 with no scaling: the regenerator subtracts 2Y and leaves -Y, so one
+       modem is reported four times.
+     - high
+     - Constant-modulus preamble, excluded bins zero, scaling by ``RECIP`` and by the count of bins in use; the
+       gain chain written as equations.
+     - bench run ``cases``: ``single`` (one modem leaves nothing above threshold), ``comb``
+   * - R3
+     - A bin of 30000+j30000 de-rotated near an axis reaches 42,426 and clips at 32,767 in a 16-bit estimate.
+     - medium
+     - The estimate holds half the gain (one guard bit); the subtrahend reaches the subtract with 22 bits.
+     - bench run ``cases``: ``fullscale``
+   * - R4
+     - Idle with the capture gate closed: bin 0 is accepted before the gate opens and lands nowhere, so every bin
+       shifts by one.
+     - high
+     - Input register, ``tready`` and buffer states on the always-on branch; the capture gates opened from the
+       registered ``tvalid``.
+     - bench run ``stream`` (zone in the first idle cycle after a long idle and after each reset)
+   * - R5
+     - A BIST instruction mid-zone switches live macros to BIST, loses 310 bins and zeroes the preamble.
+     - high
+     - A BIST start is a request; the engine drains, closes the macro gates and disables the macros before
+       setting the BIST select, and ends BIST with buffers free, results invalid and ``PRE_LOST`` set.
+     - bench run ``bist_traffic``
+   * - R6
+     - After power-up every gate is closed and the TAP's start never reaches a synchronizer behind the BIST gate.
+     - high
+     - TAP-to-``clk`` synchronizers on the always-on branch.
+     - bench run ``bist`` from a fully idle block; BIST on the final netlist (first full pass, not run yet)
+   * - R7
+     - ``aresetn`` asserted just before a ``clk`` edge changes crossing registers inside the other domain's
+       setup window.
+     - medium
+     - Resets synchronized on both edges and applied synchronously in ``clk`` and ``aclk``.
+     - bench reset runs (each cycle of a transfer); timing of the crossings in sign-off
+   * - R8
+     - An inferred gate on the configuration bank has no test input, so the ``aclk`` chain passes no data.
+     - medium
+     - No inferred gates; every gate is the wrapper around ``sg13g2_slgcp_1`` with its test input on
+       ``test_mode``.
+     - synthesis script (no clock-gate inference); scan shift simulation (first full pass, not run yet)
+   * - R9
+     - Enable registers near the root arrive 1.1 to 1.5 ns before the gated leaves, breaking skew and engine
+       hold.
+     - high
+     - Balanced enable registers beside their gates, set a cycle early with no logic after them.
+     - skew script and enable-path slack after the first clock tree (not run yet)
+   * - R10
+     - SRAM input hold is 0.94 to 1.0 ns at the slow corner, needing one delay cell per pin, not budgeted.
+     - medium
+     - 1.1 ns hold budget, SRAM clock tapped 0.15 ns early, grouped BM pins, 140 um channels.
+     - hold at both corners after the first clock tree, delay cells per channel in the run record (not run yet)
+   * - R11
+     - A core sized at 52% from the first placement ends at 57 to 58% after the tree and repair.
+     - medium
+     - Core sized for the final area, about 1900 x 1460 um, about 47% at first placement.
+     - utilization in the floorplan check at placement; on the routed first full pass (not run yet)
+   * - R12
+     - Points behind die-edge macros lie 231 to 240 um from the nearest row, beyond the 150 um spare reach.
+     - medium
+     - 30 um row strips along macro backs and die-facing edges; clusters at a pitch of at most 190 um.
+     - floorplan check (row strips); spare-cell distance script (first full pass, not run yet)
+   * - R13
+     - The ``aclk`` tree arrives 0.8 to 1.1 ns before the ``clk`` leaves, so ``aclk`` to ``clk`` hold misses.
+     - medium
+     - ``aclk`` tree built to the ``clk`` leaf latency; skew measured over both clocks; window writes
+       registered in ``clk``.
+     - skew and inter-clock hold after the first clock tree (not run yet)
+   * - R14
+     - With the residual beside the capture column, 65 of its pins faced the column's back.
+     - medium
+     - Residual alone in the south row between the columns, preamble table on the north edge.
+     - floorplan check (no pin edge facing the die edge or a macro)
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - BIST or a core reset after 300 of 512 beats: the remaining 212 beats enter a fresh buffer at bin 0 and
+       every later zone is misaligned.
+     - high
+     - ``tlast`` marks bin 511; a zone is full only when ``tlast`` comes with bin 511, an early ``tlast`` drops
+       it, a late one drops it and discards up to the next ``tlast``.
+     - bench runs ``stream`` and ``bist_traffic``
+   * - S2
+     - ``aresetn`` falls just before an ``aclk`` edge while a preamble write crosses to ``clk``; an
+       asynchronously cleared request could carry a mixed address and data.
+     - medium
+     - Assertion synchronized as well as release, resets applied synchronously, gates held open during reset.
+     - bench reset runs (each cycle of a transfer)
+   * - S3
+     - ``aclk`` arrives 0.3 ns after ``clk`` at the block's pins, so a crossing with 0.05 ns of hold slack
+       fails in the chip while block sign-off passes.
+     - medium
+     - A pin-to-pin skew budget of 0.10 ns in the integration notes, added to the uncertainty of every path
+       between the two clocks.
+     - the constraints' inter-clock uncertainty, timed at sign-off (first full pass, not run yet)
+   * - S4
+     - A zone arrives while software is still writing the preamble after reset or BIST; the engine resolves it
+       with a half-loaded table and reports false modems.
+     - high
+     - ``CTRL.RUN``, cleared by either functional reset and by BIST; the engine takes a buffer only while it is
+       set, and preamble writes are refused while the engine is busy.
+     - bench runs ``resets``, ``bist`` and ``collisions``
+   * - S5
+     - TopMetal2 fill placed over the chip's strap routes bridges VDD and VSS straps once the chip adds them.
+     - medium
+     - Three 60 um TopMetal2 corridors kept free of fill and left open in the LEF, recorded in the integration
+       notes.
+     - fill and LEF of the first full pass (not built yet)

@@ -1,0 +1,218 @@
+=======================================
+Haddock-IRCR interface specification
+=======================================
+
+This is what ``ircr`` shows at its ports and registers. The algorithm, its arithmetic and the resets' effects are
+in the design specification (*Haddock-IRCR design specification*); this document refers to it where a result is
+computed there.
+
+Ports
+=====
+
+=====================  ====  =====  ======  =============================================================
+port                   dir   bits   clock   function
+=====================  ====  =====  ======  =============================================================
+``clk``                in    1              core clock, 115 MHz
+``rst_n``              in    1      clk     core reset, active low, at least 4 ``clk`` cycles
+``aclk``               in    1              register clock, half of ``clk``, rising edges aligned
+``aresetn``            in    1      aclk    register reset, active low, at least 4 ``aclk`` cycles
+``s_axis_tdata``       in    32     clk     bin: I in [15:0], Q in [31:16], two's complement
+``s_axis_tvalid``      in    1      clk     bin valid
+``s_axis_tlast``       in    1      clk     marks bin 511
+``s_axis_tready``      out   1      clk     bin accepted when high together with ``s_axis_tvalid``
+``s_axil_awaddr``      in    13     aclk    write address (byte address, bits [1:0] ignored)
+``s_axil_awvalid``     in    1      aclk
+``s_axil_awready``     out   1      aclk
+``s_axil_wdata``       in    32     aclk
+``s_axil_wstrb``       in    4      aclk    byte strobes
+``s_axil_wvalid``      in    1      aclk
+``s_axil_wready``      out   1      aclk
+``s_axil_bresp``       out   2      aclk    0 OKAY, 2 SLVERR
+``s_axil_bvalid``      out   1      aclk
+``s_axil_bready``      in    1      aclk
+``s_axil_araddr``      in    13     aclk    read address (bits [1:0] ignored)
+``s_axil_arvalid``     in    1      aclk
+``s_axil_arready``     out   1      aclk
+``s_axil_rdata``       out   32     aclk
+``s_axil_rresp``       out   2      aclk    0 OKAY, 2 SLVERR
+``s_axil_rvalid``      out   1      aclk
+``s_axil_rready``      in    1      aclk
+``irq``                out   1      aclk    interrupt, active high, level
+``tck``                in    1              test clock, up to 20 MHz, asynchronous
+``tms``, ``tdi``       in    1      tck     sampled on the rising edge of ``tck``
+``tdo``                out   1      tck     changes on the falling edge of ``tck``
+``trst_n``             in    1              TAP reset, active low, asynchronous
+``scan_en``            in    1              scan shift enable, 0 in functional use
+``test_mode``          in    1              test mode, 0 in functional use
+``scan_in``            in    8              scan chain inputs
+``scan_out``           out   8              scan chain outputs (0 until the chains are stitched)
+=====================  ====  =====  ======  =============================================================
+
+Every output comes straight from a register, except ``s_axis_tready``, which is a register ANDed with the
+inverted synchronized core reset, and ``tdo``.
+
+Bin stream
+==========
+
+The stream is AXI4-Stream without ``tkeep`` or ``tuser``. A beat is transferred in a cycle in which
+``s_axis_tvalid`` and ``s_axis_tready`` are both high. One zone is 512 beats, bin 0 first, and its last beat must
+carry ``s_axis_tlast``.
+
+``s_axis_tready`` is high when capture can take a beat: the buffer at the head of the ring is free or filling, or
+capture is discarding up to a ``tlast``. It is low while every buffer is full or resolving, during a core reset,
+from a BIST request until BIST ends, and for the cycle in which a zone completes (see below).
+
+========================================  =====================================================================
+beat                                      outcome
+========================================  =====================================================================
+bin 0 to 510 without ``tlast``            written at its bin index, buffer filling
+bin 511 with ``tlast``                    written, buffer full; capture moves to the next buffer of the ring
+bin 0 to 510 with ``tlast`` (early)       zone dropped: the buffer stays at the head, free, and the next beat
+                                          is bin 0; ``STATUS.DROPPED`` counts one
+bin 511 without ``tlast`` (late)          zone dropped as above, and capture discards every beat up to and
+                                          including the next one with ``tlast``; ``STATUS.RESYNC`` is high
+                                          meanwhile. The beat after that ``tlast`` is bin 0
+========================================  =====================================================================
+
+A core reset or a BIST request in mid-zone drops the partial zone without counting it. The rest of that zone, if
+the source goes on sending it, arrives as a fragment whose ``tlast`` comes early, so it is dropped too and the next
+zone is aligned.
+
+After a zone completes, ``s_axis_tready`` stays low for one cycle while capture moves to the next buffer; if that
+buffer is not free, it stays low until it is.
+
+Register bus
+============
+
+The slave handles one transaction at a time. It accepts a write when ``s_axil_awvalid`` and ``s_axil_wvalid`` are
+both high, raising ``s_axil_awready`` and ``s_axil_wready`` together for one cycle, and a read when
+``s_axil_arvalid`` is high. When a write and a read are both pending in the same cycle, the write is accepted
+first. A response is held until the master takes it, and no new transaction is accepted meanwhile. A register
+access responds two to three ``aclk`` cycles after it is accepted; a window access waits for the core, at most 12
+``aclk`` cycles while the engine runs.
+
+Writes honour ``s_axil_wstrb`` byte by byte. A write with no strobe set changes nothing and answers OKAY. An access
+to an address that no row below names answers SLVERR, and a read of it returns 0.
+
+Register map
+============
+
+==========  ==============  ======  ===========================================================================
+address     name            access  contents
+==========  ==============  ======  ===========================================================================
+0x000       ``ID``          RO      0x4952_4352 (``IRCR`` in ASCII)
+0x004       ``VERSION``     RO      [7:0] ``LANES``, [15:8] version (1)
+0x008       ``CTRL``        RW      [0] ``RUN``, [1] ``IRQ_EN``. Reset 0
+0x00C       ``RELEASE``     WO      writing 1 to bit 0 releases frozen results; reads 0
+0x010       ``STATUS``      RO      see below
+0x014       ``IRQ_STATUS``  W1C     [0] ``DONE``: results became valid. Writing 1 clears it
+0x018       ``THRESHOLD``   RW      [31:0] peak threshold. Reset 0xFFFF_FFFF
+0x01C       ``PHASE``       RW      [15:0] ``BASE``, [31:16] ``STEP``. Reset: ``BASE`` 0, ``STEP`` 128
+0x020       ``WINDOW``      RW      [2:0] log2 of the estimator window, 1 to 6. A write of 0 stores 1, a
+                                    write of 7 stores 6. Reset 1
+0x024       ``RECIP``       RW      [17:0] ``round(2^17 / M)``. Reset 0
+0x028       ``RESULT``      RO      [2:0] modem count, [5:4] capture buffer that was resolved
+0x02C       ``CYCLES``      RO      [19:0] core cycles from the engine's start to results valid
+0x040+8m    ``DELAY[m]``    RO      [5:0] hypothesis of modem ``m`` (0 to 3)
+0x044+8m    ``MAG[m]``      RO      [31:0] peak magnitude of modem ``m``
+0x200       preamble        RW      128 words: table word ``j`` at 0x200 + 8j (bits [31:0]) and 0x204 + 8j
+ to 0x3FF   window                  (bits [63:32])
+0x1000      estimate        RO      four windows of 256 words: word ``i`` of estimate RAM ``m`` at
+ to 0x1FFF  windows                 0x1000 + 0x400m + 4i, as ``{E_Q, E_I}``
+==========  ==============  ======  ===========================================================================
+
+Writes to ``ID``, ``VERSION``, ``STATUS``, ``RESULT``, ``CYCLES``, ``DELAY``, ``MAG`` and the estimate windows
+answer SLVERR and change nothing. Bits that the table does not name read 0 and ignore writes.
+
+``STATUS``:
+
+=======  ============  =====================================================================================
+bits     name          meaning
+=======  ============  =====================================================================================
+[7:0]    ``BUF``       two bits for each capture buffer ``b`` at [2b+1:2b]: 0 free, 1 filling, 2 full,
+                       3 resolving
+[8]      ``BUSY``      the engine is resolving an opportunity
+[9]      ``VALID``     results are frozen and valid until released
+[10]     ``BIST``      a BIST request is being served (from the request until the engine resumes)
+[11]     ``PRE_LOST``  BIST has overwritten the preamble table since the last preamble write
+[12]     ``RESYNC``    capture is discarding beats up to the next ``tlast``
+[23:16]  ``DROPPED``   zones dropped by capture, saturating at 255, cleared by a core reset
+=======  ============  =====================================================================================
+
+Settings and results
+====================
+
+The engine latches ``THRESHOLD``, ``PHASE``, ``WINDOW`` and ``RECIP`` when it takes a buffer, so writing them
+during a resolution is allowed and affects the next opportunity only.
+
+The engine takes the oldest full buffer when ``RUN`` is 1, no results are waiting (``VALID`` = 0), no BIST
+request is pending, and no preamble write is in flight. ``RUN`` is cleared by a core reset, a bus reset and the
+end of BIST, so no opportunity is resolved until software has loaded the table and settings and set ``RUN``.
+
+When the opportunity ends, ``RESULT``, ``DELAY``, ``MAG``, ``CYCLES`` and the estimate RAMs hold its results,
+``VALID`` rises, the capture buffer is freed, and ``DONE`` is set. ``irq`` is ``DONE`` AND ``IRQ_EN``, from a
+register, so it follows a change of either one ``aclk`` cycle later. Writing 1 to ``RELEASE`` clears ``VALID`` and
+lets the engine take the next buffer; it does not clear ``DONE``. Estimate RAMs of modems beyond the count keep
+older contents. Results read while ``VALID`` is 0 are those of the last opportunity or of the one in progress.
+
+Preamble window
+===============
+
+The table is read and written 32 bits at a time; each byte strobe becomes the bit mask of its byte, so a partial
+write changes only the strobed bytes of that half word. A preamble write while ``BUSY`` is 1 answers SLVERR and
+changes nothing, and any preamble write that is carried out clears ``PRE_LOST``. Preamble reads are allowed at
+any time.
+
+Requests that meet
+==================
+
+==============================================  =========================================================================
+case                                            outcome
+==============================================  =========================================================================
+AXI read of the preamble table or an estimate   The engine has priority at the macro. The access waits for a cycle in
+RAM while the engine uses that macro            which the engine does not use it, at most 8 ``clk`` cycles.
+AXI read of estimate RAM ``m`` while the        Returns either the word before or after the engine's write of the same
+engine writes it                                cycle; the order is free. The final contents are the engine's.
+Preamble write during a resolution              SLVERR, no change (``BUSY`` is 1).
+Preamble write and the engine's start in the    The engine does not start while a preamble write is in flight, so the
+same cycle                                      write is carried out and the opportunity uses the new word.
+Setting written during a resolution             Accepted; used from the next opportunity on.
+``RELEASE`` while a buffer fills                Results are released; the filling buffer is taken once full, when
+                                                ``RUN`` is 1.
+``RELEASE`` while ``VALID`` is 0                No effect.
+All four buffers full or resolving              ``s_axis_tready`` stays low until the engine frees a buffer at the end
+                                                of the resolution in progress.
+``tlast`` early or late                         The zone is dropped as the bin stream section says.
+A peak equal to ``THRESHOLD``                   Does not count as a modem; the opportunity ends.
+Equal peaks at two hypotheses                   The lower hypothesis wins.
+Write and read accepted in the same cycle       The write is carried out first.
+BIST request in mid-zone                        The partial zone is dropped, ``s_axis_tready`` stays low until BIST
+                                                ends.
+BIST request during a resolution                The opportunity is abandoned: no results, no ``DONE``; its buffer is
+                                                freed with the rest at the end of BIST.
+BIST request while results are frozen           Results are invalidated at the end of BIST (``VALID`` falls);
+                                                ``DONE`` keeps its value.
+``DONE`` set and cleared in the same cycle      Set wins, so no completion is lost.
+==============================================  =========================================================================
+
+TAP and BIST
+============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001 and resets to ``IDCODE``.
+
+=============  ======  ======  ========================================================================
+instruction    code    DR      contents
+=============  ======  ======  ========================================================================
+``IDCODE``     0x1     32      0x11C2_D001 (version 1, part 0x1C2D, manufacturer field 0, bit 0 set)
+``BIST_CTRL``  0x8     1       BIST start request, updated on Update-DR, cleared by Test-Logic-Reset
+``BIST_STAT``  0x9     12      captured on Capture-DR: [11:2] fail flags, [1] done, [0] running
+``BYPASS``     0xF     1       and every other code
+=============  ======  ======  ========================================================================
+
+Fail flag ``i`` belongs to macro ``i``: 0 to 3 the capture RAMs, 4 the residual (either port), 5 to 8 the
+estimate RAMs, 9 the preamble table. To run BIST, shift 1 into ``BIST_CTRL``, poll ``BIST_STAT`` until done is
+1, read the flags, and shift 0 into ``BIST_CTRL`` to hand the block back. Done and the flags stay until the next
+start. A whole run takes about 10,300 ``clk`` cycles plus the synchronizers and the drain.
+
+The block is unavailable during BIST, and comes back as the design specification's BIST section says: every
+buffer free, results invalid, ``RUN`` = 0 and ``PRE_LOST`` = 1.

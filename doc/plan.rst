@@ -1,0 +1,410 @@
+=====================================
+Haddock-IRCR design specification
+=====================================
+
+Haddock-IRCR resolves collisions in the initial-ranging opportunities of an upstream OFDMA receiver. When several
+modems answer one opportunity, their preambles land on top of each other in the same 512 frequency-domain bins.
+The block captures those bins from the FFT, then peels the modems off one at a time: it correlates the residual
+against the known preamble at 64 delay hypotheses, keeps the strongest delay above a programmable threshold,
+estimates that modem's channel at that delay, and subtracts the regenerated preamble from the residual in place.
+It stops after four modems, or when no peak clears the threshold, and raises an interrupt. Software reads the
+delays, peak magnitudes and channel estimates over AXI4-Lite.
+
+The block is one flat level, ``ircr``, on IHP SG13G2 at 115 MHz with ten SRAM macros. The register map, the
+ports and what happens when requests meet are given in the interface specification (*Haddock-IRCR interface
+specification*). This document covers the algorithm with its arithmetic, the pass schedule, the memories, clocks,
+resets, test, floorplan and power grid, and derives the main sizes and margins.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Operation
+=========
+
+An opportunity arrives as 512 beats on the bin stream, one bin a beat, bin 0 first, and is written into one of
+four capture buffers. While the engine is enabled (``CTRL.RUN``) and no earlier results are waiting for software,
+it takes the oldest full buffer and resolves it:
+
+1. The first correlation pass reads the capture buffer and copies every bin into the residual RAM. Later passes
+   read the residual.
+2. An iteration is ``ceil(64/LANES)`` correlation passes, in which hypothesis ``h`` is tested by lane
+   ``h mod LANES`` in pass ``h / LANES``. At the end of the last pass the peak detector holds the best hypothesis.
+3. If the best peak does not exceed the threshold, the opportunity ends.
+4. Otherwise the hypothesis and its magnitude are recorded as modem ``m``, an estimation pass writes modem
+   ``m``'s channel estimate into estimate RAM ``m``, and, unless ``m`` is 3, a regeneration pass subtracts that
+   modem's preamble from the residual. The next iteration then starts.
+5. After the fourth modem, or at step 3, the results are frozen, the capture buffer is freed and the interrupt
+   status is set. The engine takes no other buffer until software releases the results.
+
+The fourth modem's regeneration is skipped because nothing reads the residual after it.
+
+A pass is one sweep over the 512 bins at one bin per core cycle. With ``LANES`` = 4 an iteration is 16
+correlation passes plus estimation and regeneration, 18 x 512 = 9,216 cycles, so four modems take
+3 x 9,216 + 17 x 512 = 36,352 cycles plus the turnarounds between passes. The bound for four modems is 40,000
+cycles, which leaves about 3,600 cycles, or about 50 a pass, for turnarounds. Three lanes would need
+3 x 24 x 512 + 23 x 512 = 48,640 cycles and miss the bound, so ``LANES`` is 4 or 5.
+
+Arithmetic
+==========
+
+All values are two's complement integers. ``>>>`` is an arithmetic right shift (a floor division by a power of
+two), ``sat_n(x)`` clamps ``x`` to the range of an ``n``-bit signed number, and a complex value is a pair of
+integers ``(re, im)``. The reference model in ``model/`` computes every step below bit for bit.
+
+Bins and preamble
+-----------------
+
+A bin ``R[k]`` (``k`` = 0..511) is 16-bit I and 16-bit Q. The residual keeps that format with saturation.
+
+The preamble ``P[k]`` is a 4-bit signed I and a 4-bit signed Q for each bin, eight bins to a 64-bit word of the
+preamble table: word ``j`` holds bins ``8j`` to ``8j+7``, bin ``8j+b`` in bits ``[8b+3:8b]`` (I) and
+``[8b+7:8b+4]`` (Q). A bin whose entry is zero is excluded. The preamble must have constant modulus: every bin in
+use has the same ``M = |P|^2 = P_I^2 + P_Q^2``. Software writes ``RECIP = round(2^17 / M)`` with the table.
+
+Strip
+-----
+
+The strip multiplies each bin by the conjugate of its preamble entry::
+
+    S_I[k] = R_I[k]*P_I[k] + R_Q[k]*P_Q[k]
+    S_Q[k] = R_Q[k]*P_I[k] - R_I[k]*P_Q[k]
+
+``S`` fits in 21 bits. The strip registers one copy of ``S`` for each lane and one for the rotator.
+
+Phase and rotation
+------------------
+
+Hypothesis ``h`` has the 16-bit phase increment ``inc(h) = (BASE + h*STEP) mod 2^16`` and the phase
+``phi(h,k) = (inc(h) * k) mod 2^16`` at bin ``k``. With ``STEP`` = 128 and ``BASE`` = 0, hypothesis ``h`` is a
+delay of ``h`` samples of the 512-point symbol.
+
+Sine and cosine come from a quarter-wave table of 256 entries::
+
+    T[i] = round(2047 * sin(2*pi*(i + 0.5)/1024)),   i = 0..255
+
+For a phase ``p``, with quadrant ``q = p[15:14]`` and index ``i = p[13:6]``, the pair ``(c, s)`` is
+``(T[255-i], T[i])`` for ``q`` = 0, ``(-T[i], T[255-i])`` for 1, ``(-T[255-i], -T[i])`` for 2 and
+``(T[i], -T[255-i])`` for 3. That is 2047 times the cosine and sine of ``2*pi*(p[15:6] + 0.5)/1024``; the half
+step keeps the table symmetric. The table is written into ``rtl/ircr_sincos_table.v`` by ``model/gen_tables.py``.
+
+The forward rotation of a complex ``x`` by ``p`` (multiplication by ``exp(+j*phase)``) is::
+
+    rot_I = (x_I*c - x_Q*s) >>> 11
+    rot_Q = (x_I*s + x_Q*c) >>> 11
+
+and the backward rotation (``exp(-j*phase)``) uses ``-s`` in place of ``s``.
+
+Correlation lanes and peak
+--------------------------
+
+Lane ``l`` in pass ``n`` tests ``h = n*LANES + l`` (a lane whose ``h`` exceeds 63 is idle) and accumulates the
+forward rotation of ``S`` over the 512 bins::
+
+    A(h) = sum over k of rot(S[k], phi(h,k))          (32-bit I and Q, no overflow is possible)
+
+The peak detector forms, for each hypothesis::
+
+    a_I = A_I >>> 10,  a_Q = A_Q >>> 10                 (22 bits)
+    mag(h) = (a_I^2 + a_Q^2) >>> 12                     (32 bits, unsigned)
+
+It keeps the hypothesis with the largest ``mag``; among equal magnitudes the lowest ``h`` wins. A peak clears the
+threshold when ``mag > THRESHOLD``; a peak equal to the threshold does not. ``THRESHOLD`` resets to
+``0xFFFF_FFFF``, at which nothing is ever detected.
+
+A modem of gain ``g`` at delay ``d`` (``R[k] = g*P[k]*exp(-j*2*pi*k*d/512)``) gives ``S[k] = g*M`` after
+de-rotation, so ``|A(d)|`` is close to ``512*g*M*2047/2048`` and ``mag(d)`` close to ``(512*g*M)^2 / 2^32``.
+For example, ``g`` = 1000 with ``M`` = 50 gives ``mag`` of about 152,000.
+
+Channel estimate
+----------------
+
+The estimation pass de-rotates ``S`` at the recorded hypothesis ``h*``, ``D[k] = rot(S[k], phi(h*,k))`` (23
+bits), and averages it over windows of ``W = 2^WINDOW`` bins (``WINDOW`` = 1..6, so ``W`` = 2 to 64). Window
+``w`` covers bins ``w*W`` to ``w*W + W - 1``. With ``n_w`` the number of bins in use in the window::
+
+    SUM_w = sum of D[k] over the window                       (29 bits)
+    A_w   = (SUM_w * RN[n_w] + 2^15) >>> 16,   RN[n] = round(2^16 / n), RN[0] = 0
+    E_w   = sat_16((A_w * RECIP + 2^17) >>> 18)
+
+``A_w`` is the mean of ``D`` over the bins in use, ``g*M`` for a lone modem, and ``E_w`` is ``A_w / (2*M)``,
+half the channel gain ``g``. The halving is the guard bit: de-rotation can grow a full-scale bin by the square
+root of two, and a 16-bit estimate at full gain would clip there (design-review finding R3). ``E_w`` is written
+into every word of estimate RAM ``m`` that covers the window, one word a bin pair: word ``i`` holds the estimate
+for bins ``2i`` and ``2i+1`` as ``{E_Q, E_I}``.
+
+Regeneration
+------------
+
+For each bin, the regenerator rotates the estimate backwards and multiplies by the preamble::
+
+    F = rot_back(E[k/2], phi(h*,k))                             (plain products, no shift)
+        F_I = E_I*c + E_Q*s,   F_Q = E_Q*c - E_I*s
+    G_I = (F_I*P_I - F_Q*P_Q + 2^9) >>> 10
+    G_Q = (F_I*P_Q + F_Q*P_I + 2^9) >>> 10                       (22 bits, no saturation)
+    R'[k] = sat_16(R[k] - G[k])
+
+``F`` carries the 2047/2048 scale of the table, and the shift by 10 rather than 11 restores the factor of two
+taken by the guard bit, so ``G`` is ``g*P*exp(-j*phase)`` to within rounding. The subtrahend reaches the
+saturating subtract with 22 bits (at least 18 are needed, R3).
+
+Gain of the chain
+-----------------
+
+For a lone modem ``R = g*P*exp(-j*theta)`` at a tested hypothesis, the chain gives::
+
+    S = g*M*exp(-j*theta)
+    D = g*M*(2047/2048)
+    E = g/2*(2047/2048)
+    G = g*P*exp(-j*theta)*(2047/2048)^2
+
+so one subtraction leaves about 0.1% of the modem (-60 dB) plus rounding, and every lane falls far below any
+useful threshold (R2). A preamble entry set of plus or minus 1 without ``RECIP`` would leave the gain at ``M``
+instead of 1, which is why ``RECIP`` is part of the configuration.
+
+Window width and close modems
+-----------------------------
+
+After de-rotation at modem A, a modem B offset by ``delta`` samples still turns by ``2*pi*delta/512`` a bin. A
+window of ``W`` bins keeps ``|sin(pi*W*delta/512) / (W*sin(pi*delta/512))|`` of B in A's estimate, and nulls B
+when ``delta`` is a multiple of ``512/W``. The bin-pair average (``W`` = 2) keeps almost all of a nearby modem:
+with B 10 samples from A it keeps 99.8%, so both are subtracted at once and only one is reported (R1). A wider
+window is needed for close modems, at the price of assuming that the channel is flat across the window.
+
+The reference model finds, for each window, the smallest separation at which two modems (gains 1000 and 700,
+constant-modulus QPSK preamble) are both resolved with the right delays. Its table is in the section
+`Separation resolved by each window`_.
+
+Memories
+========
+
+========================  ====================================  =====  =================  ======================
+use                       macro                                 count  size (um)          clock to DOUT, slow
+========================  ====================================  =====  =================  ======================
+capture buffers           ``RM_IHPSG13_1P_512x32_c2_bm_bist``   4      416.64 x 191.34    6.52 ns
+residual                  ``RM_IHPSG13_2P_512x32_c2_bm_bist``   1      685.49 x 219.77    6.70 ns
+channel estimates         ``RM_IHPSG13_1P_256x32_c2_bm_bist``   4      416.64 x 118.78    5.26 ns
+preamble table            ``RM_IHPSG13_1P_64x64_c2_bm_bist``    1      784.48 x 64.36     5.29 ns
+========================  ====================================  =====  =================  ======================
+
+The macros cover 0.718 mm2. Each sits behind a wrapper that ties its ``*_DLY`` pins to 1 and registers its read
+data in flip-flops with no logic in front of them. The residual's port A only reads and its port B only writes.
+The capture, residual and estimate RAMs are written in whole words, so their bit masks are tied high; the preamble
+table takes its bit mask from one register a byte, because software writes it a byte lane at a time.
+
+The residual read-modify-write loop
+-----------------------------------
+
+The regenerator computes each subtrahend ahead of the residual read, so the loop from the read address register
+to the write-back of that bin is: address register, macro read, read-data register, subtract register, write on
+port B. That is four cycles against a bound of eight. The next correlation pass starts on the cycle after the
+regeneration pass issues its last read. The two-port macro has no collision logic, so the testbench asserts that
+port A never reads the address that port B writes in the same cycle, and that the pass after each regeneration
+reads every bin after its write-back.
+
+Read and hold budgets
+---------------------
+
+At the slow corner a 512-word read takes 6.70 ns. Of the 8.695 ns period, the setup uncertainty (0.26 ns) and the
+5% late derate on the macro (0.34 ns) leave 1.4 ns for the wire to the read-data register and its setup, so that
+register sits at the pin edge. The SRAM clock pins are tapped about 0.15 ns ahead of the register leaves to give
+this path a little more.
+
+Address hold into the macros is 0.94 ns at the slow corner with a realistic clock-pin slew, and data and mask hold
+about 1.0 ns, so we budget 1.1 ns. Every driven macro input then needs about one ``sg13g2_dlygate4sd3_1``, 1,000 to
+1,800 cells over the ten macros, functional and BIST pins together (R10). These are counted in each channel's
+area.
+
+Clocks
+======
+
+=========  ===========  ===========================  ===========================================================
+clock      port         period                       domain
+=========  ===========  ===========================  ===========================================================
+``clk``    ``clk``      8.695 ns (115 MHz)           engine, datapath, SRAMs, BIST
+``aclk``   ``aclk``     17.39 ns                     AXI4-Lite slave and registers
+``tck``    ``tck``      50 ns (20 MHz)               TAP, asynchronous to both
+=========  ===========  ===========================  ===========================================================
+
+``aclk`` comes from the same source as ``clk`` outside the block, at half its rate, with every rising edge of
+``aclk`` aligned with a rising edge of ``clk``. Paths between the two are timed as synchronous, with one core
+period in each direction, and carry no synchronizers. A single-cycle ``aclk`` pulse is seen by ``clk`` logic in
+two consecutive cycles, so the core acts on levels or on edges it detects itself. Skew between the two clock pins
+at the block boundary is an integration budget, given in the integration notes. The ``tck`` domain reaches
+``clk`` only through two-flop synchronizers on the always-on clock branch.
+
+Clock gating
+------------
+
+Idle power is capped at 15% of full load, and once the datapath is still the clock tree is most of what is left,
+so the ``clk`` tree is gated at its root as well as at the leaves. Every gate is an instance of one wrapper around
+``sg13g2_slgcp_1``, whose test input is driven by ``test_mode``; synthesis infers no gates, because the kit's
+inferable gate has no test input and scan shift would stop at a closed gate (R8).
+
+=====================  ======================================================================
+root gate              gated logic
+=====================  ======================================================================
+capture                capture write registers
+lanes                  strip, correlation lanes, peak detector
+rotator                rotator, estimator, regenerator
+capture RAMs           the four capture macros and their read-data registers
+residual RAM           the residual macro and its read-data register
+estimate RAMs          the four estimate macros and their read-data registers
+preamble RAM           the preamble macro and its read-data register
+BIST                   BIST controller and collars
+=====================  ======================================================================
+
+An always-on branch feeds the engine, every gate-enable register, the reset synchronizers, the TAP-to-``clk``
+synchronizers and the capture input stage. The input stage, ``s_axis_tready`` and the buffer states stay on that
+branch because a zone can start in any idle cycle and its first beat must not wait for a gate to open (R4). The
+engine sets each enable register one cycle before the gated logic needs its clock, with no logic after the
+register, and the registers are placed beside their gates. During a reset every gate is held open, so that the
+gated registers see the edges that clear them.
+
+The enable path budget at the slow corner is the period less the insertion delay to the enable register (1.8 ns),
+its clock-to-output (0.4 ns), the gate's setup (0.3 ns) and the setup uncertainty (0.26 ns), about 5.9 ns, and
+with derate and wire about 5 ns. All sinks of the tree are balanced, the enable registers and the engine included
+(R9), and skew stays within 0.6 ns over all sinks of ``clk`` and ``aclk`` together, SRAM clock pins included. The
+``aclk`` tree is built to the ``clk`` leaf latency, because the two trees share no path inside the block (R13).
+
+Resets
+======
+
+Each domain has its own reset. ``rst_n`` and ``aresetn`` pass through a two-flop synchronizer that synchronizes
+both assertion and release, and every ``clk`` and ``aclk`` register takes its domain's synchronized reset
+synchronously. A reset of one domain alone therefore changes crossing registers only at that domain's own edges,
+together, so the other domain sees either the whole old value or the whole new one, never a mix (R7). Macro inputs
+change only at clock edges, so a reset during a read cannot disturb stored words either. ``trst_n`` resets the TAP
+asynchronously, as IEEE 1149.1 expects. With ``test_mode`` high the synchronizers are bypassed and the reset ports
+drive the resets directly.
+
+A port never accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low from the first
+cycle of the synchronized core reset, and the AXI4-Lite ready signals are low from the first cycle of the
+synchronized bus reset.
+
+=============  ============  ===========================================================================
+reset          minimum       what it does alone
+=============  ============  ===========================================================================
+``rst_n``      4 ``clk``     Clears the capture stage (all buffers free, a partial zone is dropped), the
+               cycles        engine (idle, results invalid, BIST select off) and the BIST controller. It
+                             also clears ``CTRL.RUN`` and the ``DONE`` interrupt status in the register
+                             block, so ``irq`` falls. Register settings, the preamble table and the estimate
+                             RAMs keep their contents. A window access in flight completes or is refused as
+                             a whole.
+``aresetn``    4 ``aclk``    Resets the AXI4-Lite slave and every register to its reset value, including
+               cycles        ``RUN`` = 0 and ``IRQ_EN`` = 0. An opportunity being resolved finishes with the
+                             settings latched at its start and its results are frozen, but no new one starts
+                             until software sets ``RUN`` again. The core side of a window access in flight
+                             completes whole.
+``trst_n``     1 ``tck``     Resets the TAP to Test-Logic-Reset and drops a BIST request. BIST in progress
+               period        stops, and the engine returns to functional operation as after BIST.
+=============  ============  ===========================================================================
+
+The minimum lengths cover the two synchronizer stages, the cycle in which the synchronized reset is applied, and
+one cycle of margin. A reset asserted together with another behaves as the union of their effects.
+
+Bin capture
+===========
+
+Capture writes the ring of four buffers in order. A buffer is free, filling, full or resolving. The beat that
+completes a zone must carry ``s_axis_tlast``, which marks bin 511; a zone whose ``tlast`` comes early is dropped
+and its buffer is filled again from bin 0 with the next beat, and a zone whose bin 511 arrives without ``tlast``
+is dropped and capture discards beats up to and including the next ``tlast``. Either way the next zone starts at
+bin 0, so a fragment left by a reset or a BIST request in mid-zone never shifts later zones. Dropped zones are
+counted in ``STATUS``. The interface specification gives the exact rules.
+
+BIST
+====
+
+BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all ten macros through their
+own BIST ports, at core speed, with one collar per macro port. The four capture, four estimate and preamble RAMs
+and the residual's port A run together, then the residual's port B. It is started and read through the TAP.
+
+A BIST start from the TAP is only a request to the engine (R5). The engine drops ``s_axis_tready``, drops a
+partial zone, abandons an opportunity in progress, drains its pipelines, closes the macro clock gates and
+deasserts every macro enable, and only then sets the BIST select, because that select also switches each
+macro's clock. It then reopens the macro gates and grants BIST. When the TAP clears the request, the engine
+closes the gates, clears the select, frees every buffer, invalidates the results, clears ``RUN`` and sets the
+``PRE_LOST`` status bit, which says that the preamble table was overwritten. Software must reload the table and
+set ``RUN`` again. The synchronizers for the request sit on the always-on branch, so BIST starts from a fully
+idle block (R6).
+
+Test
+====
+
+Every flip-flop in the ``clk`` and ``aclk`` domains is a muxed-D scan flop. The TAP's own flops are left out,
+because they run on ``tck`` and are the access path to BIST. Eight chains, balanced within each domain and never
+mixing two clocks, are stitched by placement after the first global placement, and no chain ends on a
+synchronizer's first stage. ``test_mode`` makes every clock gate transparent and hands the resets to the reset
+ports. The scan ports stand in the RTL with the outputs tied low, so that the block's abstract and its RTL agree
+before stitching.
+
+=========  =======================================  ================================================
+mode       what runs                                held by case analysis
+=========  =======================================  ================================================
+func       everything at speed                      ``scan_en`` = 0, ``test_mode`` = 0
+shift      scan shift, every clock at 40 ns         ``scan_en`` = 1, ``test_mode`` = 1
+bist       March C- on all macros at 115 MHz        ``scan_en`` = 0, ``test_mode`` = 0, BIST select = 1
+=========  =======================================  ================================================
+
+Floorplan
+=========
+
+Size
+----
+
+The first synthesis gives the standard-cell area. The clock tree, timing and hold repair, the macro hold delay
+cells and the spare cells add 15 to 20% to it, so we size the core for the final area rather than the first
+placement (R11). With a final standard-cell area of about 0.72 mm2 and the macros' 0.718 mm2, 52% utilization
+needs a core of about 2.77 mm2, or 1900 x 1460 um at 1.30:1. The first placement then reads about 47%.
+Utilization counts standard cells without fill and decap, plus macros, over the core.
+
+Macro placement
+---------------
+
+Macros face their pins to the logic that uses them. No pin edge faces the die edge or another macro's back, and no
+macro row lies under a column (R14).
+
+* South edge: the residual alone, mirrored so that its pins face north, centred (x about 607 to 1292). The strip
+  sits at its pin edge and the lanes above it.
+* North edge: the preamble table, pins facing south, centred (x about 558 to 1342). Its read data runs about 1.1 mm
+  to the strip through two pipeline stages, which costs nothing because words are fetched well ahead.
+* West column: the four capture RAMs as two facing pairs (top R0, bottom MX) with a 140 um channel inside each pair,
+  and a 100 um gap between the pairs where the bin-stream ports and the always-on input stage sit. Read-data
+  registers and hold cells sit in the channels, write registers and BIST collars at the channel mouths.
+* East column: the four estimate RAMs as two facing pairs with 140 um channels, next to the estimator and
+  regenerator.
+* North-east: the AXI4-Lite ports east of the preamble table, with the slave and registers under them.
+* South, beside the residual: the test ports, the TAP and BIST controller, and the ``clk`` and ``rst_n`` ports.
+
+Every macro keeps a strip of standard-cell rows about 30 um wide along its back and along any edge that faces the
+die boundary, because spare cells must reach every point of the core within 150 um and the residual alone is
+220 um tall (R12). Each macro has a halo of at least 20 um, and the channel mouths get soft placement blockages.
+
+Routing layers
+--------------
+
+Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, and the block draws nothing on
+TopMetal2.
+
+Power grid
+==========
+
+Standard-cell rails are on Metal1. Metal5 carries horizontal stripes, which also cross the SRAMs' Metal4 supply
+pins, and TopMetal1 carries wide vertical straps and the block's supply pins. Supply enters through six via stacks
+per rail from the chip's TopMetal2 straps, three on the north edge and three on the south, at about one sixth, one
+half and five sixths of the width. The straps carry current from both edges toward the middle, so the worst drop
+is at mid-height between the feed points.
+
+The limit is a static drop of 2% per rail at 1.25 times peak power. Static drop scales with current, so this is
+1.6% at the peak power itself, measured over the peak window of the workload run (four lanes correlating while
+another buffer fills), which the testbench brackets with ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``.
+
+Decap of at least 4% of the standard-cell area is placed after hold repair and before detailed routing, and plain
+fill cells close the rows.
+
+Separation resolved by each window
+==================================
+
+This table is written from the reference model's run (``make model``); until that run exists the section is
+empty.

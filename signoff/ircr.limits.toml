@@ -1,0 +1,99 @@
+# Haddock-IRCR, level ircr: the specification's limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size is about 31,000 placed cells; this is twice that
+cells = 62000
+
+# 2% per rail at 1.25 times peak power is 1.6% at the peak window
+[limits]
+ir_drop_pct = 1.6
+
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
+# Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Filled GDS
+[decks]
+density = true
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "aclk"
+modes = ["func", "bist"]
+period_ns = 17.39
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "tck"
+modes = ["func", "bist", "shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+# Scan shift at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# Bin stream in, ready out
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func", "bist"]
+input_ns = [0.1, 3.5]
+output_ns = [0.0, 3.5]
+
+# Register bus, on its own 17.39 ns clock
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func", "bist"]
+input_ns = [0.1, 7.8]
+output_ns = [0.0, 7.8]
+
+[[timing.port]]
+name = "irq"
+modes = ["func", "bist"]
+output_ns = [0.0, 4.3]
+
+# TAP data, timed from the TCK pin
+[[timing.port]]
+name = "tms"
+modes = ["func", "bist", "shift"]
+input_ns = [0.1, 20.0]
+against = "pin"
+
+[[timing.port]]
+name = "tdi"
+modes = ["func", "bist", "shift"]
+input_ns = [0.1, 20.0]
+against = "pin"
+
+[[timing.port]]
+name = "tdo"
+modes = ["func", "bist", "shift"]
+output_ns = [0.0, 20.0]
+against = "pin"
+
+# Drivers and loads, clocks too
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Four colliding modems resolved within 40,000 core cycles
+[[goal]]
+figure = "bench_resolve_cycles"
+max = 40000
