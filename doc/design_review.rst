@@ -26,8 +26,8 @@ First round
      - high
      - Estimator window of 2 to 64 bins set by ``WINDOW``; the specification gives the separation each window
        resolves, from the model.
-     - bench run ``cases``: ``close_w2`` (count 1, the failing case kept) and ``close_wide`` (count 2);
-       ``model/separation.py``
+     - bench run ``cases``: ``close_w2`` (count 1, the failing case kept), ``close_clean`` (count 2) and
+       ``close_wide`` (the false image of a 64-bin window); ``model/separation.py``
    * - R2
      - Preamble entries of plus or minus 1 with no scaling: the regenerator subtracts 2Y and leaves -Y, so one
        modem is reported four times.

@@ -109,7 +109,7 @@ address     name            access  contents
 0x018       ``THRESHOLD``   RW      [31:0] peak threshold. Reset 0xFFFF_FFFF
 0x01C       ``PHASE``       RW      [15:0] ``BASE``, [31:16] ``STEP``. Reset: ``BASE`` 0, ``STEP`` 128
 0x020       ``WINDOW``      RW      [2:0] log2 of the estimator window, 1 to 6. A write of 0 stores 1, a
-                                    write of 7 stores 6. Reset 1
+                                    write of 7 stores 6. Reset 3
 0x024       ``RECIP``       RW      [17:0] ``round(2^17 / M)``. Reset 0
 0x028       ``RESULT``      RO      [2:0] modem count, [5:4] capture buffer that was resolved
 0x02C       ``CYCLES``      RO      [19:0] core cycles from the engine's start to results valid

@@ -406,5 +406,27 @@ fill cells close the rows.
 Separation resolved by each window
 ==================================
 
-This table is written from the reference model's run (``make model``); until that run exists the section is
-empty.
+``model/separation.py`` places two modems (gains 1000 and 700, the QPSK preamble with ``M`` = 50, ``STEP`` = 128,
+2 LSB of noise) at every separation from 1 to 63 hypotheses, six random placements each (start delay, which modem
+comes first, both phases), with ``THRESHOLD`` 20 dB below the weaker modem's peak. For each window it gives the
+smallest separation from which every larger one is resolved with both delays right, and the smallest from which no
+third, false modem is reported. The run took 77 s; a run with 16 placements gave the same table.
+
+==========  =============  =========================  =========================
+``WINDOW``  window (bins)  both delays right from     no false third modem from
+==========  =============  =========================  =========================
+1           2              53                         53
+2           4              24                         24
+3           8              12                         12
+4           16             12                         51
+5           32             6                          29
+6           64             3                          15
+==========  =============  =========================  =========================
+
+The false modems come from the window itself. A modem that leaks into another's estimate is subtracted as a
+staircase, constant over each window, and the error of that staircase shows up at multiples of ``512/W`` samples
+from the leaking modem. With windows of 16 bins and more these images reach the threshold: two modems 10 apart
+with ``WINDOW`` = 6 give a third report 15.5 dB below the second. ``WINDOW`` = 3 (8 bins) puts the first image 64
+hypotheses away, outside the tested range at ``STEP`` = 128, so it resolves modems 12 or more apart with no false
+report, and it is the reset value. Smaller windows only suit modems far apart, and wider ones need a threshold
+above the images or a software check of the reported delays. The figures depend on the threshold.
