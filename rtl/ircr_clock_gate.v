@@ -1,0 +1,17 @@
+// Clock gate wrapper around the kit's scan gating cell
+
+module ircr_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_mode,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_mode),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,48 @@
+// Capture RAM, 512 words of 32 bits with registered read data
+
+module ircr_ram_512x32 (
+    input  wire        clk,
+    input  wire        men,
+    input  wire        wen,
+    input  wire        ren,
+    input  wire [8:0]  addr,
+    input  wire [31:0] din,
+    input  wire [31:0] bm,
+    output reg  [31:0] dout_q,
+    input  wire        bist_en,
+    input  wire        bist_men,
+    input  wire        bist_wen,
+    input  wire        bist_ren,
+    input  wire [8:0]  bist_addr,
+    input  wire [31:0] bist_din,
+    input  wire [31:0] bist_bm
+);
+
+    wire [31:0] dout;
+
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (men),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        (bm),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_men),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_din),
+        .A_BIST_BM   (bist_bm)
+    );
+
+    // No logic in front of this register, because the read takes most of the period
+    always @(posedge clk) begin
+        dout_q <= dout;
+    end
+
+endmodule
