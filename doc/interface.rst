@@ -48,8 +48,10 @@ port                   dir   bits   clock   function
 ``scan_out``           out   8              scan chain outputs (0 until the chains are stitched)
 =====================  ====  =====  ======  =============================================================
 
-Every output comes straight from a register, except ``s_axis_tready``, which is a register ANDed with the
-inverted synchronized core reset, and ``tdo``.
+Every output comes straight from a register, except the ready signals. ``s_axis_tready`` is a register ANDed with
+the inverted synchronized core reset, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
+registers ANDed with the inverted synchronized bus reset, so that no port accepts a transfer in the first cycle of
+its reset.
 
 Bin stream
 ==========
@@ -91,8 +93,11 @@ first. A response is held until the master takes it, and no new transaction is a
 access responds two to three ``aclk`` cycles after it is accepted; a window access waits for the core, at most 12
 ``aclk`` cycles while the engine runs.
 
-Writes honour ``s_axil_wstrb`` byte by byte. A write with no strobe set changes nothing and answers OKAY. An access
-to an address that no row below names answers SLVERR, and a read of it returns 0.
+Writes honour ``s_axil_wstrb`` byte by byte. A write with no strobe set changes nothing; it answers OKAY at a
+writable register or the preamble window (even while ``BUSY``, and it leaves ``PRE_LOST`` alone) and SLVERR at a
+read-only or unmapped address. An access to an address that no row below names answers SLVERR, and a read of it
+returns 0. While ``STATUS.BIST`` is 1, accesses to the preamble and estimate windows answer SLVERR and reads
+return 0, because BIST owns the macros.
 
 Register map
 ============
@@ -112,7 +117,7 @@ address     name            access  contents
                                     write of 7 stores 6. Reset 3
 0x024       ``RECIP``       RW      [17:0] ``round(2^17 / M)``. Reset 0
 0x028       ``RESULT``      RO      [2:0] modem count, [5:4] capture buffer that was resolved
-0x02C       ``CYCLES``      RO      [19:0] core cycles from the engine's start to results valid
+0x02C       ``CYCLES``      RO      [19:0] core cycles from the engine taking the buffer to ``VALID`` rising
 0x040+8m    ``DELAY[m]``    RO      [5:0] hypothesis of modem ``m`` (0 to 3)
 0x044+8m    ``MAG[m]``      RO      [31:0] peak magnitude of modem ``m``
 0x200       preamble        RW      128 words: table word ``j`` at 0x200 + 8j (bits [31:0]) and 0x204 + 8j
@@ -193,6 +198,9 @@ BIST request during a resolution                The opportunity is abandoned: no
 BIST request while results are frozen           Results are invalidated at the end of BIST (``VALID`` falls);
                                                 ``DONE`` keeps its value.
 ``DONE`` set and cleared in the same cycle      Set wins, so no completion is lost.
+Window access in flight across a core reset     The register side keeps its request and the core carries it out
+                                                after the reset, so a preamble write refused during ``BUSY`` but not
+                                                yet answered is carried out once the reset has cleared ``BUSY``.
 ==============================================  =========================================================================
 
 TAP and BIST
@@ -215,4 +223,7 @@ estimate RAMs, 9 the preamble table. To run BIST, shift 1 into ``BIST_CTRL``, po
 start. A whole run takes about 10,300 ``clk`` cycles plus the synchronizers and the drain.
 
 The block is unavailable during BIST, and comes back as the design specification's BIST section says: every
-buffer free, results invalid, ``RUN`` = 0 and ``PRE_LOST`` = 1.
+buffer free, capture starting again at buffer 0, results invalid, ``RUN`` = 0 and ``PRE_LOST`` = 1. Once the
+engine has seen a request it always runs the whole entry, so ``PRE_LOST`` is set even if the request is withdrawn
+while the engine drains. The engine acts on the request level, so a request still set after a core reset starts
+BIST again. A capture resync in progress continues after BIST.

@@ -261,6 +261,10 @@ engine sets each enable register one cycle before the gated logic needs its cloc
 register, and the registers are placed beside their gates. During a reset every gate is held open, so that the
 gated registers see the edges that clear them.
 
+During a resolution the lanes, residual and preamble gates stay open. The rotator and estimate gates open the
+cycle before the estimation pass and close after the regeneration pass, and the capture-RAM gate closes after the
+first correlation pass. A window access opens its macro's gate for its own cycles only.
+
 The enable path budget at the slow corner is the period less the insertion delay to the enable register (1.8 ns),
 its clock-to-output (0.4 ns), the gate's setup (0.3 ns) and the setup uncertainty (0.26 ns), about 5.9 ns, and
 with derate and wire about 5 ns. All sinks of the tree are balanced, the enable registers and the engine included
@@ -312,6 +316,10 @@ and its buffer is filled again from bin 0 with the next beat, and a zone whose b
 is dropped and capture discards beats up to and including the next ``tlast``. Either way the next zone starts at
 bin 0, so a fragment left by a reset or a BIST request in mid-zone never shifts later zones. Dropped zones are
 counted in ``STATUS``. The interface specification gives the exact rules.
+
+The input stage is two registers deep on the always-on branch: the beat is registered, and the capture gate's
+enable is set from the registered ``tvalid``, so the gated write registers take the beat one cycle later. A zone
+that starts in the first idle cycle therefore loses nothing (R4).
 
 BIST
 ====
