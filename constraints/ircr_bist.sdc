@@ -1,0 +1,14 @@
+# Memory BIST mode, March C- at core speed
+
+set core_period 8.695
+set bus_period 17.39
+source [file join [file dirname [info script]] ircr_clocks.sdc]
+
+# BIST runs in functional use, with scan_en low
+set_case_analysis 0 [get_ports scan_en]
+# BIST runs in functional use, with test_mode low
+set_case_analysis 0 [get_ports test_mode]
+# BIST select stays set while March C- runs, so every macro takes its BIST pins and BIST clock
+set_case_analysis 1 [get_pins {u_resolver.u_engine.bist_select$*/Q}]
+
+source [file join [file dirname [info script]] ircr_ports.sdc]

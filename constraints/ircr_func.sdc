@@ -1,0 +1,12 @@
+# Functional mode
+
+set core_period 8.695
+set bus_period 17.39
+source [file join [file dirname [info script]] ircr_clocks.sdc]
+
+# Functional use ties scan_en low, so every scan flop takes its D input
+set_case_analysis 0 [get_ports scan_en]
+# Functional use ties test_mode low, so the clock gates follow their enables and resets are synchronized
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] ircr_ports.sdc]

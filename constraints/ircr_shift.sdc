@@ -1,0 +1,12 @@
+# Scan shift mode, every chain clock at 25 MHz from the tester
+
+set core_period 40.0
+set bus_period 40.0
+source [file join [file dirname [info script]] ircr_clocks.sdc]
+
+# Shift holds scan_en high, so every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# Shift holds test_mode high, so every clock gate is transparent and the resets come straight from the ports
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] ircr_ports.sdc]
