@@ -209,6 +209,8 @@ module ircr #(
     wire         reply_error;
     wire [31:0]  reply_rdata;
 
+    wire         preamble_write_held;
+
     ircr_axil u_axil (
         .aclk           (aclk),
         .bus_reset      (bus_reset),
@@ -236,7 +238,8 @@ module ircr #(
         .access_wstrb   (access_wstrb),
         .reply          (reply),
         .reply_error    (reply_error),
-        .reply_rdata    (reply_rdata)
+        .reply_rdata    (reply_rdata),
+        .preamble_write_held (preamble_write_held)
     );
 
     wire         window_request;
@@ -416,6 +419,7 @@ module ircr #(
         .capture_release               (capture_release),
         .capture_release_index         (capture_release_index),
         .preamble_write_pending        (preamble_write_pending),
+        .preamble_write_held           (preamble_write_held),
         .preamble_written              (preamble_written),
         .window_idle                   (window_idle),
         .window_preamble_clock_request (window_preamble_clock_request),

@@ -29,7 +29,9 @@ module ircr_axil (
     output reg  [3:0]   access_wstrb,
     input  wire         reply,
     input  wire         reply_error,
-    input  wire [31:0]  reply_rdata
+    input  wire [31:0]  reply_rdata,
+
+    output reg          preamble_write_held
 );
 
     localparam [2:0] IDLE     = 3'd0;
@@ -123,6 +125,22 @@ module ircr_axil (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // A preamble write holds off the engine from the cycle in which its ready
+    // rises, one aclk cycle ahead of the handshake, until its response. The
+    // engine then never takes a buffer after the handshake of a write that it
+    // would refuse.
+    wire preamble_address = (s_axil_awaddr[12:9] == 4'b0001);
+
+    always @(posedge aclk) begin
+        if (bus_reset) begin
+            preamble_write_held <= 1'b0;
+        end else if ((state == IDLE) && s_axil_awvalid && s_axil_wvalid) begin
+            preamble_write_held <= preamble_address;
+        end else if ((state == WAIT) && reply) begin
+            preamble_write_held <= 1'b0;
         end
     end
 

@@ -470,10 +470,23 @@ module ircr_datapath #(
 
     // Residual checks. The macro has no collision logic, so a read of the bin being written returns nothing
     // defined, and the pass after a regeneration must find every bin already written back.
-    reg       subtract_issue_done;
-    reg [9:0] subtracted_bins;
-    reg [9:0] checked_bins;
-    reg       check_armed;
+    // The checks start with the first reset. Before it the registers hold a random power-up state, and a
+    // one-bit flag would look armed half the time, so a 32-bit key stands for it.
+    localparam [31:0] CHECK_KEY = 32'h5A3C_96E1;
+
+    reg        subtract_issue_done;
+    reg [9:0]  subtracted_bins;
+    reg [9:0]  checked_bins;
+    reg        check_armed;
+    reg [31:0] check_key;
+
+    wire checking = (check_key == CHECK_KEY);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            check_key <= CHECK_KEY;
+        end
+    end
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -484,19 +497,19 @@ module ircr_datapath #(
         end else begin
             subtract_issue_done <= backward_issue_last;
 
-            if (res_a_men & res_b_men) begin
+            if (checking & res_a_men & res_b_men) begin
                 assert (res_a_addr != res_b_addr)
                     else $error("residual port A reads bin %0d in the cycle port B writes it", res_a_addr);
             end
 
-            if (res_b_men & residual_subtracting) begin
+            if (checking & res_b_men & residual_subtracting) begin
                 assert ({1'b0, res_b_addr} == subtracted_bins)
                     else $error("residual bin %0d subtracted out of order or before the last subtraction was read back",
                                 res_b_addr);
                 subtracted_bins <= subtracted_bins + 10'd1;
             end
 
-            if (pass_start & check_armed) begin
+            if (checking & pass_start & check_armed) begin
                 assert (checked_bins == 10'd0)
                     else $error("a pass started after reading back only %0d subtracted bins", checked_bins);
             end
@@ -505,7 +518,7 @@ module ircr_datapath #(
                 check_armed  <= 1'b1;
                 checked_bins <= 10'd0;
             end else if (check_armed & res_a_men) begin
-                assert (({1'b0, res_a_addr} == checked_bins) & ({1'b0, res_a_addr} < subtracted_bins))
+                assert (!checking | (({1'b0, res_a_addr} == checked_bins) & ({1'b0, res_a_addr} < subtracted_bins)))
                     else $error("residual bin %0d read back before its write-back or out of order", res_a_addr);
                 checked_bins <= checked_bins + 10'd1;
                 if (checked_bins == 10'd511) begin

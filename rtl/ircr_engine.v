@@ -46,6 +46,7 @@ module ircr_engine #(
     output wire         capture_release,
 
     input  wire         preamble_write_pending,
+    input  wire         preamble_write_held,
     input  wire         preamble_written,
     input  wire         window_idle,
     input  wire         window_preamble_clock_request,
@@ -125,7 +126,7 @@ module ircr_engine #(
     wire bist_state = (state >= BIST_DRAIN);
 
     wire start = (state == IDLE) && run && !valid && !bist_request && !run_clear &&
-                 !preamble_write_pending && capture_full_ready;
+                 !preamble_write_pending && !preamble_write_held && capture_full_ready;
 
     wire found = (peak_mag > cfg_threshold);
 

@@ -40,6 +40,7 @@ module ircr_resolver #(
     output wire [1:0]   capture_release_index,
 
     input  wire         preamble_write_pending,
+    input  wire         preamble_write_held,
     input  wire         preamble_written,
     input  wire         window_idle,
     input  wire         window_preamble_clock_request,
@@ -131,6 +132,7 @@ module ircr_resolver #(
         .capture_take                  (capture_take),
         .capture_release               (capture_release),
         .preamble_write_pending        (preamble_write_pending),
+        .preamble_write_held           (preamble_write_held),
         .preamble_written              (preamble_written),
         .window_idle                   (window_idle),
         .window_preamble_clock_request (window_preamble_clock_request),
