@@ -67,9 +67,9 @@
     "top": "ircr_tb",
     "files": [
       "tb/ircr_tb_pkg.sv",
-      "tb/axil_master.sv",
-      "tb/axis_source.sv",
-      "tb/tap_driver.sv",
+      "tb/ircr_tb_if.sv",
+      "tb/ircr_bfm_pkg.sv",
+      "tb/ircr_bench_pkg.sv",
       "tb/ircr_tb.sv"
     ],
     "inc": [],
@@ -78,8 +78,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=cases",
+      "+test=resets",
+      "+test=resets_tap",
+      "+test=reset_sweep",
+      "+test=collisions",
+      "+test=stream",
+      "+test=bist",
+      "+test=bist_traffic"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/ircr_model.py",
