@@ -179,8 +179,10 @@ RAM while the engine uses that macro            which the engine does not use it
 AXI read of estimate RAM ``m`` while the        Returns either the word before or after the engine's write of the same
 engine writes it                                cycle; the order is free. The final contents are the engine's.
 Preamble write during a resolution              SLVERR, no change (``BUSY`` is 1).
-Preamble write and the engine's start in the    The engine does not start while a preamble write is in flight, so the
-same cycle                                      write is carried out and the opportunity uses the new word.
+Preamble write and the engine's start in the    The engine takes no buffer from the cycle in which the write's
+same cycle                                      ``s_axil_awready`` rises until its response, so a write accepted
+                                                before the engine takes a buffer is carried out and the opportunity
+                                                uses the new word.
 Setting written during a resolution             Accepted; used from the next opportunity on.
 ``RELEASE`` while a buffer fills                Results are released; the filling buffer is taken once full, when
                                                 ``RUN`` is 1.
