@@ -1,0 +1,175 @@
+# ircr: synthesis and layout
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN_NAME := ircr
+LANES ?= 4
+BUILD ?= build/ircr
+NETLIST ?= $(BUILD)/1_synth.v
+SDC_FILE ?= constraints/ircr_func.sdc
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR
+ifdef PLANNED_CELL_AREA
+export PLANNED_CELL_AREA
+endif
+export RESULTS_DIR = $(BUILD)
+export REPORTS_DIR = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+
+RTL = $(sort $(wildcard rtl/*.v))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+SETTINGS = flow/settings.tcl
+SCAN_SCRIPTS = flow/clock_domain.tcl $(SETTINGS)
+
+.PHONY: all synth floorplan pdn place ci-place picture check-floorplan check-floorplan-bad clean-layout FORCE \
+  test test-fourstate model-check model-rebuilt equivalence early signoff-function ci
+all: place
+
+# Content stamps
+# Each stage depends on a hash of its inputs, which is rewritten only when the
+# hash changes, so a stage is redone when an input's content changes and not
+# when a file is only touched.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(strip $(1))"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define layout_stage
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	$(LAYOUT) $(strip $(1)) 2>&1 | tee $(LOGS)/$(strip $(2)).log
+endef
+
+# Synthesis
+$(STAMPS)/synth.sha256: tools/synth.tcl $(RTL) $(CONSTRAINTS) FORCE
+	$(call stamp, $(LANES))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
+	@mkdir -p $(LOGS)
+	$(SYNTH) tools/synth.tcl $(BUILD) $(LANES) 2>&1 | tee $(LOGS)/1_synth.log
+
+synth: $(BUILD)/1_synth.v
+
+# Floorplan, with the scan flops swapped in before the grid
+$(STAMPS)/floorplan.sha256: flow/floorplan.tcl $(SETTINGS) $(NETLIST) $(CONSTRAINTS) FORCE
+	$(call stamp, $(SDC_FILE) $(PLANNED_CELL_AREA))
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call layout_stage, flow/floorplan.tcl, 2_1_floorplan)
+
+$(STAMPS)/scan_swap.sha256: flow/scan_swap.tcl $(SCAN_SCRIPTS) $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp)
+
+$(BUILD)/2_2_scan_swap.odb: $(STAMPS)/scan_swap.sha256
+	$(call layout_stage, flow/scan_swap.tcl, 2_2_scan_swap)
+
+floorplan: $(BUILD)/2_2_scan_swap.odb
+
+# Power grid
+$(STAMPS)/pdn.sha256: flow/pdn.tcl $(SETTINGS) $(BUILD)/2_2_scan_swap.odb FORCE
+	$(call stamp)
+
+$(BUILD)/2_3_pdn.odb: $(STAMPS)/pdn.sha256
+	$(call layout_stage, flow/pdn.tcl, 2_3_pdn)
+
+pdn: $(BUILD)/2_3_pdn.odb
+
+# Global placement, then scan stitching by location
+$(STAMPS)/global_place.sha256: flow/place.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/2_3_pdn.odb FORCE
+	$(call stamp, $(SDC_FILE))
+
+$(BUILD)/3_1_place_gp.odb: $(STAMPS)/global_place.sha256
+	$(call layout_stage, flow/place.tcl, 3_1_place_gp)
+
+$(STAMPS)/scan_stitch.sha256: flow/scan_stitch.tcl $(SCAN_SCRIPTS) $(BUILD)/3_1_place_gp.odb FORCE
+	$(call stamp)
+
+$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sha256
+	$(call layout_stage, flow/scan_stitch.tcl, 3_2_scan_stitch)
+
+# Repair and detailed placement
+$(STAMPS)/detail_place.sha256: flow/detail_place.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp, $(SDC_FILE))
+
+$(BUILD)/3_3_place.odb: $(STAMPS)/detail_place.sha256
+	$(call layout_stage, flow/detail_place.tcl, 3_3_place)
+
+place: $(BUILD)/3_3_place.odb $(BUILD)/3_place.png
+
+# CI: the flow through global placement and stitching, then its checks
+$(STAMPS)/check_place.sha256: flow/check_place.tcl scripts/check_floorplan.py $(SETTINGS) $(CONSTRAINTS) \
+    $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp, $(SDC_FILE))
+
+$(REPORTS_DIR)/check_place.txt: $(STAMPS)/check_place.sha256
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	$(LAYOUT) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place.log
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py $(BUILD)/3_2_scan_stitch.def $(SETTINGS) < /dev/null 2>&1 \
+	  | tee $(LOGS)/check_floorplan.log
+	grep -h -E "^(placement|floorplan) check:" $(LOGS)/check_place.log $(LOGS)/check_floorplan.log > $@
+
+ci-place: $(REPORTS_DIR)/check_place.txt
+
+# Floorplan check on the placed layout, and once on a damaged copy
+check-floorplan: $(BUILD)/3_3_place.odb
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def $(SETTINGS) < /dev/null
+
+check-floorplan-bad: $(BUILD)/3_2_scan_stitch.odb
+	LAYOUT_PYTHON="$(LAYOUT_PYTHON)" $(PYTHON) tests/test_check_floorplan.py $(BUILD)/3_2_scan_stitch.def $(SETTINGS)
+
+# Picture of the placed layout
+$(BUILD)/3_place.png: flow/picture.tcl $(BUILD)/3_3_place.odb
+	DEF_FILE=$(BUILD)/3_place.def IMAGE_FILE=$@ IMAGE_WIDTH=1200 $(PICTURE) flow/picture.tcl 2>&1 \
+	  | tee $(LOGS)/3_place_picture.log
+
+picture: $(BUILD)/3_place.png
+
+# Testbench, in Verilator and in the four-state simulator
+test:
+	bash tb/run.sh verilator build/bench
+
+test-fourstate:
+	bash tb/run.sh fourstate build/bench
+
+# Reference model self-check
+model-check:
+	$(PYTHON) model/test_model.py
+
+# Regenerated cases and tables must equal the committed ones
+model-rebuilt:
+	rm -rf build/model && mkdir -p build/model/rtl build/model/cases
+	$(PYTHON) model/gen_tables.py build/model/rtl
+	diff -q build/model/rtl/ircr_sincos_table.v rtl/ircr_sincos_table.v
+	diff -q build/model/rtl/ircr_recip_table.v rtl/ircr_recip_table.v
+	$(PYTHON) model/gen_cases.py build/model/cases
+	diff -r -q -x README.rst build/model/cases tests/cases
+
+# Equivalence of the stitched netlist with the RTL
+equivalence: $(BUILD)/3_2_scan_stitch.odb
+	bash tools/equivalence.sh $(BUILD)/3_2_scan_stitch.v $(BUILD)/stages build/equivalence 2>&1 \
+	  | tee $(LOGS)/equivalence.log
+
+# Sign-off checks of constraints on the placed design, and of the RTL and bench
+early: $(BUILD)/3_2_scan_stitch.odb
+	signoff run signoff/ircr.toml --early $(BUILD)/3_2_scan_stitch.def --out build/signoff-early -j $(THREADS)
+
+signoff-function:
+	signoff run signoff/ircr.toml --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
+
+# Continuous integration
+ci: model-check model-rebuilt signoff-function ci-place check-floorplan-bad equivalence early
+
+clean-layout:
+	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(STAMPS)/floorplan.sha256 $(STAMPS)/scan_swap.sha256 \
+	  $(STAMPS)/pdn.sha256 $(STAMPS)/global_place.sha256 $(STAMPS)/scan_stitch.sha256 \
+	  $(STAMPS)/detail_place.sha256 $(STAMPS)/check_place.sha256
+
+FORCE:

@@ -1,0 +1,11 @@
+# Picture of the placed layout
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

@@ -1,0 +1,107 @@
+# Layout settings by stage for ircr
+
+# Kit views
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set macro_lefs {}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set site CoreSite
+
+# Cells that no repair may use
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Floorplan: core size
+# The core is sized for the final layout. Clock tree, repair, macro hold cells and
+# spares add about 20% to the synthesized area once the flops have their scan twins.
+set target_utilization 0.52
+# Placed layouts read between these, before the tree and hold repair grow them
+set utilization_range {0.42 0.52}
+set final_cell_growth 1.20
+set aspect_ratio 1.30
+# Die margins stay on the site, row and track grids.
+set core_space_x 10.08
+set core_space_y 11.34
+
+# Floorplan: macros, by master and instance name
+set residual_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set preamble_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set capture_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set estimate_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set residual_pattern {^u_residual_ram[./]}
+set preamble_pattern {^u_preamble_ram[./]}
+set capture_pattern {^u_capture_ram_([0-3])[./]}
+set estimate_pattern {^u_estimate_ram_([0-3])[./]}
+
+# Floorplan: margins in um
+# Macros stand about 34 um from the core edge, so that three rows remain beyond
+# the 20 um halo: row cutting drops a strip of two rows along a macro.
+set edge_strip 34.0
+set channel 140.0
+set pair_gap 100.0
+set halo 20.0
+set mouth_depth 40.0
+
+# Floorplan: tracks, Metal1 to Metal5 on the cells' grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Floorplan: pins by interface
+set bin_stream_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tready}
+set bus_ports {s_axil_* irq}
+set bus_clock_ports {aclk aresetn}
+set core_clock_ports {clk rst_n}
+set test_ports {tck tms tdi tdo trst_n scan_en test_mode scan_in[*] scan_out[*]}
+set corner_keepout 40.0
+set pin_spacing 2.0
+set clock_pin_spread 40.0
+
+# Power grid
+set rail_width 0.44
+set m5_stripe_width 1.4
+set m5_stripe_rows 6
+set m5_macro_stripe_width 2.0
+set m5_macro_stripe_pitch 20.16
+set tm1_strap_width 6.0
+set tm1_strap_spacing 6.0
+set tm1_edge_width 2.0
+set tm1_pairs_per_feed 6
+set feed_fractions {0.1666667 0.5 0.8333333}
+set supply_pin_length 10.0
+set via_stack_columns 4
+
+# Global placement
+set place_density 0.55
+
+# Scan
+set scan_chains 8
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_excluded_pattern {^u_tap[./]}
+set scan_clock_ports {clk aclk}
+set async_inputs {rst_n aresetn trst_n tck}
+set scan_buffer sg13g2_buf_2
+set scan_band_height 60.0
+
+# Placement repair
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.05
