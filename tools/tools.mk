@@ -1,0 +1,27 @@
+# Tools of the ircr flow and their fixed options
+
+THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+# Synthesis: a Tcl script with its words, run from the project's root
+SYNTH = $(GATESYN)
+
+# Place and route: one Tcl script a stage, which ends the session
+LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
+# OpenROAD with its database in Python, for the floorplan check
+LAYOUT_PYTHON = $(OPENROAD) -python
+
+# Pictures come from OpenROAD, off screen
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+# Simulation, equivalence and layout viewing
+SIMULATE = $(POPPY)
+EQUIVALENCE = $(EQCHECK)
+VIEWER = $(KLAYOUT)
