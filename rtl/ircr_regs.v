@@ -167,7 +167,7 @@ module ircr_regs #(
             threshold <= 32'hFFFF_FFFF;
             base      <= 16'd0;
             step      <= 16'd128;
-            window    <= 3'd1;
+            window    <= 3'd3;
             recip     <= 18'd0;
         end else begin
             if (index == THRESHOLD) begin

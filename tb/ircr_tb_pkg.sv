@@ -34,7 +34,7 @@ package ircr_tb_pkg;
   // reset values
   localparam logic [31:0] THRESHOLD_RESET = 32'hFFFF_FFFF;
   localparam logic [31:0] PHASE_RESET     = 32'h0080_0000;
-  localparam logic [31:0] WINDOW_RESET    = 32'h1;
+  localparam logic [31:0] WINDOW_RESET    = 32'h3;
 
   // TAP instructions
   localparam logic [3:0]  IR_IDCODE       = 4'h1;
