@@ -84,7 +84,8 @@ First round
    * - R11
      - A core sized at 52% from the first placement ends at 57 to 58% after the tree and repair.
      - medium
-     - Core sized for the final area, about 1900 x 1460 um, about 47% at first placement.
+     - Core sized for the final area from the synthesized area (about 2015 x 1550 um once synthesis showed
+       0.68 mm2 of cells), about 48% at first placement.
      - utilization in the floorplan check at placement; on the routed first full pass (not run yet)
    * - R12
      - Points behind die-edge macros lie 231 to 240 um from the nearest row, beyond the 150 um spare reach.

@@ -363,8 +363,13 @@ Size
 
 The first synthesis gives the standard-cell area. The clock tree, timing and hold repair, the macro hold delay
 cells and the spare cells add 15 to 20% to it, so we size the core for the final area rather than the first
-placement (R11). With a final standard-cell area of about 0.72 mm2 and the macros' 0.718 mm2, 52% utilization
-needs a core of about 2.77 mm2, or 1900 x 1460 um at 1.30:1. The first placement then reads about 47%.
+placement (R11). The plan started from about 31,000 placed cells and 0.72 mm2 of final cell area, which gave a
+core of 1900 x 1460 um. The first full-size synthesis at four lanes gave 52,250 cells and 0.683 mm2, because each
+lane's four 21 x 12 multipliers and two sine tables come to about 6,000 cells, and the rotator and estimator to
+about 6,000 each. With 0.071 mm2 more for the scan flops and a growth of 1.2 for the rest, the final cell area is
+about 0.90 mm2, and with the macros' 0.718 mm2 52% utilization needs a core of about 3.12 mm2, or about
+2015 x 1550 um at 1.30:1. The floorplan script derives the outline from the synthesized area in this way, and the
+first placement reads about 48%. The planned size is therefore about 56,000 placed cells before the clock tree.
 Utilization counts standard cells without fill and decap, plus macros, over the core.
 
 Macro placement

@@ -1,0 +1,61 @@
+==========
+Run record
+==========
+
+One row a run that decided something. Slacks are at the slow corner (1.08 V, 125 C) in the functional mode, in
+ns; hold before the clock tree is built is against ideal clocks and only shows the macro inputs that hold
+repair will take. Area is standard cells plus macros, in mm2. The records beside this file give the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - s1
+     - a4b3c41
+     - synthesis, LANES 4 and 5
+     - -0.99
+     - -135
+     - n/a
+     - n/a
+     - n/a
+     - 1.402
+     - ``s1_first_synthesis.rst``
+   * - p1
+     - 944af0d
+     - detailed placement with repair
+     - +1.18
+     - 0
+     - -0.64
+     - not routed
+     - not routed
+     - 1.501
+     - ``p1_first_placement.rst``
+   * - b1
+     - 72bd9a2
+     - testbench, nine runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b1_bench_collisions.rst``
+   * - m1
+     - 8f84a26
+     - reference model, window separation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``m1_window_separation.rst``
