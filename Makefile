@@ -29,7 +29,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 SETTINGS = flow/settings.tcl
 SCAN_SCRIPTS = flow/clock_domain.tcl $(SETTINGS)
 
-.PHONY: all synth floorplan pdn place ci-place picture check-floorplan check-floorplan-bad clean-layout FORCE \
+.PHONY: all synth floorplan pdn place cts hold finish route final ci-place picture check-floorplan check-floorplan-bad clean-layout FORCE \
   test test-fourstate model-check model-rebuilt equivalence early signoff-function ci
 all: place
 
@@ -104,6 +104,53 @@ $(BUILD)/3_3_place.odb: $(STAMPS)/detail_place.sha256
 
 place: $(BUILD)/3_3_place.odb $(BUILD)/3_place.png
 
+# Clock tree
+STAGE_REPORT = flow/stage_report.tcl
+
+$(STAMPS)/cts.sha256: flow/cts.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/3_3_place.odb FORCE
+	$(call stamp, $(SDC_FILE))
+
+$(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sha256
+	$(call layout_stage, flow/cts.tcl, 4_1_cts)
+
+cts: $(BUILD)/4_1_cts.odb
+
+# Hold repair
+$(STAMPS)/hold.sha256: flow/hold.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp, $(SDC_FILE))
+
+$(BUILD)/4_2_hold.odb: $(STAMPS)/hold.sha256
+	$(call layout_stage, flow/hold.tcl, 4_2_hold)
+
+hold: $(BUILD)/4_2_hold.odb
+
+# Spare cells and decap
+$(STAMPS)/decap_spares.sha256: flow/decap_spares.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) \
+    $(BUILD)/4_2_hold.odb FORCE
+	$(call stamp, $(SDC_FILE))
+
+$(BUILD)/4_3_finish.odb: $(STAMPS)/decap_spares.sha256
+	$(call layout_stage, flow/decap_spares.tcl, 4_3_finish)
+
+finish: $(BUILD)/4_3_finish.odb
+
+# Global and detailed routing, fill and the final views
+ROUTED = $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
+
+$(STAMPS)/route.sha256: flow/route.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_3_finish.odb FORCE
+	$(call stamp, $(SDC_FILE))
+
+$(ROUTED) &: $(STAMPS)/route.sha256
+	$(call layout_stage, flow/route.tcl, 5_route)
+
+route: $(BUILD)/5_2_route.odb
+
+final: $(ROUTED) $(BUILD)/final.png
+
+$(BUILD)/final.png: flow/picture.tcl $(BUILD)/final.def
+	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=1200 $(PICTURE) flow/picture.tcl 2>&1 \
+	  | tee $(LOGS)/final_picture.log
+
 # CI: the flow through global placement and stitching, then its checks
 $(STAMPS)/check_place.sha256: flow/check_place.tcl scripts/check_floorplan.py $(SETTINGS) $(CONSTRAINTS) \
     $(BUILD)/3_2_scan_stitch.odb FORCE
@@ -165,11 +212,22 @@ signoff-function:
 	signoff run signoff/ircr.toml --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
 
 # Continuous integration
-ci: model-check model-rebuilt signoff-function ci-place check-floorplan-bad equivalence early
+# Every step runs even after one fails, and the last line counts them.
+CI_STEPS = model-check model-rebuilt signoff-function ci-place check-floorplan-bad equivalence early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL ci step $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-layout:
-	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(STAMPS)/floorplan.sha256 $(STAMPS)/scan_swap.sha256 \
-	  $(STAMPS)/pdn.sha256 $(STAMPS)/global_place.sha256 $(STAMPS)/scan_stitch.sha256 \
-	  $(STAMPS)/detail_place.sha256 $(STAMPS)/check_place.sha256
+	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/final.* $(STAMPS)/floorplan.sha256 \
+	  $(STAMPS)/scan_swap.sha256 $(STAMPS)/pdn.sha256 $(STAMPS)/global_place.sha256 $(STAMPS)/scan_stitch.sha256 \
+	  $(STAMPS)/detail_place.sha256 $(STAMPS)/check_place.sha256 $(STAMPS)/cts.sha256 $(STAMPS)/hold.sha256 \
+	  $(STAMPS)/decap_spares.sha256 $(STAMPS)/route.sha256
 
 FORCE:
