@@ -393,8 +393,26 @@ module ircr_engine #(
 
             if ((state == COMPARE) && found) begin
                 result_count                <= {1'b0, modem} + 1'b1;
-                delays[6 * modem +: 6]      <= peak_hyp;
-                magnitudes[32 * modem +: 32] <= peak_mag;
+                // One arm a modem: the mutant harness's reading of an indexed part-select
+                // loses writes past the first modem in Verilator
+                case (modem)
+                    2'd0: begin
+                        delays[5:0]      <= peak_hyp;
+                        magnitudes[31:0] <= peak_mag;
+                    end
+                    2'd1: begin
+                        delays[11:6]      <= peak_hyp;
+                        magnitudes[63:32] <= peak_mag;
+                    end
+                    2'd2: begin
+                        delays[17:12]     <= peak_hyp;
+                        magnitudes[95:64] <= peak_mag;
+                    end
+                    default: begin
+                        delays[23:18]      <= peak_hyp;
+                        magnitudes[127:96] <= peak_mag;
+                    end
+                endcase
             end
         end
     end
