@@ -752,8 +752,11 @@ package ircr_bench_pkg;
       join_none
     endtask
 
-    // Runs BIST from the TAP and hands the block back; a zone offered during BIST must wait for its end
-    task run_bist(input string what, input int zone_slot, output logic [11:0] final_status);
+    // Runs BIST from the TAP and hands the block back; a zone offered during BIST must wait for its end.
+    // With check_buffers set, STATUS.BUF must read buffers while BIST runs, since only the end of BIST
+    // frees the queued zones.
+    task run_bist(input string what, input int zone_slot, output logic [11:0] final_status,
+                  input bit check_buffers = 0, input logic [7:0] buffers = 8'h00);
       logic [11:0] value;
       logic [31:0] status;
       int          cycles;
@@ -766,6 +769,9 @@ package ircr_bench_pkg;
       read_status(status);
       if (!status_bist(status))
         error($sformatf("%s: STATUS.BIST low after the request (STATUS 0x%08h)", what, status));
+      if (check_buffers && status[7:0] !== buffers)
+        error($sformatf("%s: STATUS.BUF 0x%02h after the request, expected 0x%02h until the end of BIST", what,
+                        status[7:0], buffers));
       if (zone_slot >= 0)
         stream_zone(zone_slot, 0, 0);
       // the engine drains first, and until BIST runs the last run's flags stay
@@ -781,6 +787,12 @@ package ircr_bench_pkg;
       else if (value[1] !== 1'b0)
         error($sformatf("%s: BIST_STAT 0x%03h while running, expected done clear", what, value));
       $display("INFO %s: BIST running by %0d clk cycles after the request", what, cycles);
+      if (check_buffers) begin
+        read_status(status);
+        if (status[7:0] !== buffers)
+          error($sformatf("%s: STATUS.BUF 0x%02h while BIST runs, expected 0x%02h until the end of BIST", what,
+                          status[7:0], buffers));
+      end
       wait_bist_done(request_ns, value, cycles);
       $display("INFO %s: BIST done %0d clk cycles after the request, BIST_STAT 0x%03h", what, cycles, value);
       if (value !== 12'b0000_0000_0010)
@@ -1094,6 +1106,28 @@ package ircr_bench_pkg;
       wait_irq(rises, 500.0, "zone from the first cycle after a bus reset");
       check_opportunity(single, 1, 1, 1, cycles_value);
       finish_opportunity();
+
+      // core reset with test_mode high, where rst_n bypasses its synchronizer
+      $display("INFO core reset with test_mode high");
+      @(negedge vif.clk);
+      vif.test_mode = 1;
+      wait_clk(4);
+      if (port.s_axis_tready !== 1'b1)
+        error("test mode: s_axis_tready low in an idle block before the reset");
+      vif.rst_n = 0;
+      core_resets++;
+      @(negedge vif.clk);
+      if (port.s_axis_tready !== 1'b0)
+        error("test mode: s_axis_tready still high one clk edge into the core reset");
+      repeat (3) @(negedge vif.clk);
+      vif.test_mode = 0;
+      repeat (4) @(negedge vif.clk);
+      vif.rst_n = 1;
+      stream.restart_model(1);
+      wait_clk(4);
+      expect_status(8'h00, 0, 0, 0, 0, "core reset in test mode: capture and engine cleared");
+      expect_register(ADDR_CTRL, CTRL_IRQ_EN, "core reset in test mode: RUN cleared");
+      resolve(single, 0, 1);
     endtask
 
     task test_resets_tap();
@@ -2135,6 +2169,27 @@ package ircr_bench_pkg;
       expect_irq_rises(rises, "BIST mid-resolution: no DONE");
       expect_register(ADDR_IRQ_STATUS, 32'h0, "BIST mid-resolution: DONE");
       expect_status_full(1, 0, 0, 0, 1, "BIST mid-resolution: old buffers free, the zone offered during BIST captured");
+
+      // ring full with its head on buffer 1: the queued zones stay full until the end of BIST. The zone
+      // captured during BIST went to buffer 0, so four more fill the ring once it is resolved.
+      $display("INFO BIST with every buffer full");
+      write_preamble(single);
+      rises = irq_rises;
+      start_engine();
+      wait_irq(rises, 500.0, "zone captured during BIST");
+      check_opportunity(single, 1, 1, 1, cycles_value);
+      for (int z = 0; z < 4; z++)
+        stream_zone(single, 0, 0);
+      stream.wait_drained();
+      wait_clk(4);
+      expect_status(8'hAA, 0, 1, 0, 0, "full ring: four zones queued behind frozen results");
+      rises = irq_rises;
+      run_bist("BIST with the ring full", -1, flags, 1, 8'hAA);
+      wait_clk(4);
+      expect_status(8'h00, 0, 0, 0, 1, "BIST with the ring full: every buffer freed at the end");
+      expect_register(ADDR_IRQ_STATUS, 32'h1, "BIST with the ring full: DONE kept");
+      expect_irq_rises(rises, "BIST with the ring full");
+      clear_done();
 
       // a TAP reset ends BIST early and frees that buffer too
       $display("INFO TAP reset during BIST");

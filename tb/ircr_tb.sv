@@ -52,6 +52,58 @@ module ircr_tb;
     bus.scan_in = '0;
   end
 
+  // Block inputs, copied from the interface whenever the classes change it. Verilator 5.046 evaluates a
+  // continuous assignment that reads only members written through a virtual interface once, at time 0, so
+  // a flattened or gate-level block tied straight to the interface never sees a new AXI4-Lite request.
+  logic        rst_n;
+  logic        aresetn;
+  logic        trst_n;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [31:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  logic [12:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_bready;
+  logic [12:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_rready;
+  logic        tms;
+  logic        tdi;
+
+  initial forever begin
+    rst_n = bus.rst_n;
+    aresetn = bus.aresetn;
+    trst_n = bus.trst_n;
+    scan_en = bus.scan_en;
+    test_mode = bus.test_mode;
+    scan_in = bus.scan_in;
+    s_axis_tdata = bus.s_axis_tdata;
+    s_axis_tvalid = bus.s_axis_tvalid;
+    s_axis_tlast = bus.s_axis_tlast;
+    s_axil_awaddr = bus.s_axil_awaddr;
+    s_axil_awvalid = bus.s_axil_awvalid;
+    s_axil_wdata = bus.s_axil_wdata;
+    s_axil_wstrb = bus.s_axil_wstrb;
+    s_axil_wvalid = bus.s_axil_wvalid;
+    s_axil_bready = bus.s_axil_bready;
+    s_axil_araddr = bus.s_axil_araddr;
+    s_axil_arvalid = bus.s_axil_arvalid;
+    s_axil_rready = bus.s_axil_rready;
+    tms = bus.tms;
+    tdi = bus.tdi;
+    @(bus.rst_n or bus.aresetn or bus.trst_n or bus.scan_en or bus.test_mode or bus.scan_in or bus.s_axis_tdata
+      or bus.s_axis_tvalid or bus.s_axis_tlast or bus.s_axil_awaddr or bus.s_axil_awvalid or bus.s_axil_wdata
+      or bus.s_axil_wstrb or bus.s_axil_wvalid or bus.s_axil_bready or bus.s_axil_araddr or bus.s_axil_arvalid
+      or bus.s_axil_rready or bus.tms or bus.tdi);
+  end
+
+  // Block outputs
   wire        s_axis_tready;
   wire        s_axil_awready;
   wire        s_axil_wready;
@@ -67,39 +119,39 @@ module ircr_tb;
 
   ircr dut (
     .clk            (bus.clk),
-    .rst_n          (bus.rst_n),
+    .rst_n          (rst_n),
     .aclk           (bus.aclk),
-    .aresetn        (bus.aresetn),
-    .s_axis_tdata   (bus.s_axis_tdata),
-    .s_axis_tvalid  (bus.s_axis_tvalid),
-    .s_axis_tlast   (bus.s_axis_tlast),
+    .aresetn        (aresetn),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tlast   (s_axis_tlast),
     .s_axis_tready  (s_axis_tready),
-    .s_axil_awaddr  (bus.s_axil_awaddr),
-    .s_axil_awvalid (bus.s_axil_awvalid),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (bus.s_axil_wdata),
-    .s_axil_wstrb   (bus.s_axil_wstrb),
-    .s_axil_wvalid  (bus.s_axil_wvalid),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
     .s_axil_wready  (s_axil_wready),
     .s_axil_bresp   (s_axil_bresp),
     .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (bus.s_axil_bready),
-    .s_axil_araddr  (bus.s_axil_araddr),
-    .s_axil_arvalid (bus.s_axil_arvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
     .s_axil_arready (s_axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (bus.s_axil_rready),
+    .s_axil_rready  (s_axil_rready),
     .irq            (irq),
     .tck            (bus.tck),
-    .tms            (bus.tms),
-    .tdi            (bus.tdi),
+    .tms            (tms),
+    .tdi            (tdi),
     .tdo            (tdo),
-    .trst_n         (bus.trst_n),
-    .scan_en        (bus.scan_en),
-    .test_mode      (bus.test_mode),
-    .scan_in        (bus.scan_in),
+    .trst_n         (trst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
