@@ -59,3 +59,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - n/a
      - ``m1_window_separation.rst``
+   * - b2
+     - 1ab2ce6
+     - mutants on the testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b2_mutants.rst``

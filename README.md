@@ -34,6 +34,7 @@ figure exists yet.
 | decap | 4% of standard-cell area | not placed yet | |
 | spare cells | about 1.5%, every point within 150 um | not placed yet | |
 | testbench | self-checking, from the specification | nine runs pass in Verilator and the four-state simulator, and in the sign-off bench check | b1 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (2 more proved equivalent) and 18 of 20; six survivors, listed in `tb/README.rst` | b2 |
 | equivalence | stitched netlist equal to the RTL | equivalent (15 s) | p1 |
 
 ## What is done and what is open
@@ -45,8 +46,8 @@ scan stitched, on the planned floorplan.
 
 Open:
 
-- The mutant check of the sign-off command fails before it draws a mutant: with no mutant on, the `workload`
-  run does not pass on the RTL as the mutant harness reads it (`signoff/pending`).
+- Six surviving mutants (`tb/README.rst`): four in the BIST collars, which fault-free SRAM models cannot
+  expose from the ports, one power-only clock-gate enable and one test-mode-only gate input.
 - Clock tree, hold repair, decap, spare cells, routing, fill, GDS, the full sign-off in every mode, our own
   sign-off scripts (skew, idle power, decap share, spare reach, TopMetal2 spacing, scan shift simulation,
   four-state reset check), the hand-off views, coverage and RTL freeze.
