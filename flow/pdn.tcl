@@ -32,7 +32,9 @@ set tm1_offset [expr {$tm1_pitch - $tm1_strap_spacing / 2 - $tm1_strap_width - $
 # the stacks of the rail beside it.
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set m5_pitch [expr {$m5_stripe_rows * $row_height}]
-set m5_offset [expr {$row_height / 2 - $m5_stripe_width / 2}]
+# The offset places the stripe's centre line, so mid-row keeps it clear of the
+# Metal5 pads of both rails' via stacks.
+set m5_offset [expr {$row_height / 2}]
 set m5_spacing [expr {$m5_stripe_rows / 2 * $row_height - $m5_stripe_width}]
 
 # The rows beside the column macros are short stubs that no strap of the

@@ -8,4 +8,6 @@ foreach lef $macro_lefs {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+# Cells and macros, without the supply straps that would hide them
+save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $::env(IMAGE_FILE)

@@ -13,9 +13,11 @@ set macro_masters {
 }
 set macro_lefs {}
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $macro_masters {
   lappend macro_lefs $sram_dir/lef/$master.lef
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 set site CoreSite
 
@@ -24,11 +26,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 
 # Floorplan: core size
 # The core is sized for the final layout. Clock tree, repair, macro hold cells and
-# spares add about 20% to the synthesized area once the flops have their scan twins.
+# spares added 10% to the synthesized area with scan twins in the first routed run
+# (0.832 mm2 from 0.755 mm2), so the core is sized for that growth.
 set target_utilization 0.52
 # Placed layouts read between these, before the tree and hold repair grow them
 set utilization_range {0.42 0.52}
-set final_cell_growth 1.20
+set final_cell_growth 1.10
 set aspect_ratio 1.30
 # Die margins stay on the site, row and track grids.
 set core_space_x 10.08
@@ -79,7 +82,9 @@ set m5_macro_stripe_pitch 20.16
 set tm1_strap_width 6.0
 set tm1_strap_spacing 6.0
 set tm1_edge_width 2.0
-set tm1_pairs_per_feed 6
+# Strap pairs stand about 57 um apart, because most of the drop is along the
+# Metal1 rails between them.
+set tm1_pairs_per_feed 12
 set feed_fractions {0.1666667 0.5 0.8333333}
 set supply_pin_length 10.0
 set via_stack_columns 4
@@ -105,3 +110,55 @@ set scan_band_height 60.0
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0.05
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock nets too, so no cluster is larger.
+set cts_cluster_size 8
+set cts_max_skew 0.30
+set root_gate_pattern {^u_cg_[a-z_]+[./]u_cell$}
+set enable_register_pattern {^u_resolver[./]u_engine[./]enable_}
+set macro_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
+set macro_clock_lead 0.15
+set macro_clock_slew 0.12
+set macro_tap_buffer sg13g2_buf_8
+set macro_tap_inverter sg13g2_inv_8
+set bus_clock_delay_buffer sg13g2_buf_2
+
+# Hold repair
+# Sign-off's extraction reads hold at the fast corner up to 0.07 ns below the
+# flow's, so every end is padded to 0.1 ns, here and again at global route.
+set hold_margin 0.1
+set hold_blocked_cells {sg13g2_buf_* sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set macro_groups {
+  capture {^u_capture_ram_[0-3][./]}
+  residual {^u_residual_ram[./]}
+  estimate {^u_estimate_ram_[0-3][./]}
+  preamble {^u_preamble_ram[./]}
+}
+
+# Spare cells, in clusters on a grid over the core
+set spare_pitch 190.0
+set spare_reach 150.0
+set spare_aim 145.0
+set spare_cells {
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  inv sg13g2_inv_1 2
+  buf sg13g2_buf_1 1
+  flop sg13g2_dfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+
+# Decap, at least this share of the standard-cell area
+set decap_share 0.042
+set decap_minimum 0.04
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+
+# Routing
+# Global routing keeps room on the lower layers, where the pins and the Metal1
+# rails crowd the tracks.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
