@@ -1,0 +1,168 @@
+=======================
+Our own sign-off checks
+=======================
+
+The sign-off command judges most of what ``ircr`` must meet: timing in every mode, the bench on RTL and
+netlists, equivalence, crossings, the grid, IR drop, DRC and LVS. A few of the specification's targets lie
+outside what it measures, and a short script of our own holds the final layout to each of them. Every check
+prints what it read and measured, closes with a line ``NAME: N passed, N failed`` and exits non-zero on a miss.
+A check that cannot run fails as well: a missing layout, netlist or dump, a build that breaks, a report it cannot
+read or a simulation that ends without a verdict.
+
+``make own-checks`` runs all of them on ``build/ircr/final.odb``, ``final.def`` and ``final.v`` (``FINAL_DB``,
+``FINAL_DEF`` and ``FINAL_NETLIST`` on the command line point them elsewhere), carries on past a failure and ends
+with a count of the checks passed and failed. It never builds the layout itself, so a missing one fails the checks
+that need it. Each check also has a target of its own. Output goes to ``build/own_checks/``, and every step runs
+on four threads.
+
+=============================  ===================  =================================================  ===============
+target                         limit                script                                             make target
+=============================  ===================  =================================================  ===============
+skew over clk and aclk         0.6 ns at each       ``scripts/check_skew.tcl``                         own-skew
+                               corner
+idle standard-cell power       15% of full load     ``scripts/check_idle_power.sh`` and ``.tcl``       own-power
+decap                          4% of cell area      ``scripts/check_decap.tcl``                        own-decap
+spare cells                    about 1.5%, 150 um   ``scripts/check_spares.tcl``                       own-spares
+utilization                    52%                  ``scripts/check_utilization.py``                   own-utilization
+scan shift                     every chain          ``scripts/check_scan.sh``, ``scan_chains.py``      own-scan
+control outputs after reset    never unknown        ``scripts/check_reset_x.sh``                       own-reset
+=============================  ===================  =================================================  ===============
+
+The layout checks run as Tcl in the layout tool and read its database. The utilization check runs in OpenROAD's
+Python on the DEF. The scan and power checks simulate the final netlist in Verilator with cell models that Yosys
+reads from the typical Liberty (``make`` writes them to ``build/own_checks/cells/``), the kit's SRAM models with
+``FUNCTIONAL`` defined, and our own model of the clock gate ``sg13g2_slgcp_1`` (``scripts/sg13g2_slgcp_1.v``),
+which the Liberty describes only as a clock-gating cell. The reset check runs in the four-state simulator through
+its hook in ``tools/``.
+
+Clock skew
+==========
+
+We read the layout at one corner a session, the slow one (standard cells at 1.08 V and 125 C) and the fast one
+(1.32 V and -40 C, the SRAMs at -55 C), with the functional constraints and propagated clocks. The sinks are the
+clock pins of every edge-triggered register that ``clk`` or ``aclk`` reaches, together with every clock pin of the
+ten SRAMs (``A_CLK``, ``B_CLK`` and their BIST clocks, 22 pins). The BIST clock pins have no timing check of their
+own, so the timer does not count them as registers, and the script adds them by name. The skew is the spread of
+the latest rising arrival over all sinks of both clocks together, and it must not exceed 0.6 ns at either corner.
+
+Derates are taken off for this, because skew is a property of the tree and the 5% OCV is margined in the timing
+sign-off. On a routed layout the parasitics are extracted from the wires with the kit's nominal extraction rules at
+both corners, so the slow and fast RC corners that the timing sign-off uses are not applied here. On a layout that
+is not yet routed they are estimated from placement, and the script says so. Every SRAM clock pin must lie on a
+net and have an arrival, and a sink without an arrival fails the check.
+
+Idle power
+==========
+
+The testbench's ``workload`` run prints the full-load window (``FIGURE peak_from_ns`` to ``peak_to_ns``, four lanes
+correlating while another buffer fills) and the idle window (``idle_from_ns`` to ``idle_to_ns``, every buffer
+free and no traffic). The bench itself writes no files, so ``scripts/ircr_trace_tb.sv`` is a top of its own that
+instantiates ``ircr_tb`` and dumps the block's nets to a VCD file over a window named by plusargs.
+
+``check_idle_power.sh`` builds the testbench on the final netlist, runs ``workload`` once (it must pass, and its
+windows are read from its log), and runs it twice more with a dump of each window. Nets whose names start with an
+underscore are dumped too, as most of the netlist's are. ``check_idle_power.tcl`` then reads each dump onto the
+layout (``read_vcd -nets`` under the scope ``ircr_trace_tb/bench/dut``), so that each net's activity reaches every
+pin on it, and takes the power at the typical corner (1.20 V, 25 C) with the clocks propagated and the same
+parasitics as the skew check. Standard-cell power is the total without the macros and pads. The idle figure must
+be at most 15% of the full-load figure, and each dump must annotate at least 95% of the pins.
+
+Only the standard cells are compared, as the target asks. The SRAMs draw almost nothing while idle, so the
+comparison with the macros included would read lower. Glitches are not counted, because the simulation has no
+delays.
+
+Decap
+=====
+
+Decap is the area of the ``sg13g2_decap_*`` cells. Standard-cell area is counted as utilization counts it, without
+fill and decap, and decap must be at least 4% of it.
+
+Spare cells
+===========
+
+Spares are found by name (an instance name that starts with ``spare`` or has it after a dot or underscore). The
+tie cells that hold their inputs carry the same name but are not spares. A spare whose centre lies within 20 um of
+another belongs to its cluster, and a cluster stands at the mean of its cells' centres.
+
+The check asks four things:
+
+* Spares are 1.2% to 1.8% of the instances without fill and decap, which is how we read "about 1.5%".
+* Every input of every spare sits on a net driven by a tie cell or on a supply, and no spare output drives
+  anything.
+* Every spare is placed.
+* Every point of the core, macros included, on a 10 um grid from corner to corner, lies within 150 um of a
+  cluster's centre, measured in a straight line.
+
+With ``SPARE_MAP`` set, the script writes one line a cluster (centre and cell count), and ``make own-spares`` leaves
+this map in ``build/own_checks/spare_map.txt``. A spare used by an ECO drives logic, so after one the check fails
+until the map and this rule are brought up to date.
+
+Utilization
+===========
+
+The floorplan check (``scripts/check_floorplan.py``) already counts utilization as the floorplan defines it:
+standard cells without fill and decap, plus macros, over the core. ``check_utilization.py`` calls that same
+function on the final DEF and holds the figure within two points of the floorplan's target of 52%
+(``target_utilization`` in ``flow/settings.tcl``), so 50% to 54%. Above that band the router runs short of room,
+and below it the core is larger than the design needs.
+
+Scan shift
+==========
+
+``scan_chains.py`` traces the eight chains in the netlist written when they were stitched
+(``3_2_scan_stitch.v``), from ``scan_in[i]`` through each flop's ``SCD`` and ``Q`` to ``scan_out[i]``, across
+buffers, delay cells and inverters. It fails where a chain forks, loops or stops, or where a scan flop is on no
+chain, and writes the chains with their order and inversions for the testbench.
+
+``scripts/ircr_scan_tb.sv`` then simulates the final netlist in shift mode (``scan_en`` and ``test_mode`` high,
+both resets released at their ports, ``clk`` and ``aclk`` together at 25 MHz). It first flushes zeros and times a
+single one through every chain, which must take exactly the chain's length. It then shifts a random pattern of
+twice the longest chain through all eight at once and compares ``scan_out`` with the pattern, delayed by the length
+and inverted where the chain inverts. When every chain is full it also reads each flop's output by name and
+compares it with the bit that its place in the chain should hold. A chain passes when all three agree.
+
+Reading the flops is what catches two flops that have changed places, since such a chain keeps its length and
+passes a pattern through unchanged. Taking the chains from the stitched netlist means that a reordering after
+stitching fails as well, which is what we want as long as no later step reorders the chains.
+
+Control outputs after reset
+===========================
+
+``scripts/ircr_reset_x_tb.sv`` runs the RTL from an unknown start in the four-state simulator. It holds each reset
+for exactly its minimum length (4 ``clk`` cycles, 4 ``aclk`` cycles, one ``tck`` period) with the other inputs
+idle, then makes one register write and one read and moves the TAP out of Test-Logic-Reset and back. From the
+release of each output's own reset on, it samples ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_bresp``, ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rresp``, ``s_axil_rvalid`` and ``irq`` at every
+falling ``clk`` edge and ``tdo`` at every rising ``tck`` edge, and none may be unknown. The write and the read must
+also be answered, so that the responses are seen switching. ``s_axil_rdata`` and ``scan_out`` are data and are not
+judged. The run is short (about 0.7 us) and covers the RTL only, not the netlist.
+
+Tests of the checks
+===================
+
+``make own-checks-bad`` runs ``tests/test_own_checks.py``, which feeds each check a damaged copy of its input. A
+test passes when the check fails on the damaged copy with a line that the undamaged input does not give.
+
+================  ===========================================================================================
+check             damage
+================  ===========================================================================================
+skew              four delay cells in front of one register's clock pin (``tests/damage_layout.tcl``)
+decap             every decap cell removed
+spares, reach     the spares in the west half of the core removed
+spares, tie-offs  one spare input cut from its tie cell
+utilization       every standard cell listed twice in the DEF
+power             the idle dump replaced by the full-load dump (reads the dumps that ``own-power`` leaves)
+scan              flops 10 and 20 of chain 0 change places, with the chain's length kept
+                  (``tests/damage_netlist.py``)
+reset             the reset of ``s_axil_bvalid`` taken out of a copy of ``rtl/ircr_axil.v``
+================  ===========================================================================================
+
+Limits of these checks
+======================
+
+* Skew is measured in the functional mode only, on nominal extracted parasitics, without derates.
+* Power is taken without glitches and from a zero-delay simulation of the netlist. Both windows come from one
+  workload run, and the figures hold for that run's traffic alone.
+* The spare reach is a straight-line distance to a cluster's centre, not a routed one.
+* The scan check shifts only. Capture is left to a fault simulator, which the project does not have.
+* The reset check runs on the RTL, so X pessimism or optimism of the netlist's cells is not covered.

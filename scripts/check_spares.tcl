@@ -1,0 +1,180 @@
+# Spare cells of the layout: share, tie-offs and reach from every point of the core
+source [file join [file dirname [info script]] check_count.tcl]
+
+read_layout spares
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Spares are found by name. Those closer than cluster_reach to another spare
+# belong to its cluster.
+set spare_pattern {(?i)(^|[._])spare}
+set cluster_reach 20.0
+set grid_step 10.0
+set reach_limit 150.0
+set share_range {0.012 0.018}
+
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc tie_driven {net} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return 1
+  }
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  return [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]
+}
+
+# Spares and the instances they are counted against. A tie cell named as a
+# spare only holds the others' inputs, so it is not one.
+set spares {}
+set instances 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} {
+    continue
+  }
+  incr instances
+  if {[regexp $spare_pattern [$inst getName]] && ![string match sg13g2_tie* $master]} {
+    lappend spares $inst
+  }
+}
+set share [expr {double([llength $spares]) / max(1, $instances)}]
+puts [format "spares %d of %d instances without fill and decap: %.2f%% (%.1f%% to %.1f%%)" [llength $spares] \
+  $instances [expr {100 * $share}] [expr {100 * [lindex $share_range 0]}] [expr {100 * [lindex $share_range 1]}]]
+expect [expr {$share >= [lindex $share_range 0] && $share <= [lindex $share_range 1]}] \
+  [format "spare share %.2f%% lies outside %.1f%% to %.1f%%" [expr {100 * $share}] \
+  [expr {100 * [lindex $share_range 0]}] [expr {100 * [lindex $share_range 1]}]]
+
+# Tie-offs: every input on a tie cell or a supply, and no output in use
+set untied {}
+set used {}
+set unplaced {}
+set masters [dict create]
+foreach inst $spares {
+  dict incr masters [[$inst getMaster] getName]
+  if {![$inst isPlaced]} {
+    lappend unplaced [$inst getName]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || ![tie_driven $net]} {
+        lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        lappend used "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+puts "spare cells by kind: $masters"
+expect [expr {[llength $spares] > 0}] "no instance is named as a spare"
+expect [expr {[llength $untied] == 0}] "[llength $untied] spare inputs not tied off, such as [lrange $untied 0 2]"
+expect [expr {[llength $used] == 0}] "[llength $used] spare outputs drive logic, such as [lrange $used 0 2]"
+expect [expr {[llength $unplaced] == 0}] "[llength $unplaced] spares are not placed, such as [lrange $unplaced 0 2]"
+
+# Clusters, joined by nearness
+set points [lmap inst $spares {centre $inst}]
+set count [llength $points]
+set parent {}
+for {set i 0} {$i < $count} {incr i} {
+  lappend parent $i
+}
+proc root {i} {
+  global parent
+  while {[lindex $parent $i] != $i} {
+    set i [lindex $parent $i]
+  }
+  return $i
+}
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $points $i] xi yi
+  for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+    lassign [lindex $points $j] xj yj
+    if {abs($xi - $xj) <= $cluster_reach && abs($yi - $yj) <= $cluster_reach
+        && hypot($xi - $xj, $yi - $yj) <= $cluster_reach} {
+      lset parent [root $i] [root $j]
+    }
+  }
+}
+set members [dict create]
+for {set i 0} {$i < $count} {incr i} {
+  dict lappend members [root $i] $i
+}
+set clusters {}
+dict for {key list} $members {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach i $list {
+    lassign [lindex $points $i] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lappend clusters [list [expr {$sum_x / [llength $list]}] [expr {$sum_y / [llength $list]}] [llength $list]]
+}
+set sizes [lmap cluster $clusters {lindex $cluster 2}]
+if {[llength $clusters] > 0} {
+  puts [format "clusters %d, %d to %d cells each" [llength $clusters] [tcl::mathfunc::min {*}$sizes] \
+    [tcl::mathfunc::max {*}$sizes]]
+}
+
+# Spare map, one cluster a line
+if {[info exists ::env(SPARE_MAP)]} {
+  set map [open $::env(SPARE_MAP) w]
+  puts $map "# Spare-cell clusters of $::env(LAYOUT_DB), written by scripts/check_spares.tcl: x y (um), cells"
+  foreach cluster [lsort -real -index 1 [lsort -real -index 0 $clusters]] {
+    puts $map [format "%9.1f %9.1f %3d" {*}$cluster]
+  }
+  close $map
+}
+
+# Reach from every grid point of the core, macros included
+set core [$block getCoreArea]
+set x0 [expr {double([$core xMin]) / $dbu}]
+set y0 [expr {double([$core yMin]) / $dbu}]
+set x1 [expr {double([$core xMax]) / $dbu}]
+set y1 [expr {double([$core yMax]) / $dbu}]
+set worst -1.0
+set worst_at {}
+set beyond 0
+set total 0
+set columns [expr {int(ceil(($x1 - $x0) / $grid_step))}]
+set rows [expr {int(ceil(($y1 - $y0) / $grid_step))}]
+for {set column 0} {$column <= $columns} {incr column} {
+  set x [expr {min($x0 + $column * $grid_step, $x1)}]
+  for {set row 0} {$row <= $rows} {incr row} {
+    set y [expr {min($y0 + $row * $grid_step, $y1)}]
+    set nearest 1e9
+    foreach cluster $clusters {
+      lassign $cluster cx cy
+      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    incr total
+    if {$nearest > $reach_limit} {
+      incr beyond
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_at [list $x $y]
+    }
+  }
+}
+puts [format "reach: %d core points on a %.0f um grid, farthest %.1f um from a cluster at (%.1f, %.1f), %d beyond %.0f um" \
+  $total $grid_step $worst {*}$worst_at $beyond $reach_limit]
+expect [expr {$worst <= $reach_limit}] [format "%d core points lie beyond %.0f um of a cluster, the farthest %.1f um at (%.1f, %.1f)" \
+  $beyond $reach_limit $worst {*}$worst_at]
+
+finish_check spares
