@@ -81,12 +81,6 @@ reason = "core and bus resets, asserted and released through two-flop synchroniz
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "test_mode hands both resets straight to the registers, and the tester holds them steady while it shifts"
-
-[[crossing]]
-scheme = "other"
 from = ["trst_n"]
 reason = "TAP reset, asynchronous as IEEE 1149.1 asks. From Test-Logic-Reset the controller can move only to Run-Test/Idle, one state bit away, so a release near a tck edge leaves no illegal state"
 
