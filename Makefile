@@ -30,7 +30,7 @@ SETTINGS = flow/settings.tcl
 SCAN_SCRIPTS = flow/clock_domain.tcl $(SETTINGS)
 
 .PHONY: all synth floorplan pdn place cts hold finish route final ci-place picture check-floorplan check-floorplan-bad clean-layout FORCE \
-  test test-fourstate model-check model-rebuilt equivalence early signoff-function ci
+  test test-fourstate model-check model-rebuilt equivalence early signoff-function signoff ci
 all: place
 
 # Content stamps
@@ -209,11 +209,22 @@ early: $(BUILD)/3_2_scan_stitch.odb
 	signoff run signoff/ircr.toml --early $(BUILD)/3_2_scan_stitch.def --out build/signoff-early -j $(THREADS)
 
 signoff-function:
-	signoff run signoff/ircr.toml --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
+	signoff run signoff/ircr.toml --only lock,design,bench,mutants,coverage --out build/signoff-function -j $(THREADS)
+
+# Full sign-off from a clean build: the layout to the filled GDS and hand-off views, the sign-off command,
+# then our own checks; every part runs, and any failure fails the target
+signoff:
+	$(MAKE) --no-print-directory final fill handoff
+	@status=0; \
+	signoff run signoff/ircr.toml --out build/signoff/ircr -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad || status=1; \
+	$(MAKE) --no-print-directory check-tm2 check-tm2-bad || status=1; \
+	exit $$status
 
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS = model-check model-rebuilt signoff-function ci-place check-floorplan-bad equivalence early
+CI_STEPS = model-check model-rebuilt signoff-function ci-place check-floorplan-bad check-tm2-bad equivalence early
 
 ci:
 	@passed=0; failed=0; \
