@@ -57,7 +57,7 @@ First round
      - After power-up every gate is closed and the TAP's start never reaches a synchronizer behind the BIST gate.
      - high
      - TAP-to-``clk`` synchronizers on the always-on branch.
-     - bench run ``bist`` from a fully idle block; BIST on the final netlist (first full pass, not run yet)
+     - bench run ``bist`` from a fully idle block, also on the final netlist in sign-off's gate simulation (run s2)
    * - R7
      - ``aresetn`` asserted just before a ``clk`` edge changes crossing registers inside the other domain's
        setup window.
@@ -69,35 +69,36 @@ First round
      - medium
      - No inferred gates; every gate is the wrapper around ``sg13g2_slgcp_1`` with its test input on
        ``test_mode``.
-     - synthesis script (no clock-gate inference); scan shift simulation (first full pass, not run yet)
+     - synthesis script (no clock-gate inference); scan shift simulation through all eight chains on the final
+       netlist (run s2)
    * - R9
      - Enable registers near the root arrive 1.1 to 1.5 ns before the gated leaves, breaking skew and engine
        hold.
      - high
      - Balanced enable registers beside their gates, set a cycle early with no logic after them.
-     - skew script and enable-path slack after the first clock tree (not run yet)
+     - skew script (0.269 ns over every sink, run s2) and enable-path slack of 5.8 ns or more (run r1)
    * - R10
      - SRAM input hold is 0.94 to 1.0 ns at the slow corner, needing one delay cell per pin, not budgeted.
      - medium
      - 1.1 ns hold budget, SRAM clock tapped 0.15 ns early, grouped BM pins, 140 um channels.
-     - hold at both corners after the first clock tree, delay cells per channel in the run record (not run yet)
+     - hold at both corners in sign-off (+0.071 ns, run s2); 1,141 delay cells on macro inputs (run r1)
    * - R11
      - A core sized at 52% from the first placement ends at 57 to 58% after the tree and repair.
      - medium
      - Core sized for the final area from the synthesized area (about 2015 x 1550 um once synthesis showed
        0.68 mm2 of cells), about 48% at first placement.
-     - utilization in the floorplan check at placement; on the routed first full pass (not run yet)
+     - utilization script on the routed layout (51.98%, run s2); run r1 records the first core's 49.5%
    * - R12
      - Points behind die-edge macros lie 231 to 240 um from the nearest row, beyond the 150 um spare reach.
      - medium
      - 30 um row strips along macro backs and die-facing edges; clusters at a pitch of at most 190 um.
-     - floorplan check (row strips); spare-cell distance script (first full pass, not run yet)
+     - floorplan check (row strips); spare-cell distance script (144.4 um at most, run s2)
    * - R13
      - The ``aclk`` tree arrives 0.8 to 1.1 ns before the ``clk`` leaves, so ``aclk`` to ``clk`` hold misses.
      - medium
      - ``aclk`` tree built to the ``clk`` leaf latency; skew measured over both clocks; window writes
        registered in ``clk``.
-     - skew and inter-clock hold after the first clock tree (not run yet)
+     - skew script over both clocks and sign-off hold between them (run s2)
    * - R14
      - With the residual beside the capture column, 65 of its pins faced the column's back.
      - medium
@@ -135,7 +136,7 @@ Second round
      - medium
      - A pin-to-pin skew budget of 0.10 ns in the integration notes, added to the uncertainty of every path
        between the two clocks.
-     - the constraints' inter-clock uncertainty, timed at sign-off (first full pass, not run yet)
+     - the constraints' inter-clock uncertainty, timed in sign-off's slack check (run s2)
    * - S4
      - A zone arrives while software is still writing the preamble after reset or BIST; the engine resolves it
        with a half-loaded table and reports false modems.
@@ -148,4 +149,4 @@ Second round
      - medium
      - Three 60 um TopMetal2 corridors kept free of fill and left open in the LEF, recorded in the integration
        notes.
-     - fill and LEF of the first full pass (not built yet)
+     - fill script and hand-off LEF; TopMetal2 spacing script on the filled GDS (run s2)

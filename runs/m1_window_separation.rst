@@ -1,6 +1,6 @@
-===================================
+====================================
 m1: window separation from the model
-===================================
+====================================
 
 ``python3 model/separation.py`` at commit 8f84a26 (77 s on two processes) placed two modems, gains 1000 and 700,
 at each separation from 1 to 63 hypotheses, six random placements each, and resolved them with every estimator

@@ -49,6 +49,7 @@ With those fixes the core is 1968.00 x 1515.78 um (1.30:1) in a die of 1988.16 x
 no marker, there are no antenna violations after detailed routing, and global routing has no overflow (22.9% of
 capacity used). The figures of this layout are in the README, from the sign-off run that followed (run s2).
 
-Delay cells (``sg13g2_dlygate4sd3_1``) on the macro inputs: 360 on the capture RAMs, 271 on the residual, 340 on
-the estimate RAMs and 151 on the preamble table, 1,122 in all, within the 1,000 to 1,800 that the plan budgeted
-(R10). The SRAM clock pins lead the mean register leaf by 0.13 ns against the planned 0.15 ns.
+Delay cells (``sg13g2_dlygate4sd3_1``) on the macro inputs in the second run: 351 on the capture RAMs, 269 on the
+residual, 376 on the estimate RAMs and 145 on the preamble table, 1,141 in all, within the 1,000 to 1,800 that
+the plan budgeted (R10), and 216 more on register paths. The SRAM clock pins lead the mean register leaf by
+0.11 ns at the slow corner (1.318 against 1.430 ns) against the planned 0.15 ns; 0.13 ns in the first run.

@@ -69,3 +69,23 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - n/a
      - ``b2_mutants.rst``
+   * - r1
+     - before 0701fe5
+     - routed, first run (its faults fixed in 0701fe5)
+     - +1.302
+     - 0
+     - +0.095
+     - 0
+     - 3,312
+     - 1.550
+     - ``r1_first_routed.rst``
+   * - s2
+     - 8fc22c4
+     - routed, filled, full sign-off passed
+     - +1.181
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1.551
+     - ``s2_full_signoff.rst``

@@ -1,6 +1,6 @@
-=====================================
+======================================
 s1: first synthesis and the lane count
-=====================================
+======================================
 
 The first full-size synthesis ran ``tools/synth.tcl`` at commit a4b3c41 on the whole RTL at the slow corner, once
 with ``LANES`` = 4 and once with 5. The plan expected about 31,000 placed cells at four lanes.
