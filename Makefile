@@ -329,7 +329,8 @@ TM2_CORRIDOR_CLEARANCE = 5
 TM2_CORRIDOR_FRACTIONS := $(shell sed -n 's/^set feed_fractions {\(.*\)}$$/\1/p' $(SETTINGS))
 CORRIDORS = --corridor-fractions $(TM2_CORRIDOR_FRACTIONS) --corridor-width $(TM2_CORRIDOR_WIDTH)
 HANDOFF_VIEWS = $(HANDOFF)/ircr.gds $(HANDOFF)/ircr.lef $(HANDOFF)/ircr.v $(HANDOFF)/ircr.spef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ircr_$(corner).lib) $(addprefix $(HANDOFF)/,$(HANDOFF_SDC))
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ircr_$(corner).lib) $(addprefix $(HANDOFF)/,$(HANDOFF_SDC)) \
+  $(HANDOFF)/ircr_spare_map.txt
 
 .PHONY: gds fill handoff check-tm2 check-tm2-bad
 gds fill handoff check-tm2: THREADS = 4
@@ -386,6 +387,11 @@ $(HANDOFF)/ircr_%.lib: flow/timing_model.tcl $(GDS_DB) $(HANDOFF)/ircr.spef $(ad
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The spare-cell map that the spares stage writes
+$(HANDOFF)/ircr_spare_map.txt: $(BUILD)/4_3_finish.odb
+	@mkdir -p $(@D)
+	cp $(REPORTS_DIR)/4_3_spare_map.rpt $@
 
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
