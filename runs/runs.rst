@@ -89,3 +89,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.551
      - ``s2_full_signoff.rst``
+   * - s3
+     - 8fc22c4
+     - make signoff from a clean checkout, passed
+     - +1.181
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1.551
+     - ``s3_clean_signoff.rst``

@@ -10,9 +10,9 @@ with ten SRAM macros.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
-The picture is the routed layout of run s2. The sign-off command gave `SIGNOFF PASS` on that layout and our own
-checks passed (run s2, commit 8fc22c4). That run was made on a build kept between stages, not on a `make signoff`
-from a clean checkout, so the design is not yet declared signed off; see "What is done and what is open".
+The picture is the routed layout of run s2. The design is signed off: `make signoff` from a clean checkout of
+commit 8fc22c4 gave `SIGNOFF PASS` and every one of our own checks passed (run s3). Later commits change only
+documents, CI and the hand-off folder's contents.
 
 ## Targets and results
 
@@ -47,14 +47,13 @@ corners. Power is from a run without cell delays, so glitch power is not counted
 Done: the specification (`doc/plan.rst`), the interface specification (`doc/interface.rst`), integration notes,
 the design review table (`doc/design_review.rst`) and our own checks (`doc/checks.rst`); a bit-exact reference
 model with its cases; the full RTL; the testbench; constraints for the three modes; synthesis; the layout flow to
-a routed, filled GDS; the hand-off views; and a full sign-off that passed.
+a routed, filled GDS; the hand-off views; and `make signoff` from a clean checkout, which passed (run s3).
 
 RTL freeze: the RTL has not changed since commit da1b601, and the sign-off run on it asked for no change. The
 outline is frozen at a die of 1988.16 x 1538.46 um and a core of 1968.00 x 1515.78 um.
 
 Open:
 
-- `make signoff` from a clean checkout has been started but its result is not in this commit's figures.
 - Six surviving mutants (`tb/README.rst`): four in the BIST collars, which fault-free SRAM models cannot expose
   from the ports, one power-only clock-gate enable and one test-mode-only gate input.
 - The kit's extra DRC rules were not run: the sign-off command leaves them out on a design of over 10,000 cells.
