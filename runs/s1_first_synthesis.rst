@@ -12,7 +12,7 @@ with ``LANES`` = 4 and once with 5. The plan expected about 31,000 placed cells 
 5          58,514   5,265      1.474           -0.94               +0.23
 =========  =======  =========  ==============  ==================  ================
 
-Area includes the ten macros (0.718 mm2). The worst slack is gatesyn's ``report_checks`` with ideal clocks and
+Area includes the ten macros (0.718 mm2). The worst slack is the synthesis tool's timing report with ideal clocks and
 wires by fan-out; the estimate is its own layout estimate, which includes a clock tree and port buffers.
 
 Lane count
@@ -30,6 +30,6 @@ Slack
 
 The misses in the report are the lanes' multiply stages (``product_*``), the peak squarer and the estimator's
 window mean, all single-cycle multiplies. A trial that split these multiplies over two stages made the report
-worse (-1.22 to -1.53 ns over three seeds) and added 13% of cells, because gatesyn spends any spare time on
+worse (-1.22 to -1.53 ns over three seeds) and added 13% of cells, because synthesis spends any spare time on
 smaller logic until each path just meets its own estimate. Placement with repair met these paths with margin
 (run p1), so the RTL was left as it is.

@@ -35,7 +35,7 @@ Figures come from run s2 at commit 8fc22c4 unless another run is named; `runs/ru
 | spare cells | about 1.5%, every point within 150 um | 1.55%, farthest point 144.4 um | s2 |
 | placed size | about 31,000 cells planned | 59,926 placed cells; the planned size is corrected in the specification (run s1) | s1, s2 |
 | testbench, coverage, mutants | self-checking; 90% lines and branches; 26 of 30 and 14 of 20 | nine runs pass on RTL and both netlists; coverage 98.85% lines, 97.48% branches; mutants 26 of 30 and 18 of 20 | b2, s2 |
-| equivalence | netlists equal to the RTL | equivalent (eqcheck on the stitched netlist, and the sign-off command's `equiv` and `rtl`) | p1, s2 |
+| equivalence | netlists equal to the RTL | equivalent (the equivalence check on the stitched netlist, and the sign-off command's `equiv` and `rtl`) | p1, s2 |
 | BIST on the final netlist | all ten macros pass | the `bist` and `bist_traffic` runs pass on the final netlist from three random starts and all ones | s2 |
 
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
