@@ -191,6 +191,21 @@ def check_utilization(block, settings, check):
                  % (100 * utilization, 100 * float(low), 100 * float(high)))
 
 
+# The core keeps the planned rectangle within 5% of its ratio
+ASPECT_TOLERANCE = 0.05
+
+
+def check_outline(block, settings, check):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    width, height = core.dx() / dbu, core.dy() / dbu
+    aspect = width / height
+    target = float(settings["aspect_ratio"])
+    print("core %.2f x %.2f um, aspect %.3f:1" % (width, height, aspect))
+    check.expect(abs(aspect - target) <= ASPECT_TOLERANCE * target,
+                 "core aspect %.3f:1 is more than %.0f%% from %.2f:1" % (aspect, 100 * ASPECT_TOLERANCE, target))
+
+
 def find_macros(block, settings):
     roles = {}
     for inst in block.getInsts():
@@ -524,7 +539,7 @@ def main():
     block = design.getBlock()
     check = Check()
     macros = find_macros(block, settings)
-    for step in (check_utilization, check_layers):
+    for step in (check_utilization, check_outline, check_layers):
         step(block, settings, check)
     for step in (check_macros, check_pin_edges, check_rows, check_pins):
         step(block, settings, macros, check)

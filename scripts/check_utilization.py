@@ -1,4 +1,4 @@
-"""Utilization of a finished ircr layout against the floorplan's target, as the floorplan check counts it."""
+"""Utilization and core aspect of a finished ircr layout against the floorplan's targets, as the floorplan check counts them."""
 # Run as: openroad -python scripts/check_utilization.py DEF [SETTINGS]
 
 import os
@@ -32,6 +32,7 @@ def main():
     block = design.getBlock()
     check.expect(any(inst.getMaster().isBlock() for inst in block.getInsts()), "the layout holds no macro")
     check_floorplan.check_utilization(block, settings, check)
+    check_floorplan.check_outline(block, settings, check)
     print("utilization: %d passed, %d failed" % (check.passes, len(check.failures)))
     return 1 if check.failures else 0
 

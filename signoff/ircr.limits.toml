@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 placed cells; this is twice that
+# Twice the first planned size of about 31,000 placed cells
 cells = 62000
 
 # 2% per rail at 1.25 times peak power is 1.6% at the peak window
@@ -97,3 +97,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_resolve_cycles"
 max = 40000
+
+# Outline frozen at 52% utilization, about 1.3:1 (die 1988.16 x 1538.46 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3058800

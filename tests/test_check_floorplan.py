@@ -1,4 +1,5 @@
-"""The floorplan check must fail on a placed layout whose residual RAM is turned over."""
+"""The floorplan check must fail on a placed layout whose residual RAM is turned over, and on a core
+that is not the planned rectangle."""
 # Run as: LAYOUT_PYTHON="openroad -python" python3 tests/test_check_floorplan.py DEF SETTINGS
 
 import os
@@ -23,23 +24,39 @@ def main():
         print("the residual RAM is not mirrored in %s, so the test has no layout to damage" % layout_def)
         return 1
 
-    with tempfile.TemporaryDirectory() as folder:
-        path = os.path.join(folder, "damaged.def")
-        with open(path, "w") as handle:
-            handle.write(damaged)
-        result = subprocess.run(command + [checker, path, settings], stdin=subprocess.DEVNULL,
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
-    for line in failures:
-        print(line)
-
-    expected = ["residual is R0, not MX", "face the die edge"]
-    missing = [message for message in expected if not any(message in line for line in failures)]
-    if result.returncode == 0 or missing:
-        print("the check passed a turned residual RAM (exit %d, missing: %s)" % (result.returncode, missing))
+    # A square core: the same layout held to a plan of 1:1
+    plan = open(settings).read()
+    square, ratios = re.subn(r"^set aspect_ratio .*$", "set aspect_ratio 1.00", plan, flags=re.M)
+    if ratios != 1:
+        print("%s sets no aspect_ratio, so the test has no plan to damage" % settings)
         return 1
-    print("1 passed, 0 failed")
-    return 0
+
+    passed = failed = 0
+    with tempfile.TemporaryDirectory() as folder:
+        damaged_def = os.path.join(folder, "damaged.def")
+        with open(damaged_def, "w") as handle:
+            handle.write(damaged)
+        square_settings = os.path.join(folder, "square.tcl")
+        with open(square_settings, "w") as handle:
+            handle.write(square)
+        cases = [
+            ("a turned residual RAM", damaged_def, settings, ["residual is R0, not MX", "face the die edge"]),
+            ("a core off the planned ratio", layout_def, square_settings, ["core aspect"]),
+        ]
+        for name, path, plan_path, expected in cases:
+            result = subprocess.run(command + [checker, path, plan_path], stdin=subprocess.DEVNULL,
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+            for line in failures:
+                print(line)
+            missing = [message for message in expected if not any(message in line for line in failures)]
+            if result.returncode == 0 or missing:
+                print("the check passed %s (exit %d, missing: %s)" % (name, result.returncode, missing))
+                failed += 1
+            else:
+                passed += 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
