@@ -19,6 +19,9 @@ export DESIGN_NAME NETLIST SDC_FILE PLATFORM_DIR SRAM_DIR
 ifdef PLANNED_CELL_AREA
 export PLANNED_CELL_AREA
 endif
+ifdef HOLD_MARGIN
+export HOLD_MARGIN
+endif
 export RESULTS_DIR = $(BUILD)
 export REPORTS_DIR = $(BUILD)/reports
 LOGS = $(BUILD)/logs
@@ -29,7 +32,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 SETTINGS = flow/settings.tcl
 SCAN_SCRIPTS = flow/clock_domain.tcl $(SETTINGS)
 
-.PHONY: all synth floorplan pdn place cts hold finish route final ci-place picture check-floorplan check-floorplan-bad clean-layout FORCE \
+.PHONY: all synth floorplan pdn place cts hold finish route eco final ci-place picture check-floorplan check-floorplan-bad clean-layout FORCE \
   test test-fourstate model-check model-rebuilt equivalence early signoff-function signoff ci
 all: place
 
@@ -117,7 +120,7 @@ cts: $(BUILD)/4_1_cts.odb
 
 # Hold repair
 $(STAMPS)/hold.sha256: flow/hold.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_1_cts.odb FORCE
-	$(call stamp, $(SDC_FILE))
+	$(call stamp, $(SDC_FILE) $(HOLD_MARGIN))
 
 $(BUILD)/4_2_hold.odb: $(STAMPS)/hold.sha256
 	$(call layout_stage, flow/hold.tcl, 4_2_hold)
@@ -127,25 +130,44 @@ hold: $(BUILD)/4_2_hold.odb
 # Spare cells and decap
 $(STAMPS)/decap_spares.sha256: flow/decap_spares.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) \
     $(BUILD)/4_2_hold.odb FORCE
-	$(call stamp, $(SDC_FILE))
+	$(call stamp, $(SDC_FILE) $(HOLD_MARGIN))
 
 $(BUILD)/4_3_finish.odb: $(STAMPS)/decap_spares.sha256
 	$(call layout_stage, flow/decap_spares.tcl, 4_3_finish)
 
 finish: $(BUILD)/4_3_finish.odb
 
-# Global and detailed routing, fill and the final views
-ROUTED = $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
+# Global and detailed routing
+ROUTED = $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb
 
 $(STAMPS)/route.sha256: flow/route.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_3_finish.odb FORCE
-	$(call stamp, $(SDC_FILE))
+	$(call stamp, $(SDC_FILE) $(HOLD_MARGIN))
 
 $(ROUTED) &: $(STAMPS)/route.sha256
 	$(call layout_stage, flow/route.tcl, 5_route)
 
 route: $(BUILD)/5_2_route.odb
 
-final: $(ROUTED) $(BUILD)/final.png
+# Post-route ECO: timed in every mode as sign-off times it, and repaired in
+# place where anything fails; a clean database passes unchanged
+$(STAMPS)/eco.sha256: flow/eco.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_2_route.odb FORCE
+	$(call stamp)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256
+	$(call layout_stage, flow/eco.tcl, 5_3_eco)
+
+eco: $(BUILD)/5_3_eco.odb
+
+# Fill cells and the final views
+FINAL_VIEWS = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
+
+$(STAMPS)/final.sha256: flow/final.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp, $(SDC_FILE))
+
+$(FINAL_VIEWS) &: $(STAMPS)/final.sha256
+	$(call layout_stage, flow/final.tcl, 5_4_final)
+
+final: $(FINAL_VIEWS) $(BUILD)/final.png
 
 $(BUILD)/final.png: flow/picture.tcl $(BUILD)/final.def
 	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=1200 $(PICTURE) flow/picture.tcl 2>&1 \

@@ -1,4 +1,4 @@
-# Global and detailed routing, then fill and the final views
+# Global and detailed routing
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
@@ -65,35 +65,14 @@ set antenna_violations [check_antennas -report_file $reports/5_2_antenna.rpt]
 puts "antenna violations after detailed routing: $antenna_violations"
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 
-# Fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# Final views
-# Fill cells hold no devices, so the netlist leaves them out.
-write_db $::env(RESULTS_DIR)/final.odb
-write_def $::env(RESULTS_DIR)/final.def
-write_verilog -remove_cells $filler_cells $::env(RESULTS_DIR)/final.v
-
 # Reports on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 5_2_route
 
-# Router markers, and those that lie between the supply nets alone
-set markers 0
-set supply_markers 0
-set channel [open $reports/5_2_route_drc.rpt]
-foreach line [split [read $channel] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  } elseif {[regexp {^\s*srcs:\s+net:VDD\s+net:VSS\s*$} $line]} {
-    incr supply_markers
-  }
-}
-close $channel
+# Router markers
+set markers [router_markers $reports/5_2_route_drc.rpt]
 set summary [open $reports/5_2_route_summary.rpt a]
-puts $summary "router markers $markers, of which $supply_markers between VDD and VSS alone"
+puts $summary $markers
 puts $summary "antenna violations $antenna_violations"
 close $summary
-puts "router markers $markers, of which $supply_markers between VDD and VSS alone"
+puts $markers

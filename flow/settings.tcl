@@ -128,6 +128,10 @@ set bus_clock_delay_buffer sg13g2_buf_2
 # Sign-off's extraction reads hold at the fast corner up to 0.07 ns below the
 # flow's, so every end is padded to 0.1 ns, here and again at global route.
 set hold_margin 0.1
+# A trial build may set another pad from the environment
+if {[info exists ::env(HOLD_MARGIN)]} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
 set hold_blocked_cells {sg13g2_buf_* sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set macro_groups {
   capture {^u_capture_ram_[0-3][./]}
@@ -162,3 +166,12 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Post-route ECO
+# The routed database is timed as sign-off times it: every mode, capacitance
+# scaled by 1.12 at the slow corner and 0.88 at the fast one, and 5% OCV.
+set eco_modes {func shift bist}
+set eco_cap_scale {slow 1.12 fast 0.88}
+set eco_ocv 0.05
+set eco_setup_margin 0.02
+set eco_hold_margin 0.02

@@ -159,6 +159,22 @@ proc delay_cell_figures {} {
   return [string trimright $line ,]
 }
 
+# Router markers, and those that lie between the supply nets alone
+proc router_markers {report} {
+  set markers 0
+  set supply_markers 0
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[regexp {^\s*srcs:\s+net:VDD\s+net:VSS\s*$} $line]} {
+      incr supply_markers
+    }
+  }
+  close $channel
+  return "router markers $markers, of which $supply_markers between VDD and VSS alone"
+}
+
 # Reports of a stage into the reports folder, and its summary into the log
 proc report_stage {stage} {
   set reports $::env(REPORTS_DIR)

@@ -1,0 +1,248 @@
+# Post-route ECO on the routed database, timed as sign-off times it
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set eco_dir $results/eco
+file mkdir $eco_dir
+read_db $results/5_2_route.odb
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+
+# Every mode's constraints, with sign-off's on-chip variation
+foreach mode $eco_modes {
+  set_mode $mode
+  read_sdc [file join constraints ircr_$mode.sdc]
+  set_timing_derate -early [expr {1.0 - $eco_ocv}]
+  set_timing_derate -late [expr {1.0 + $eco_ocv}]
+}
+
+# Cut resistances as the technology LEF gives them. The platform's wire values
+# set them far lower, and sign-off extracts with the LEF's.
+set cut_ohms [dict create]
+set layer ""
+set lef [open $tech_lef]
+foreach line [split [read $lef] "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+    set is_cut 0
+  } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set is_cut 1
+  } elseif {$layer ne "" && $is_cut && ![dict exists $cut_ohms $layer] \
+      && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set cut_ohms $layer $ohms
+  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+    set layer ""
+  }
+}
+close $lef
+if {[dict size $cut_ohms] == 0} {
+  error "no cut layer resistance found in $tech_lef"
+}
+
+# Extraction with the kit's rules, and one SPEF per corner with the capacitance
+# scaled as sign-off scales it
+proc extract_corners {tag} {
+  global cut_ohms platform_dir eco_dir eco_cap_scale
+  dict for {name ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set raw $eco_dir/${tag}_nominal.spef
+  write_spef $raw
+  set files [dict create]
+  dict for {corner scale} $eco_cap_scale {
+    set spef $eco_dir/${tag}_$corner.spef
+    set in [open $raw]
+    set out [open $spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit suffix]} {
+        puts $out "*C_UNIT [expr {$unit * $scale}] $suffix"
+        set scaled 1
+        break
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$scaled} {
+      error "$raw has no C_UNIT line to scale"
+    }
+    dict set files $corner $spef
+  }
+  file delete $raw
+  return $files
+}
+
+proc load_corners {files first} {
+  global eco_modes
+  dict for {corner spef} $files {
+    if {$first} {
+      read_spef -name $corner $spef
+    } else {
+      foreach mode $eco_modes {
+        read_spef -corner ${mode}_$corner $spef
+      }
+    }
+  }
+}
+
+# Slack, negative totals and limit counts in every scene
+proc eco_figures {tag} {
+  global eco_modes eco_cap_scale reports
+  set lines {}
+  set misses 0
+  foreach mode $eco_modes {
+    foreach corner [dict keys $eco_cap_scale] {
+      set scene ${mode}_$corner
+      set setup [worst_slack -max -scene $scene]
+      set hold [worst_slack -min -scene $scene]
+      set setup_total [total_negative_slack -max -scene $scene]
+      set hold_total [total_negative_slack -min -scene $scene]
+      lappend lines [format "%-12s setup %7.3f ns (total %8.3f)  hold %7.3f ns (total %8.3f)" \
+        $scene $setup $setup_total $hold $hold_total]
+      if {$setup < 0 || $hold < 0} {
+        incr misses
+      }
+    }
+  }
+  set setup_ends [sta::endpoint_violation_count max]
+  set hold_ends [sta::endpoint_violation_count min]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  lappend lines "failing ends: setup $setup_ends, hold $hold_ends"
+  lappend lines "limits broken: slew $slew, capacitance $capacitance, fanout $fanout"
+  lappend lines [utilization_figure]
+  lappend lines [delay_cell_figures]
+  set text [join $lines "\n"]
+  set channel [open $reports/5_3_eco_$tag.rpt w]
+  puts $channel $text
+  close $channel
+  puts "eco $tag:\n$text"
+
+  report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $reports/5_3_eco_${tag}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/5_3_eco_${tag}_hold.rpt
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 \
+    >> $reports/5_3_eco_${tag}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco_${tag}_limits.rpt
+  return [dict create setup_ends $setup_ends hold_ends $hold_ends \
+    limits [expr {$slew + $capacitance + $fanout}] misses $misses]
+}
+
+# Before
+set files [extract_corners before]
+load_corners $files 1
+foreach mode $eco_modes {
+  foreach corner [dict keys $eco_cap_scale] {
+    set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+    define_scene ${mode}_$corner -mode $mode -liberty $libs -spef $corner
+  }
+}
+set before [eco_figures before]
+
+if {[dict get $before setup_ends] == 0 && [dict get $before hold_ends] == 0 && [dict get $before limits] == 0} {
+  puts "eco: nothing to repair, the routed database is kept unchanged"
+  file copy -force $results/5_2_route.odb $results/5_3_eco.odb
+  exit
+}
+
+# Cells and nets as routed, to find what the repair touches
+set block [ord::get_db_block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Repair in place, on the sign-off parasitics and the global routes of the
+# nets that change
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+global_route -start_incremental
+if {[dict get $before limits] > 0} {
+  repair_design
+}
+if {[dict get $before setup_ends] > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {[dict get $before hold_ends] > 0} {
+  set_dont_use $hold_blocked_cells
+  repair_timing -hold -hold_margin $eco_hold_margin
+  unset_dont_use $hold_blocked_cells
+  set_dont_use $dont_use_cells
+}
+
+# Only new and resized cells move
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+  } else {
+    dict set changed_cells $name 1
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set touched [expr {![dict exists $routed_pins [$net getName]] \
+    || [dict get $routed_pins [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $changed_cells $name] || [lrange [dict get $placed $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+      set touched 1
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted $touched
+}
+puts "eco: [dict size $changed_cells] cells new or resized, $rerouted nets routed again"
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+set antenna_violations [check_antennas -report_file $reports/5_3_eco_antenna.rpt]
+puts "antenna violations after the ECO: $antenna_violations"
+puts [router_markers $reports/5_3_eco_drc.rpt]
+
+# After
+set files [extract_corners after]
+load_corners $files 0
+set after [eco_figures after]
+if {[dict get $after misses] > 0} {
+  puts "eco: [dict get $after misses] scenes still fail, see $reports/5_3_eco_after.rpt"
+}
+write_db $results/5_3_eco.odb
