@@ -12,10 +12,12 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 set ::clock_tree_built 1
 
-# Every mode's constraints, with sign-off's on-chip variation
+# Every mode's constraints, with sign-off's on-chip variation. A trial may
+# give another folder of constraints.
+set constraints_dir [expr {[info exists ::env(ECO_CONSTRAINTS)] ? $::env(ECO_CONSTRAINTS) : "constraints"}]
 foreach mode $eco_modes {
   set_mode $mode
-  read_sdc [file join constraints ircr_$mode.sdc]
+  read_sdc [file join $constraints_dir ircr_$mode.sdc]
   set_timing_derate -early [expr {1.0 - $eco_ocv}]
   set_timing_derate -late [expr {1.0 + $eco_ocv}]
 }
@@ -152,12 +154,8 @@ if {[dict get $before setup_ends] == 0 && [dict get $before hold_ends] == 0 && [
   exit
 }
 
-# Cells and nets as routed, to find what the repair touches
+# Repair rounds, each on the extraction of the one before
 set block [ord::get_db_block]
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -165,84 +163,99 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set routed_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set routed_pins [$net getName] [net_pins $net]
-  }
-}
-
-# Repair in place, on the sign-off parasitics and the global routes of the
-# nets that change
-source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-global_route -start_incremental
-if {[dict get $before limits] > 0} {
-  repair_design
-}
-if {[dict get $before setup_ends] > 0} {
-  repair_timing -setup -setup_margin $eco_setup_margin
-}
-if {[dict get $before hold_ends] > 0} {
-  set_dont_use $hold_blocked_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
-  unset_dont_use $hold_blocked_cells
-  set_dont_use $dont_use_cells
-}
+set figures $before
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # The platform's wire values again, for the estimates of the nets that change
+  source $platform_dir/setRC.tcl
 
-# Only new and resized cells move
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
+  # Cells and nets as routed, to find what the repair touches
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set routed_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set routed_pins [$net getName] [net_pins $net]
     }
-  } else {
-    dict set changed_cells $name 1
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 
-# Wires of every net whose pins changed or moved are routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  # Repair in place, on the sign-off parasitics and the global routes of the
+  # nets that change
+  global_route -start_incremental
+  if {[dict get $figures limits] > 0} {
+    repair_design
   }
-  set touched [expr {![dict exists $routed_pins [$net getName]] \
-    || [dict get $routed_pins [$net getName]] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
+  if {[dict get $figures setup_ends] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[dict get $figures hold_ends] > 0} {
+    set_dont_use $hold_blocked_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    unset_dont_use $hold_blocked_cells
+    set_dont_use $dont_use_cells
+  }
+
+  # Only new and resized cells move
+  set changed_cells [dict create]
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $changed_cells $name] || [lrange [dict get $placed $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
-      set touched 1
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+      }
+    } else {
+      dict set changed_cells $name 1
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-  incr rerouted $touched
+  check_placement -verbose
+
+  # Wires of every net whose pins changed or moved are routed again
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set touched [expr {![dict exists $routed_pins [$net getName]] \
+      || [dict get $routed_pins [$net getName]] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $changed_cells $name] || [lrange [dict get $placed $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+        set touched 1
+      }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted $touched
+  }
+  puts "eco round $round: [dict size $changed_cells] cells new or resized, $rerouted nets routed again"
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $reports/5_3_eco_round${round}_drc.rpt -verbose 1
+  set antenna_violations [check_antennas -report_file $reports/5_3_eco_round${round}_antenna.rpt]
+  puts "antenna violations after ECO round $round: $antenna_violations"
+  puts [router_markers $reports/5_3_eco_round${round}_drc.rpt]
+
+  set files [extract_corners round$round]
+  load_corners $files 0
+  set figures [eco_figures round$round]
+  if {[dict get $figures setup_ends] == 0 && [dict get $figures hold_ends] == 0 && [dict get $figures limits] == 0} {
+    break
+  }
 }
-puts "eco: [dict size $changed_cells] cells new or resized, $rerouted nets routed again"
-global_route -end_incremental
-global_connect
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-set antenna_violations [check_antennas -report_file $reports/5_3_eco_antenna.rpt]
-puts "antenna violations after the ECO: $antenna_violations"
-puts [router_markers $reports/5_3_eco_drc.rpt]
 
 # After
-set files [extract_corners after]
-load_corners $files 0
 set after [eco_figures after]
 if {[dict get $after misses] > 0} {
-  puts "eco: [dict get $after misses] scenes still fail, see $reports/5_3_eco_after.rpt"
+  puts "eco: [dict get $after misses] scenes still fail after $eco_rounds rounds, see $reports/5_3_eco_after.rpt"
 }
 write_db $results/5_3_eco.odb

@@ -125,9 +125,10 @@ set macro_tap_inverter sg13g2_inv_8
 set bus_clock_delay_buffer sg13g2_buf_2
 
 # Hold repair
-# Sign-off's extraction reads hold at the fast corner up to 0.07 ns below the
-# flow's, so every end is padded to 0.1 ns, here and again at global route.
-set hold_margin 0.1
+# Every end is repaired to zero slack here and again at global route, with no
+# pad. The post-route ECO times the routed layout as sign-off does and repairs
+# what is left. A pad of 0.1 ns cost 123 more delay cells for no miss there.
+set hold_margin 0.0
 # A trial build may set another pad from the environment
 if {[info exists ::env(HOLD_MARGIN)]} {
   set hold_margin $::env(HOLD_MARGIN)
@@ -175,3 +176,4 @@ set eco_cap_scale {slow 1.12 fast 0.88}
 set eco_ocv 0.05
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
+set eco_rounds 2

@@ -1,0 +1,107 @@
+=====================================
+e1: post-route ECO and the hold pad
+=====================================
+
+The flow had no stage after detailed routing, and the route stage timed with the platform's wire values, while
+sign-off extracts with the kit's rules and the technology LEF's cut resistances, scales capacitance by 1.12 at
+the slow corner and 0.88 at the fast one, and applies 5% OCV in every mode. Until now the gap was bridged by
+padding every hold end to 0.1 ns, after the clock tree and again at global route (run r1).
+
+The ECO stage
+=============
+
+``flow/eco.tcl`` runs on ``5_2_route.odb`` and writes ``5_3_eco.odb``, from which ``flow/final.tcl`` places the
+fill cells and writes the final views. It extracts once, writes one SPEF per corner with the capacitance unit
+scaled as sign-off scales it, and times func, shift and bist at both corners in one session. When any end fails
+setup or hold, or any pin breaks a slew, capacitance or fanout limit, it repairs at the cause (``repair_design``
+for limits, ``repair_timing`` for setup and for hold, hold with delay cells only), legalizes only the new and
+resized cells, destroys the wires of every net whose pins changed or moved, and routes them again (incremental
+global route, then detailed route). It then extracts again, and repeats once more if anything still fails. A clean database is copied
+unchanged, and the log says so.
+
+One fault turned up while writing it. The platform's wire values, which the route stage loads before its own
+extraction, set the via resistance to 0.002 ohm, against 20 ohm in the technology LEF. The ECO stage sets every
+cut layer back to the LEF's value before it extracts.
+
+On the layout of run s3 (commit 8fc22c4, hold pad 0.1 ns) the stage read the same fast-corner hold as sign-off
+and a slightly lower slow-corner setup, and found nothing to repair:
+
+==========================  =================  ===============
+figure                      ECO stage          sign-off (s3)
+==========================  =================  ===============
+hold, func, fast            +0.0706 ns         +0.0706 ns
+hold, func, slow            +0.303 ns          +0.306 ns
+setup, func, slow           +1.093 ns          +1.181 ns
+limits broken               0                  0
+==========================  =================  ===============
+
+Its slow-corner setup is 0.09 ns lower than sign-off's on the same endpoint
+(``u_resolver.u_datapath.lanes[0].u_lane.product_qc[28]``). The cause was not found. The stage is the
+more pessimistic of the two there, so it can repair an end that sign-off would pass, never the reverse.
+
+Trials of the hold pad
+======================
+
+Five builds from synthesis differed only in the pad (``HOLD_MARGIN``) given to hold repair after the clock tree
+and at global route. Slack is the ECO stage's reading before any repair, and after its repair where it made one.
+Delay cells are ``sg13g2_dlygate4sd3_1`` on the final layout of each build.
+
+======  ==========================  =========================  ==========  ===========  ==============
+pad     fast hold before ECO (ns)   failing ends before ECO    ECO cells   delay cells  fast hold (ns)
+======  ==========================  =========================  ==========  ===========  ==============
+0.10    +0.071                      0                          none        1,357        +0.071
+0.05    +0.040                      0                          none        1,249        +0.040
+0.00    +0.043                      0                          none        1,234        +0.043
+-0.05   -0.015                      4                          174         1,300        +0.078
+-0.10   -0.088                      55                         410         1,329        +0.042
+======  ==========================  =========================  ==========  ===========  ==============
+
+The pad of -0.10 ns is the run that shows the stage repairing a real miss. Before the ECO the worst hold ends
+were the BIST pins of the macros at the fast corner::
+
+  u_estimate_ram_3.u_macro/A_BIST_REN (RM_IHPSG13_1P_256x32_c2_bm_bist)    0.872    0.785   -0.088 (VIOLATED)
+  u_residual_ram.u_macro/B_BIST_WEN (RM_IHPSG13_2P_512x32_c2_bm_bist)      0.798    0.712   -0.086 (VIOLATED)
+  u_estimate_ram_2.u_macro/A_BIST_REN (RM_IHPSG13_1P_256x32_c2_bm_bist)    0.877    0.798   -0.079 (VIOLATED)
+  u_preamble_ram.u_macro/A_BIST_REN (RM_IHPSG13_1P_64x64_c2_bm_bist)       0.809    0.730   -0.078 (VIOLATED)
+
+55 ends failed hold, with a total of -1.488 ns at the fast corner and -0.245 ns at the slow one. The stage
+inserted 410 delay cells (``repair_timing`` found 115 ends under its 0.02 ns margin), legalized 434 new or
+resized cells, routed 858 nets again with no router marker and no antenna violation, and read after::
+
+  u_capture_ram_2.u_macro/A_DIN[12] (RM_IHPSG13_1P_512x32_c2_bm_bist)      0.991    1.033    0.042 (MET)
+  u_estimate_ram_1.u_macro/A_DIN[1] (RM_IHPSG13_1P_256x32_c2_bm_bist)      0.921    0.965    0.044 (MET)
+
+Setup at the slow corner stayed at +1.093 ns, and no limit was broken before or after.
+
+Decision
+========
+
+A pad of 0 gives the fewest delay cells, 1,234, at the same fast-corner hold slack as the pad of -0.10 ns
+repaired by the ECO (+0.043 against +0.042 ns), and 123 fewer than the pad of 0.10 ns. Repair in the ECO costs
+more cells per end than repair before routing, because it buffers on routed wires and aims at its own margin.
+So hold repair now aims at zero slack after the clock tree and at global route, and the ECO stage stays in the
+flow to repair whatever the routed layout still misses. The sign-off run on that layout is recorded in the table
+of runs.
+
+A tighter trial clock
+=====================
+
+Setup repair was tried on the routed layout of the pad-0 build, timed by the ECO stage with a copy of the
+constraints in which ``clk`` runs at 7.5 ns and ``aclk`` at 15 ns (``ECO_CONSTRAINTS``). The layout itself was
+built at 8.695 ns, so the misses are real ones at the trial clock. The stage needed both of its rounds::
+
+  before   u_resolver.u_datapath.lanes[3].u_lane.product_qc[31]$_DFF_P_/D     8.332    8.437   -0.104 (VIOLATED)
+           u_resolver.u_datapath.u_estimator.mean_low[34]$_DFF_P_/D           8.407    8.499   -0.093 (VIOLATED)
+  round 1  u_resolver.u_datapath.lanes[3].u_lane.product_ic[31]$_DFF_P_/D     8.391    8.395   -0.004 (VIOLATED)
+           u_resolver.u_datapath.lanes[3].u_lane.product_qc[31]$_DFF_P_/D     8.332    8.320    0.012 (MET)
+
+=========  ===============  ==============  ===============  ==============  ===============
+round      setup, slow      TNS (ns)        failing ends     cells resized   nets rerouted
+=========  ===============  ==============  ===============  ==============  ===============
+before     -0.104 ns        -0.740          19               n/a             n/a
+1          -0.004 ns        -0.004          1                38              103
+2          +0.020 ns        0               0                3               8
+=========  ===============  ==============  ===============  ==============  ===============
+
+Hold stayed at +0.043 ns at the fast corner, and each round ended with no router marker and no antenna violation.
+Both rounds took 25 s together at four threads.
