@@ -150,7 +150,7 @@ route: $(BUILD)/5_2_route.odb
 
 # Post-route ECO: timed in every mode as sign-off times it, and repaired in
 # place where anything fails; a clean database passes unchanged
-$(STAMPS)/eco.sha256: flow/eco.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/eco.sha256: flow/eco.tcl flow/extraction.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_2_route.odb FORCE
 	$(call stamp)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256
@@ -350,7 +350,8 @@ TM2_CORRIDOR_WIDTH = 60
 TM2_CORRIDOR_CLEARANCE = 5
 TM2_CORRIDOR_FRACTIONS := $(shell sed -n 's/^set feed_fractions {\(.*\)}$$/\1/p' $(SETTINGS))
 CORRIDORS = --corridor-fractions $(TM2_CORRIDOR_FRACTIONS) --corridor-width $(TM2_CORRIDOR_WIDTH)
-HANDOFF_VIEWS = $(HANDOFF)/ircr.gds $(HANDOFF)/ircr.lef $(HANDOFF)/ircr.v $(HANDOFF)/ircr.spef \
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ircr_$(corner).spef)
+HANDOFF_VIEWS = $(HANDOFF)/ircr.gds $(HANDOFF)/ircr.lef $(HANDOFF)/ircr.v $(HANDOFF_SPEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ircr_$(corner).lib) $(addprefix $(HANDOFF)/,$(HANDOFF_SDC)) \
   $(HANDOFF)/ircr_spare_map.txt
 
@@ -389,7 +390,7 @@ $(HANDOFF)/ircr.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/ircr_abstract.lef $(HANDOFF)/ircr.v $(HANDOFF)/ircr.spef &: flow/handoff.tcl $(GDS_DB)
+$(HANDOFF)/ircr_abstract.lef $(HANDOFF)/ircr.v $(HANDOFF_SPEF) &: flow/handoff.tcl flow/extraction.tcl $(SETTINGS) $(GDS_DB)
 	@mkdir -p $(LOGS) $(HANDOFF)
 	FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
 
@@ -402,7 +403,7 @@ $(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF)/ircr_%.lib: flow/timing_model.tcl $(GDS_DB) $(HANDOFF)/ircr.spef $(addprefix $(MODEL_SDC_DIR)/,$(HANDOFF_SDC))
+$(HANDOFF)/ircr_%.lib: flow/timing_model.tcl $(GDS_DB) $(HANDOFF)/ircr_%.spef $(addprefix $(MODEL_SDC_DIR)/,$(HANDOFF_SDC))
 	CORNER=$* FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) MODEL_SDC=$(MODEL_SDC_DIR)/ircr_func.sdc \
 	  $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
 

@@ -1,6 +1,7 @@
 # Post-route ECO on the routed database, timed as sign-off times it
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -22,62 +23,21 @@ foreach mode $eco_modes {
   set_timing_derate -late [expr {1.0 + $eco_ocv}]
 }
 
-# Cut resistances as the technology LEF gives them. The platform's wire values
-# set them far lower, and sign-off extracts with the LEF's.
-set cut_ohms [dict create]
-set layer ""
-set lef [open $tech_lef]
-foreach line [split [read $lef] "\n"] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer $name
-    set is_cut 0
-  } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set is_cut 1
-  } elseif {$layer ne "" && $is_cut && ![dict exists $cut_ohms $layer] \
-      && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    dict set cut_ohms $layer $ohms
-  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
-    set layer ""
-  }
-}
-close $lef
-if {[dict size $cut_ohms] == 0} {
-  error "no cut layer resistance found in $tech_lef"
-}
-
 # Extraction with the kit's rules, and one SPEF per corner with the capacitance
 # scaled as sign-off scales it
 proc extract_corners {tag} {
-  global cut_ohms platform_dir eco_dir eco_cap_scale
-  dict for {name ohms} $cut_ohms {
-    [[ord::get_db_tech] findLayer $name] setResistance $ohms
-  }
+  global tech_lef platform_dir eco_dir eco_cap_scale
+  set_lef_cut_resistances $tech_lef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set raw $eco_dir/${tag}_nominal.spef
-  write_spef $raw
+  set nominal $eco_dir/${tag}_nominal.spef
+  write_spef $nominal
   set files [dict create]
   dict for {corner scale} $eco_cap_scale {
     set spef $eco_dir/${tag}_$corner.spef
-    set in [open $raw]
-    set out [open $spef w]
-    set scaled 0
-    while {[gets $in line] >= 0} {
-      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit suffix]} {
-        puts $out "*C_UNIT [expr {$unit * $scale}] $suffix"
-        set scaled 1
-        break
-      }
-      puts $out $line
-    }
-    fcopy $in $out
-    close $in
-    close $out
-    if {!$scaled} {
-      error "$raw has no C_UNIT line to scale"
-    }
+    write_scaled_spef $nominal $spef $scale
     dict set files $corner $spef
   }
-  file delete $raw
+  file delete $nominal
   return $files
 }
 

@@ -1,5 +1,6 @@
 # Abstract, LVS netlist and parasitics of the final ircr layout
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 read_db $::env(FINAL_ODB)
 set handoff $::env(HANDOFF_DIR)
@@ -22,6 +23,13 @@ foreach library [[ord::get_db] getLibs] {
 puts "left out of the LVS netlist: $fill_masters"
 write_verilog -include_pwr_gnd -remove_cells $fill_masters $handoff/ircr.v
 
-# Parasitics from the flow's extraction rules, which hold one RC model
+# Parasitics
+# The kit's rules hold one RC model, so the typical file is the nominal
+# extraction and the slow and fast files scale its capacitance as the ECO
+# stage and sign-off do.
+set_lef_cut_resistances $tech_lef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff/ircr.spef
+write_spef $handoff/ircr_typ.spef
+dict for {corner scale} $eco_cap_scale {
+  write_scaled_spef $handoff/ircr_typ.spef $handoff/ircr_$corner.spef $scale
+}

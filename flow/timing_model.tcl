@@ -22,7 +22,7 @@ read_db $::env(FINAL_ODB)
 # A driving cell on the clock ports would be counted into every arc of the view.
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
-read_spef $::env(HANDOFF_DIR)/ircr.spef
+read_spef $::env(HANDOFF_DIR)/ircr_$corner.spef
 
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
