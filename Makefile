@@ -419,6 +419,33 @@ $(HANDOFF)/ircr_spare_map.txt: $(BUILD)/4_3_finish.odb
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
 
+# Fill coupling estimate
+# The GDS's metal fill is drawn into a copy of the final layout as one grounded
+# net, extracted as sign-off extracts, and the worst setup and hold ends are
+# timed with and without it. The extraction runs in OpenROAD, whose result
+# equals sign-off's, and the timing in the layout tool.
+FILL_COUPLING = build/fill_coupling
+.PHONY: fill-coupling
+fill-coupling: THREADS = 4
+fill-coupling: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.def
+	rm -rf $(FILL_COUPLING)/without $(FILL_COUPLING)/with
+	mkdir -p $(FILL_COUPLING)/logs
+	cp $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.def $(FILL_COUPLING)/
+	$(GDS_PYTHON) scripts/fill_shapes.py $(FILL_COUPLING)/final.gds --out $(FILL_COUPLING)/fill_boxes.txt \
+	  2>&1 | tee $(FILL_COUPLING)/logs/fill_shapes.log
+	for state in without with; do \
+	  boxes=none; if [ $$state = with ]; then boxes=$(FILL_COUPLING)/fill_boxes.txt; fi; \
+	  FILL_BOXES=$$boxes FILL_SPEF=$(FILL_COUPLING)/$$state/extracted.spef LAYOUT_DEF=$(FILL_COUPLING)/final.def \
+	    $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/fill_extract.tcl 2>&1 \
+	    | tee $(FILL_COUPLING)/logs/extract_$$state.log || exit 1; \
+	  for corner in slow fast; do \
+	    FILL_CORNER=$$corner FILL_SPEF=$(FILL_COUPLING)/$$state/extracted.spef LAYOUT_DB=$(FILL_COUPLING)/final.odb \
+	      $(LAYOUT) scripts/fill_coupling.tcl 2>&1 | tee $(FILL_COUPLING)/logs/timing_$${state}_$$corner.log || exit 1; \
+	  done; \
+	done
+	$(PYTHON) scripts/fill_compare.py --without $(FILL_COUPLING)/without --with $(FILL_COUPLING)/with \
+	  --out $(FILL_COUPLING)/fill_coupling.txt
+
 # TopMetal2 spacing (TM2.bR) on the filled GDS, and once on drawn faults
 check-tm2: $(BUILD)/final.gds
 	@mkdir -p $(LOGS)
