@@ -33,7 +33,7 @@ SETTINGS = flow/settings.tcl
 SCAN_SCRIPTS = flow/clock_domain.tcl $(SETTINGS)
 
 .PHONY: all synth floorplan pdn place cts hold finish route eco final ci-place picture check-floorplan check-floorplan-bad clean-layout FORCE \
-  test test-fourstate model-check model-rebuilt equivalence early signoff-function signoff ci
+  test test-fourstate test-faults test-faults-survivors model-check model-rebuilt equivalence early signoff-function signoff ci
 all: place
 
 # Content stamps
@@ -208,6 +208,26 @@ test:
 test-fourstate:
 	bash tb/run.sh fourstate build/bench
 
+# BIST against faults injected into the SRAM models, and the clock gates idle and
+# running, on the RTL
+test-faults:
+	bash tb/run_faults.sh rtl build/faults/rtl
+
+# The same testbench on copies of the RTL, each with one survivor of the sign-off's
+# mutant check applied by hand; every copy must fail
+test-faults-survivors:
+	@rm -rf build/faults/survivors
+	@numbers=$$($(PYTHON) tests/bist_survivors.py build/faults/survivors) || exit 1; \
+	caught=0; missed=0; \
+	for number in $$numbers; do \
+	  if RTL_DIR=build/faults/survivors/mutant_$$number/rtl bash tb/run_faults.sh rtl \
+	      build/faults/survivors/bench_$$number > build/faults/survivors/mutant_$$number.log 2>&1; then \
+	    missed=$$((missed + 1)); echo "FAIL  mutant $$number passed every run"; \
+	  else caught=$$((caught + 1)); echo "pass  mutant $$number: $$(tail -n 1 build/faults/survivors/mutant_$$number.log)"; fi; \
+	done; \
+	echo "survivors: $$caught caught, $$missed missed"; \
+	test $$missed -eq 0 && test $$caught -gt 0
+
 # Reference model self-check
 model-check:
 	$(PYTHON) model/test_model.py
@@ -246,7 +266,7 @@ signoff:
 
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS = model-check model-rebuilt signoff-function ci-place check-floorplan-bad check-tm2-bad equivalence early
+CI_STEPS = model-check model-rebuilt test-faults signoff-function ci-place check-floorplan-bad check-tm2-bad equivalence early
 
 ci:
 	@passed=0; failed=0; \
@@ -265,7 +285,7 @@ ci:
 # cannot run. A missing layout fails its check, as these targets never build
 # one. own-checks-bad feeds each check a damaged input, which it must fail.
 OWN = build/own_checks
-OWN_CHECKS = own-skew own-power own-decap own-spares own-utilization own-scan own-reset
+OWN_CHECKS = own-skew own-power own-decap own-spares own-utilization own-scan own-reset own-faults
 FINAL_DB ?= $(BUILD)/final.odb
 FINAL_DEF ?= $(BUILD)/final.def
 FINAL_NETLIST ?= $(BUILD)/final.v
@@ -316,6 +336,10 @@ own-scan: $(CELL_MODELS)
 own-reset:
 	@mkdir -p $(OWN)
 	bash scripts/check_reset_x.sh $(OWN)/reset 2>&1 | tee $(OWN)/reset.log
+
+own-faults: $(CELL_MODELS)
+	@mkdir -p $(OWN)
+	CELLS=$(CELL_MODELS) bash tb/run_faults.sh netlist $(FINAL_NETLIST) $(OWN)/faults 2>&1 | tee $(OWN)/faults.log
 
 # Every check runs even after one fails, and the last line counts them
 own-checks:
