@@ -138,9 +138,14 @@ foreach inst $root_cells {
   $inst setPlacementStatus FIRM
 }
 
-# The enable registers now drive long wires back to the engine
+# The enable registers now drive long wires back to the engine, and their scan
+# enables hang from a branch of the scan_en tree by the engine. Repair sees that
+# branch only with the case analysis on scan_en lifted, as at placement, and
+# before the estimate, which gives a constant net no wire.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Macro clock pins off the tree

@@ -16,8 +16,9 @@ global_connect
 # Slew, load and fanout, scan enable included
 # The functional constraints hold scan_en low by case analysis, and repair leaves
 # a held port's net unbuffered, so the hold is lifted while its tree is built.
-estimate_parasitics -placement
+# It is lifted before the estimate, which gives a constant net no wire.
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 

@@ -54,9 +54,29 @@ proc load_corners {files first} {
   }
 }
 
+# Pins of a limit report whose value is within a margin (percent) of the limit
+proc limits_over {report margin} {
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set kind ""
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> name]} {
+      set kind $name
+    } elseif {$kind ne "" && [regexp {^\S+\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+[0-9.eE+-]+ \((MET|VIOLATED)\)$} $line -> limit value]} {
+      # Fanout is a count, and a net at its limit meets it
+      set bound [expr {$kind eq "fanout" ? $limit : $limit * (1.0 - $margin / 100.0)}]
+      if {$value > $bound} {
+        dict incr counts $kind
+      }
+    }
+  }
+  close $channel
+  return $counts
+}
+
 # Slack, negative totals and limit counts in every scene
 proc eco_figures {tag} {
-  global eco_modes eco_cap_scale reports
+  global eco_modes eco_cap_scale eco_limit_rows eco_limit_margin reports
   set lines {}
   set misses 0
   foreach mode $eco_modes {
@@ -75,11 +95,19 @@ proc eco_figures {tag} {
   }
   set setup_ends [sta::endpoint_violation_count max]
   set hold_ends [sta::endpoint_violation_count min]
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
   lappend lines "failing ends: setup $setup_ends, hold $hold_ends"
-  lappend lines "limits broken: slew $slew, capacitance $capacitance, fanout $fanout"
+
+  # Limits with scan_en switching, since sign-off reads the slew of its tree
+  # too, and with a margin, since sign-off's slews run a few percent higher
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count $eco_limit_rows -digits 4 \
+    > $reports/5_3_eco_${tag}_limits.rpt
+  set_case_analysis 0 [get_ports scan_en]
+  set limits [limits_over $reports/5_3_eco_${tag}_limits.rpt $eco_limit_margin]
+  dict with limits {
+    lappend lines [format "limits within %.0f%%: slew %d, capacitance %d, fanout %d" $eco_limit_margin $slew $capacitance $fanout]
+  }
   lappend lines [utilization_figure]
   lappend lines [delay_cell_figures]
   set text [join $lines "\n"]
@@ -92,9 +120,8 @@ proc eco_figures {tag} {
   report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/5_3_eco_${tag}_hold.rpt
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 \
     >> $reports/5_3_eco_${tag}_hold.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco_${tag}_limits.rpt
   return [dict create setup_ends $setup_ends hold_ends $hold_ends \
-    limits [expr {$slew + $capacitance + $fanout}] misses $misses]
+    limits [tcl::mathop::+ {*}[dict values $limits]] misses $misses]
 }
 
 # Before
@@ -145,7 +172,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # nets that change
   global_route -start_incremental
   if {[dict get $figures limits] > 0} {
-    repair_design
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    set_case_analysis 0 [get_ports scan_en]
   }
   if {[dict get $figures setup_ends] > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin

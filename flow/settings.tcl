@@ -177,3 +177,7 @@ set eco_ocv 0.05
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
 set eco_rounds 2
+# Slew, capacitance and fanout within this many percent of a limit count as
+# misses: on the scan_en tree sign-off read slews 3.5% above this timer's.
+set eco_limit_margin 5
+set eco_limit_rows 200

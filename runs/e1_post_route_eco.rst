@@ -36,8 +36,11 @@ limits broken               0                  0
 ==========================  =================  ===============
 
 Its slow-corner setup is 0.09 ns lower than sign-off's on the same endpoint
-(``u_resolver.u_datapath.lanes[0].u_lane.product_qc[28]``). The cause was not found. The stage is the
-more pessimistic of the two there, so it can repair an end that sign-off would pass, never the reverse.
+(``u_resolver.u_datapath.lanes[0].u_lane.product_qc[28]``). Run f1 found the cause in the extraction: the
+layout tool's extractor gives 2.7% more capacitance than the OpenROAD extractor that sign-off runs with the same
+rules (440.5 against 429.0 pF before scaling), while the layout tool's timer on sign-off's own SPEF reads within
+1 ps of sign-off. The stage is the more pessimistic of the two, so it can repair an end that sign-off would
+pass, never the reverse, and we keep its extraction in the layout tool.
 
 Trials of the hold pad
 ======================
@@ -82,6 +85,36 @@ more cells per end than repair before routing, because it buffers on routed wire
 So hold repair now aims at zero slack after the clock tree and at global route, and the ECO stage stays in the
 flow to repair whatever the routed layout still misses. The sign-off run on that layout is recorded in the table
 of runs.
+
+A slew miss that only sign-off saw
+==================================
+
+The first sign-off run on the pad-0 layout (started with ``--record``, stopped once the fault was clear) failed
+``electrical`` in every mode at the slow corner::
+
+  fail slew/func/slow_1p08V_125C: 8 pins over; worst u_resolver.u_engine.enable_preamble_ram$_DFF_P_/SCE
+       2.57 ns (at most 2.507), u_capture.buffer[1].state[0]$_DFFE_PP_/SCE 2.53 ns (at most 2.507)
+
+All eight pins hang on one net of the ``scan_en`` tree, driven by an ``sg13g2_inv_1`` at (1446, 1249) um. The
+clock-tree stage had moved ``enable_preamble_ram`` beside its root gate at (605, 36) um, so that net now crossed
+1.4 mm of the core with 0.39 pF. Neither the flow nor the first ECO stage saw it. ``scan_en`` is held at 0 by
+case analysis in the functional constraints, and the timer gives a constant net neither a slew check nor, when
+its parasitics are estimated under the hold, any wire. The placement stage already lifted the case analysis
+for its repair, but after the estimate, so the estimate had no wire on these nets either, and the clock-tree
+stage did not lift it at all.
+
+Three changes followed:
+
+* The placement and clock-tree stages lift the case analysis on ``scan_en`` before the estimate and repair the
+  limits with it lifted. The clock-tree stage's repair then buffers the moved registers' branch.
+* The ECO stage counts slew, capacitance and fanout with ``scan_en`` switching, and treats a slew or
+  capacitance within 5% of its limit as a miss. On that net it read 2.484 ns where sign-off read 2.570, 3.5%
+  higher, so a plain count would have passed it.
+* Its repair of limits runs with the same lifted case analysis and the same 5% margin.
+
+On the routed database of that layout the new ECO stage found 8 slews and 4 loads within the margin, resized 39
+cells and inserted 11 buffers, routed 89 nets again with no marker, and left none within the margin. With the
+fixes in the placement and clock-tree stages the rebuilt layout reaches the ECO stage with nothing to repair.
 
 A tighter trial clock
 =====================
