@@ -23,9 +23,13 @@ skew over clk and aclk         0.6 ns at each       ``scripts/check_skew.tcl``  
 idle standard-cell power       15% of full load     ``scripts/check_idle_power.sh`` and ``.tcl``       own-power
 decap                          4% of cell area      ``scripts/check_decap.tcl``                        own-decap
 spare cells                    about 1.5%, 150 um   ``scripts/check_spares.tcl``                       own-spares
-utilization                    52%                  ``scripts/check_utilization.py``                   own-utilization
+utilization and aspect         52%, about 1.3:1     ``scripts/check_utilization.py``                   own-utilization
 scan shift                     every chain          ``scripts/check_scan.sh``, ``scan_chains.py``      own-scan
 control outputs after reset    never unknown        ``scripts/check_reset_x.sh``                       own-reset
+BIST against SRAM faults,      each fault flagged   ``tb/run_faults.sh`` on the fault testbench        own-faults
+clock gates idle               on its macro alone;
+                               gates still when
+                               idle
 =============================  ===================  =================================================  ===============
 
 The layout checks run as Tcl in the layout tool and read its database. The utilization check runs in OpenROAD's
@@ -166,3 +170,20 @@ Limits of these checks
 * The spare reach is a straight-line distance to a cluster's centre, not a routed one.
 * The scan check shifts only. Capture is left to a fault simulator, which the project does not have.
 * The reset check runs on the RTL, so X pessimism or optimism of the netlist's cells is not covered.
+
+BIST against faults and the idle clock gates
+============================================
+
+The fault testbench (``tb/README.rst``) runs on the final netlist with the same cell and SRAM models as the scan
+check. Each of its 14 fault runs breaks one SRAM model and expects the TAP to report a fail for exactly that
+macro, the control run expects every macro to pass, the gating run holds every root gate and macro clock pin
+still while the block is idle and moving while its unit works, and one run with a wrong expectation must end in
+a fail. ``make test-faults`` runs the same on the RTL, in CI.
+
+Fill coupling, an estimate
+==========================
+
+``make fill-coupling`` is not a pass or fail check of a target. It bounds what the metal fill, which the GDS
+alone carries, does to the worst 100 setup ends at the slow corner and the worst 100 hold ends at the fast
+corner, with every fill shape tied to ground (run f1). It stops with an error when the fill is missing from its
+input, and fails when a slack with fill is negative.

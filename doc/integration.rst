@@ -64,3 +64,30 @@ BIST and test
 BIST is run from the TAP as the interface specification describes; the block is out of service meanwhile and
 needs its preamble table reloaded afterwards. Scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``
 with ``scan_en`` and ``test_mode`` high, every clock at 25 MHz from the tester.
+
+Views
+=====
+
+``make handoff`` writes the views into ``build/ircr/handoff/``:
+
+=========================  ==============================================================================
+file                       contents
+=========================  ==============================================================================
+``ircr.gds``               the filled layout, cells and macros streamed from the kit
+``ircr.lef``               abstract with pins, and every routing layer blocked but at the pins; TopMetal2
+                           is open only in the three corridors
+``ircr.v``                 LVS netlist with supply connections, fill cells left out
+``ircr_typ.spef``          parasitics from the kit's extraction rules, which hold one nominal RC model
+``ircr_slow.spef``         the same with every capacitance scaled by 1.12, as sign-off reads the slow corner
+``ircr_fast.spef``         the same scaled by 0.88, for the fast corner
+``ircr_slow.lib``          timing view at the slow corner, from that corner's SPEF in a session of its own
+``ircr_typ.lib``           the same at the typical corner
+``ircr_fast.lib``          the same at the fast corner
+``ircr_*.sdc``             the functional constraints
+``ircr_spare_map.txt``     spare-cell clusters with their cells and places
+=========================  ==============================================================================
+
+The SPEF and the timing views do not include the metal fill, which is drawn into the GDS alone. Run f1 bounds
+its effect with the fill grounded: setup at the slow corner and hold at the fast corner both stay positive.
+The timing views leave out exceptions given with ``-through`` or ``-to``, and the SDC sources the sign-off
+command's helper by its installed path, so the chip team needs that helper or its own port budgets.

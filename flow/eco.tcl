@@ -76,9 +76,10 @@ proc limits_over {report margin} {
 
 # Slack, negative totals and limit counts in every scene
 proc eco_figures {tag} {
-  global eco_modes eco_cap_scale eco_limit_rows eco_limit_margin reports
+  global eco_modes eco_cap_scale eco_limit_rows eco_limit_margin eco_hold_margin reports
   set lines {}
   set misses 0
+  set worst_hold 1e9
   foreach mode $eco_modes {
     foreach corner [dict keys $eco_cap_scale] {
       set scene ${mode}_$corner
@@ -91,11 +92,15 @@ proc eco_figures {tag} {
       if {$setup < 0 || $hold < 0} {
         incr misses
       }
+      set worst_hold [expr {min($worst_hold, $hold)}]
     }
   }
   set setup_ends [sta::endpoint_violation_count max]
   set hold_ends [sta::endpoint_violation_count min]
   lappend lines "failing ends: setup $setup_ends, hold $hold_ends"
+  set hold_low [expr {$worst_hold < $eco_hold_margin}]
+  lappend lines [format "worst hold %.3f ns, %s the %.3f ns that the ECO holds to" $worst_hold \
+    [expr {$hold_low ? "under" : "at or over"}] $eco_hold_margin]
 
   # Limits with scan_en switching, since sign-off reads the slew of its tree
   # too, and with a margin, since sign-off's slews run a few percent higher
@@ -120,7 +125,7 @@ proc eco_figures {tag} {
   report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/5_3_eco_${tag}_hold.rpt
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 \
     >> $reports/5_3_eco_${tag}_hold.rpt
-  return [dict create setup_ends $setup_ends hold_ends $hold_ends \
+  return [dict create setup_ends $setup_ends hold_ends $hold_ends hold_low $hold_low \
     limits [tcl::mathop::+ {*}[dict values $limits]] misses $misses]
 }
 
@@ -135,7 +140,7 @@ foreach mode $eco_modes {
 }
 set before [eco_figures before]
 
-if {[dict get $before setup_ends] == 0 && [dict get $before hold_ends] == 0 && [dict get $before limits] == 0} {
+if {[dict get $before setup_ends] == 0 && ![dict get $before hold_low] && [dict get $before limits] == 0} {
   puts "eco: nothing to repair, the routed database is kept unchanged"
   file copy -force $results/5_2_route.odb $results/5_3_eco.odb
   exit
@@ -180,7 +185,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[dict get $figures setup_ends] > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  if {[dict get $figures hold_ends] > 0} {
+  if {[dict get $figures hold_low]} {
     set_dont_use $hold_blocked_cells
     repair_timing -hold -hold_margin $eco_hold_margin
     unset_dont_use $hold_blocked_cells
@@ -238,7 +243,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set files [extract_corners round$round]
   load_corners $files 0
   set figures [eco_figures round$round]
-  if {[dict get $figures setup_ends] == 0 && [dict get $figures hold_ends] == 0 && [dict get $figures limits] == 0} {
+  if {[dict get $figures setup_ends] == 0 && ![dict get $figures hold_low] && [dict get $figures limits] == 0} {
     break
   }
 }

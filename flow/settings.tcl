@@ -125,10 +125,11 @@ set macro_tap_inverter sg13g2_inv_8
 set bus_clock_delay_buffer sg13g2_buf_2
 
 # Hold repair
-# Every end is repaired to zero slack here and again at global route, with no
-# pad. The post-route ECO times the routed layout as sign-off does and repairs
-# what is left. A pad of 0.1 ns cost 123 more delay cells for no miss there.
-set hold_margin 0.0
+# Every end is padded to 0.1 ns here and again at global route. Sign-off, which
+# sees no metal fill, then reads about 0.07 ns at the fast corner, and grounded
+# fill took up to 0.04 ns of hold (run f1). Without the pad the ECO stage needed
+# more delay cells to reach that slack than the pad costs (run e1).
+set hold_margin 0.1
 # A trial build may set another pad from the environment
 if {[info exists ::env(HOLD_MARGIN)]} {
   set hold_margin $::env(HOLD_MARGIN)
@@ -175,7 +176,9 @@ set eco_modes {func shift bist}
 set eco_cap_scale {slow 1.12 fast 0.88}
 set eco_ocv 0.05
 set eco_setup_margin 0.02
-set eco_hold_margin 0.02
+# Hold is repaired up to this slack, in sign-off's timing, which sees no metal
+# fill: grounded fill took up to 0.040 ns of hold at the fast corner (run f1).
+set eco_hold_margin 0.05
 set eco_rounds 2
 # Slew, capacitance and fanout within this many percent of a limit count as
 # misses: on the scan_en tree sign-off read slews 3.5% above this timer's.

@@ -13,7 +13,8 @@ The ECO stage
 ``flow/eco.tcl`` runs on ``5_2_route.odb`` and writes ``5_3_eco.odb``, from which ``flow/final.tcl`` places the
 fill cells and writes the final views. It extracts once, writes one SPEF per corner with the capacitance unit
 scaled as sign-off scales it, and times func, shift and bist at both corners in one session. When any end fails
-setup or hold, or any pin breaks a slew, capacitance or fanout limit, it repairs at the cause (``repair_design``
+setup, hold is under 0.05 ns anywhere, or a pin comes within 5% of a slew or capacitance limit or over a fanout
+limit (the last two thresholds were added later, see below), it repairs at the cause (``repair_design``
 for limits, ``repair_timing`` for setup and for hold, hold with delay cells only), legalizes only the new and
 resized cells, destroys the wires of every net whose pins changed or moved, and routes them again (incremental
 global route, then detailed route). It then extracts again, and repeats once more if anything still fails. A clean database is copied
@@ -76,15 +77,14 @@ resized cells, routed 858 nets again with no router marker and no antenna violat
 
 Setup at the slow corner stayed at +1.093 ns, and no limit was broken before or after.
 
-Decision
-========
+First decision
+==============
 
-A pad of 0 gives the fewest delay cells, 1,234, at the same fast-corner hold slack as the pad of -0.10 ns
+A pad of 0 gave the fewest delay cells, 1,234, at the same fast-corner hold slack as the pad of -0.10 ns
 repaired by the ECO (+0.043 against +0.042 ns), and 123 fewer than the pad of 0.10 ns. Repair in the ECO costs
 more cells per end than repair before routing, because it buffers on routed wires and aims at its own margin.
-So hold repair now aims at zero slack after the clock tree and at global route, and the ECO stage stays in the
-flow to repair whatever the routed layout still misses. The sign-off run on that layout is recorded in the table
-of runs.
+So hold repair was set to aim at zero slack (commit c87723b). That decision was taken back after the fill
+estimate, below.
 
 A slew miss that only sign-off saw
 ==================================
@@ -138,3 +138,27 @@ before     -0.104 ns        -0.740          19               n/a             n/a
 
 Hold stayed at +0.043 ns at the fast corner, and each round ended with no router marker and no antenna violation.
 Both rounds took 25 s together at four threads.
+
+Second decision: the pad and the fill
+=====================================
+
+The fill estimate of run f1 on the pad-0 layout (after the ``scan_en`` fix) read the fast-corner hold at
++0.029 ns without fill, in an extraction equal to sign-off's, and at -0.011 ns with every fill shape grounded,
+the worst loss being 0.040 ns on an ``aclk`` to ``clk`` path. Grounded fill is an upper bound, but a layout
+whose bound is negative is not one we hand over. Two ways to hold the routed layout at +0.05 ns were tried on
+the current flow:
+
+======================================  ================  ==============  ============
+build                                   fast hold (ns)    delay cells     ECO cells
+======================================  ================  ==============  ============
+pad 0, no ECO repair                    +0.032            1,241           none
+pad 0, ECO holding hold to 0.05 ns      +0.092            1,552           311
+pad 0.10, no ECO repair needed          +0.066            1,435           none
+======================================  ================  ==============  ============
+
+The ECO found 3 ends under 0.05 ns but inserted 311 delay cells, because its repair judges the ends on the
+estimated wires of the nets that it changes and overshoots. The pad of 0.10 ns reaches the slack with 117 fewer
+cells, so the pad is back at 0.10 ns after the clock tree and at global route, and the ECO stage now treats a
+hold slack under 0.05 ns in sign-off's timing as a miss (``eco_hold_margin``), which covers the fill's worst
+loss. The layout of the pad of 0.10 ns reaches the ECO stage at +0.066 ns and passes unchanged. Its sign-off
+and fill figures are in runs s4 and f1.
