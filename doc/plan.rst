@@ -215,9 +215,9 @@ about 1.0 ns, so we budget 1.1 ns. Every driven macro input then needs about one
 1,800 cells over the ten macros, functional and BIST pins together (R10). These are counted in each channel's
 area.
 
-Hold is repaired to zero slack after the clock tree and again on the global routes, with no extra pad. A
-post-route ECO stage then extracts the routed layout as sign-off does, times every mode at both corners, and
-repairs in place whatever still fails (run e1).
+Hold is repaired to 0.1 ns of slack after the clock tree and again on the global routes. A post-route ECO stage
+then extracts the routed layout as sign-off does, times every mode at both corners, and repairs in place any end
+under 0.05 ns of hold, which leaves room for the coupling of the metal fill (runs e1 and f1).
 
 Clocks
 ======
