@@ -99,3 +99,43 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.551
      - ``s3_clean_signoff.rst``
+   * - e1
+     - c87723b
+     - post-route ECO on the routed layout, hold-pad and trial-clock trials
+     - +1.091
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1.549
+     - ``e1_post_route_eco.rst``
+   * - b3
+     - f0bd605
+     - fault-injection testbench, RTL and final netlist, survivors by hand
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b3_bist_faults.rst``
+   * - f1
+     - 899510c
+     - fill coupling estimate, final layout, fill grounded
+     - +0.853
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 1.551
+     - ``f1_fill_coupling.rst``
+   * - s4
+     - f0a2c2f
+     - routed, filled, full sign-off with the record, passed
+     - +1.288
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1.551
+     - ``s4_record_signoff.rst``
