@@ -173,6 +173,12 @@ $(BUILD)/final.png: flow/picture.tcl $(BUILD)/final.def
 	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=1200 $(PICTURE) flow/picture.tcl 2>&1 \
 	  | tee $(LOGS)/final_picture.log
 
+# The README's picture of the final layout, committed with this as its generator
+.PHONY: doc-picture
+doc-picture: $(BUILD)/final.def
+	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=doc/ircr_routed.png IMAGE_WIDTH=640 $(PICTURE) flow/picture.tcl 2>&1 \
+	  | tee $(LOGS)/doc_picture.log
+
 # CI: the flow through global placement and stitching, then its checks
 $(STAMPS)/check_place.sha256: flow/check_place.tcl scripts/check_floorplan.py $(SETTINGS) $(CONSTRAINTS) \
     $(BUILD)/3_2_scan_stitch.odb FORCE

@@ -50,7 +50,8 @@ final netlist  ``tb/run_faults.sh netlist build/faults/final.v build/faults/netl
 Runs went four at a time, and one netlist run took at most 1.0 s of wall time (the gating run, 336 us
 simulated). The netlist is ``build/ircr/final.v`` as written at 03:14 by the layout that passed sign-off (MD5
 ``09a463e23fe835db77f959aa68ce508c``), copied to ``build/faults/final.v``. The layout was rebuilt while this work
-ran, and the newer ``final.v`` was not simulated.
+ran, and the newer ``final.v`` was not simulated. The own check ``make own-faults`` later ran the
+same 17 runs on the final netlist of run s4 (commit f0a2c2f), and all passed.
 
 Gating run
 ==========
