@@ -152,8 +152,8 @@ BIST gate SCE tied to 0   1 passed, 7 failed     44 s
 Not run
 =======
 
-* The sign-off mutant check was not run again. Its list will still show the six survivors, because ``ircr_tb``
-  is unchanged and may not reach inside the block.
+* The sign-off mutant check was not run again here. It ran in run s4 (commit f0a2c2f) and listed the same six
+  survivors, since ``ircr_tb`` is unchanged and may not reach inside the block.
 * The mutants ran on the RTL only, and the fault testbench did not run in the four-state simulator.
 * Each fault kind ran at one hand-picked cell on one macro of each type. Capture RAM 1 and estimate RAM 2 carried
   no fault, and no run swept addresses, bits or data backgrounds.
