@@ -139,3 +139,23 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.551
      - ``s4_record_signoff.rst``
+   * - s5
+     - dc8261b
+     - make signoff from a clean checkout, passed
+     - +1.288
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1.551
+     - ``s5_clean_signoff.rst``
+   * - s6
+     - dc8261b
+     - release run of the sign-off command, passed
+     - +1.288
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1.551
+     - ``s6_release.rst``
