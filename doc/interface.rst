@@ -2,9 +2,10 @@
 Haddock-IRCR interface specification
 =======================================
 
-This is what ``ircr`` shows at its ports and registers. The algorithm, its arithmetic and the resets' effects are
-in the design specification (*Haddock-IRCR design specification*); this document refers to it where a result is
-computed there.
+``ircr`` takes the bins of a ranging zone on an AXI4-Stream input, is set up and read through an AXI4-Lite slave
+with an interrupt, and runs BIST from a JTAG TAP. Its ports and registers behave as given here. The algorithm, its
+arithmetic and the resets' effects are in the design specification (*Haddock-IRCR design specification*), to
+which the sections below refer where a result is computed there.
 
 Ports
 =====
@@ -68,11 +69,11 @@ from a BIST request until BIST ends, and for the cycle in which a zone completes
 beat                                      outcome
 ========================================  =====================================================================
 bin 0 to 510 without ``tlast``            written at its bin index, buffer filling
-bin 511 with ``tlast``                    written, buffer full; capture moves to the next buffer of the ring
-bin 0 to 510 with ``tlast`` (early)       zone dropped: the buffer stays at the head, free, and the next beat
-                                          is bin 0; ``STATUS.DROPPED`` counts one
+bin 511 with ``tlast``                    written, buffer full, and capture moves to the next buffer of the ring
+bin 0 to 510 with ``tlast`` (early)       zone dropped. The buffer stays at the head, free, the next beat is
+                                          bin 0, and ``STATUS.DROPPED`` counts one
 bin 511 without ``tlast`` (late)          zone dropped as above, and capture discards every beat up to and
-                                          including the next one with ``tlast``; ``STATUS.RESYNC`` is high
+                                          including the next one with ``tlast``, with ``STATUS.RESYNC`` high
                                           meanwhile. The beat after that ``tlast`` is bin 0
 ========================================  =====================================================================
 
@@ -80,7 +81,7 @@ A core reset or a BIST request in mid-zone drops the partial zone without counti
 the source goes on sending it, arrives as a fragment whose ``tlast`` comes early, so it is dropped too and the next
 zone is aligned.
 
-After a zone completes, ``s_axis_tready`` stays low for one cycle while capture moves to the next buffer; if that
+After a zone completes, ``s_axis_tready`` stays low for one cycle while capture moves to the next buffer. If that
 buffer is not free, it stays low until it is.
 
 Register bus
@@ -90,10 +91,10 @@ The slave handles one transaction at a time. It accepts a write when ``s_axil_aw
 both high, raising ``s_axil_awready`` and ``s_axil_wready`` together for one cycle, and a read when
 ``s_axil_arvalid`` is high. When a write and a read are both pending in the same cycle, the write is accepted
 first. A response is held until the master takes it, and no new transaction is accepted meanwhile. A register
-access responds two to three ``aclk`` cycles after it is accepted; a window access waits for the core, at most 12
+access responds two to three ``aclk`` cycles after it is accepted. A window access waits for the core, at most 12
 ``aclk`` cycles while the engine runs.
 
-Writes honour ``s_axil_wstrb`` byte by byte. A write with no strobe set changes nothing; it answers OKAY at a
+Writes honour ``s_axil_wstrb`` byte by byte. A write with no strobe set changes nothing. It answers OKAY at a
 writable register or the preamble window (even while ``BUSY``, and it leaves ``PRE_LOST`` alone) and SLVERR at a
 read-only or unmapped address. An access to an address that no row below names answers SLVERR, and a read of it
 returns 0. While ``STATUS.BIST`` is 1, accesses to the preamble and estimate windows answer SLVERR and reads
@@ -157,13 +158,13 @@ end of BIST, so no opportunity is resolved until software has loaded the table a
 When the opportunity ends, ``RESULT``, ``DELAY``, ``MAG``, ``CYCLES`` and the estimate RAMs hold its results,
 ``VALID`` rises, the capture buffer is freed, and ``DONE`` is set. ``irq`` is ``DONE`` AND ``IRQ_EN``, from a
 register, so it follows a change of either one ``aclk`` cycle later. Writing 1 to ``RELEASE`` clears ``VALID`` and
-lets the engine take the next buffer; it does not clear ``DONE``. Estimate RAMs of modems beyond the count keep
+lets the engine take the next buffer, but it does not clear ``DONE``. Estimate RAMs of modems beyond the count keep
 older contents. Results read while ``VALID`` is 0 are those of the last opportunity or of the one in progress.
 
 Preamble window
 ===============
 
-The table is read and written 32 bits at a time; each byte strobe becomes the bit mask of its byte, so a partial
+The table is read and written 32 bits at a time. Each byte strobe becomes the bit mask of its byte, so a partial
 write changes only the strobed bytes of that half word. A preamble write while ``BUSY`` is 1 answers SLVERR and
 changes nothing, and any preamble write that is carried out clears ``PRE_LOST``. Preamble reads are allowed at
 any time.
@@ -177,27 +178,27 @@ case                                            outcome
 AXI read of the preamble table or an estimate   The engine has priority at the macro. The access waits for a cycle in
 RAM while the engine uses that macro            which the engine does not use it, at most 8 ``clk`` cycles.
 AXI read of estimate RAM ``m`` while the        Returns either the word before or after the engine's write of the same
-engine writes it                                cycle; the order is free. The final contents are the engine's.
+engine writes it                                cycle. The order is free. The final contents are the engine's.
 Preamble write during a resolution              SLVERR, no change (``BUSY`` is 1).
 Preamble write and the engine's start in the    The engine takes no buffer from the cycle in which the write's
 same cycle                                      ``s_axil_awready`` rises until its response, so a write accepted
                                                 before the engine takes a buffer is carried out and the opportunity
                                                 uses the new word.
-Setting written during a resolution             Accepted; used from the next opportunity on.
-``RELEASE`` while a buffer fills                Results are released; the filling buffer is taken once full, when
+Setting written during a resolution             Accepted, and used from the next opportunity on.
+``RELEASE`` while a buffer fills                Results are released. The filling buffer is taken once full, when
                                                 ``RUN`` is 1.
 ``RELEASE`` while ``VALID`` is 0                No effect.
 All four buffers full or resolving              ``s_axis_tready`` stays low until the engine frees a buffer at the end
                                                 of the resolution in progress.
 ``tlast`` early or late                         The zone is dropped as the bin stream section says.
-A peak equal to ``THRESHOLD``                   Does not count as a modem; the opportunity ends.
+A peak equal to ``THRESHOLD``                   Does not count as a modem, and the opportunity ends.
 Equal peaks at two hypotheses                   The lower hypothesis wins.
 Write and read accepted in the same cycle       The write is carried out first.
 BIST request in mid-zone                        The partial zone is dropped, ``s_axis_tready`` stays low until BIST
                                                 ends.
-BIST request during a resolution                The opportunity is abandoned: no results, no ``DONE``; its buffer is
-                                                freed with the rest at the end of BIST.
-BIST request while results are frozen           Results are invalidated at the end of BIST (``VALID`` falls);
+BIST request during a resolution                The opportunity is abandoned with no results and no ``DONE``. Its
+                                                buffer is freed with the rest at the end of BIST.
+BIST request while results are frozen           Results are invalidated at the end of BIST (``VALID`` falls), and
                                                 ``DONE`` keeps its value.
 ``DONE`` set and cleared in the same cycle      Set wins, so no completion is lost.
 Window access in flight across a core reset     The register side keeps its request and the core carries it out

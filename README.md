@@ -10,8 +10,8 @@ with ten SRAM macros.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
-The picture is the routed layout of run s4. The design is signed off: `make signoff` from a clean checkout of
-commit dc8261b gave `SIGNOFF PASS`, and every one of our own checks passed (run s5); the release run of the
+The picture is the routed layout of run s4. The design is signed off. `make signoff` from a clean checkout of
+commit dc8261b gave `SIGNOFF PASS`, and every one of our own checks passed (run s5). The release run of the
 sign-off command on that build passed as well (run s6). Later commits change only documents, run records and the
 make target that writes the README's picture.
 
@@ -24,21 +24,21 @@ run is named. `runs/runs.rst` lists the runs.
 |---|---|---|---|
 | core clock, every mode, slow corner (1.08 V, 125 C) | 8.695 ns, setup uncertainty 0.26 ns, 5% OCV | worst setup +1.288 ns (func and bist), +3.628 ns (shift at 40 ns) | s4 |
 | hold, slow and fast corners | uncertainty 0.05 ns | worst hold +0.064 ns (fast corner) | s4 |
-| port budgets | stream 3.5 ns, AXI4-Lite 7.8 ns, irq 4.3 ns, TAP 20 ns | met; port-register skew 0.097 ns | s4 |
-| skew over `clk` and `aclk`, SRAM clock pins included | 0.6 ns | 0.284 ns slow, 0.148 ns fast (own check); 0.162 ns at the registers (sign-off) | s4 |
+| port budgets | stream 3.5 ns, AXI4-Lite 7.8 ns, irq 4.3 ns, TAP 20 ns | met, port-register skew 0.097 ns | s4 |
+| skew over `clk` and `aclk`, SRAM clock pins included | 0.6 ns | 0.284 ns slow, 0.148 ns fast (own check), 0.162 ns at the registers (sign-off) | s4 |
 | four modems resolved | 40,000 cycles | 37,043 cycles (bench, `workload`) | s4 |
 | idle standard-cell power | 15% of full load | 10.2% (3.288 of 32.371 mW, typical corner) | s4 |
 | static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 0.43%, VSS 0.43% | s4 |
 | utilization, aspect, die | 52%, about 1.3:1, die at most 3,058,800 um2 | 51.99%, core 1968.00 x 1515.78 um (1.30:1), die 3,058,705 um2 | s4 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; no TopMetal2 drawn but fill | s4 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, with no TopMetal2 drawn but fill | s4 |
 | antenna, fill density, DRC, LVS | clean, no waivers | 0 antenna violations, density met on every layer, DRC (main and extra rules) and LVS pass | s4 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation (own check) | s5 |
 | decap | 4% of standard-cell area | 4.19% | s4 |
 | spare cells | about 1.5%, every point within 150 um | 1.55%, farthest point 143.3 um | s4 |
-| placed size | about 31,000 cells planned | 59,957 placed cells; the planned size is corrected in the specification (run s1) | s1, s4 |
-| testbench, coverage, mutants | self-checking; 90% lines and branches; 26 of 30 and 14 of 20 | nine runs pass on RTL and both netlists; coverage 98.85% lines, 97.48% branches; mutants 26 of 30 and 18 of 20 | b2, s4 |
+| placed size | about 31,000 cells planned | 59,957 placed cells, with the planned size corrected in the specification (run s1) | s1, s4 |
+| testbench, coverage, mutants | self-checking, 90% lines and branches, mutants 26 of 30 and 14 of 20 | nine runs pass on RTL and both netlists, coverage 98.85% lines and 97.48% branches, mutants 26 of 30 and 18 of 20 | b2, s4 |
 | equivalence | netlists equal to the RTL | equivalent (the equivalence check on the stitched netlist, and the sign-off command's `equiv` and `rtl`) | p1, s4 |
-| BIST on the final netlist | all ten macros pass | the `bist` and `bist_traffic` runs pass on the final netlist; the fault testbench flags each injected SRAM fault on its own macro alone, on the RTL and the final netlist | s4, b3 |
+| BIST on the final netlist | all ten macros pass | the `bist` and `bist_traffic` runs pass on the final netlist, and the fault testbench flags each injected SRAM fault on its own macro alone, on the RTL and the final netlist | s4, b3 |
 | metal fill coupling (estimate) | every slack positive | with every fill shape grounded, setup +0.853 ns at slow and hold +0.029 ns at fast | f1 |
 
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
@@ -48,14 +48,19 @@ estimate with the fill tied to ground, an upper bound on its capacitance, and we
 
 ## What is done and what is open
 
-Done: the specification (`doc/plan.rst`), the interface specification (`doc/interface.rst`), integration notes,
-the design review table (`doc/design_review.rst`) and our own checks (`doc/checks.rst`); a bit-exact reference
-model with its cases; the full RTL; the testbench and a fault-injection testbench for BIST and the clock gates;
-constraints for the three modes; synthesis; the layout flow to a routed, filled GDS with a post-route ECO stage
-that times the layout as sign-off does (run e1); the hand-off views with a SPEF for each corner; and
-`make signoff` from a clean checkout and the release run, which passed (runs s5 and s6).
+Done:
 
-RTL freeze: the RTL has not changed since commit da1b601. The outline is frozen at a die of 1988.16 x 1538.46 um
+- the specification (`doc/plan.rst`), the interface specification (`doc/interface.rst`), the integration notes
+  (`doc/integration.rst`) with the pin table of the final layout (`doc/pins.rst`, written by `make doc-pins`), the
+  design review table (`doc/design_review.rst`) and our own checks (`doc/checks.rst`)
+- a bit-exact reference model with its cases, the full RTL, and the testbench with a fault-injection testbench for
+  BIST and the clock gates
+- constraints for the three modes, synthesis, and the layout flow to a routed, filled GDS with a post-route ECO
+  stage that times the layout as sign-off does (run e1)
+- the hand-off views with a SPEF for each corner
+- `make signoff` from a clean checkout and the release run, which passed (runs s5 and s6)
+
+The RTL has been frozen since commit da1b601. The outline is frozen at a die of 1988.16 x 1538.46 um
 and a core of 1968.00 x 1515.78 um, and the limits hold the die area.
 
 Open:
@@ -64,16 +69,18 @@ Open:
   preamble RAM's gate enable, the BIST gate's test input). They need a look inside the block, which the
   sign-off bench may not take. The fault testbench catches all six (`make test-faults-survivors`, run b3).
 - SRAM macros are the kit's black boxes in DRC and LVS.
-- The Liberty views leave out exceptions with `-through` or `-to`; the hand-off SDC sources the sign-off
+- The Liberty views leave out exceptions with `-through` or `-to`, and the hand-off SDC sources the sign-off
   command's helper by its installed path.
 - The fill's coupling is an estimate (run f1), not part of the signed-off timing, and IR drop was not estimated
   with fill, since the fill touches neither rail.
 - Glitch power is not counted, and 1,045 of 16,644 points of the sign-off command's RTL comparison rest on
   random simulation.
+- Scan capture (`scan_en` low with `test_mode` high) is not a mode of the constraints and was never timed. The
+  changes of `scan_en` and `test_mode`, which every mode holds constant, were not timed as paths either.
 
 ## Building and testing
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the model's self-check,
+`make ci` is the test command, and `.ci/run` installs what it needs and calls it. It runs the model's self-check,
 checks that the generated tables and cases match the committed ones, runs the fault-injection testbench on the
 RTL, runs the sign-off command on the lock,
 design, bench, mutants and coverage, takes the design through synthesis, floorplan, grid, global placement and
@@ -95,7 +102,7 @@ and the step each one runs are in `tools/README.rst`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | Verilog, one module per file; `ircr.v` is the top |
+| `rtl/` | Verilog, one module per file, with `ircr.v` as the top |
 | `tb/` | the testbench, the fault-injection testbench and their run scripts |
 | `model/` | the reference model, the case generator and the table generator |
 | `tests/cases/` | cases written by the model (generated, with their generator) |
