@@ -179,6 +179,11 @@ doc-picture: $(BUILD)/final.def
 	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=doc/ircr_routed.png IMAGE_WIDTH=640 $(PICTURE) flow/picture.tcl 2>&1 \
 	  | tee $(LOGS)/doc_picture.log
 
+# The pin table of the final layout, committed with this as its generator
+.PHONY: doc-pins
+doc-pins: $(BUILD)/final.def
+	$(LAYOUT_PYTHON) scripts/pin_table.py $(BUILD)/final.def doc/pins.rst < /dev/null 2>&1 | tee $(LOGS)/doc_pins.log
+
 # CI: the flow through global placement and stitching, then its checks
 $(STAMPS)/check_place.sha256: flow/check_place.tcl scripts/check_floorplan.py $(SETTINGS) $(CONSTRAINTS) \
     $(BUILD)/3_2_scan_stitch.odb FORCE
@@ -374,16 +379,24 @@ GDS_DEF ?= $(BUILD)/final.def
 GDS_DB ?= $(BUILD)/final.odb
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_SDC = ircr_func.sdc ircr_clocks.sdc ircr_ports.sdc
+MODEL_SDC_FILES = ircr_func.sdc ircr_clocks.sdc ircr_ports.sdc
 MODEL_SDC_DIR = $(BUILD)/model_sdc
 TM2_CORRIDOR_WIDTH = 60
 TM2_CORRIDOR_CLEARANCE = 5
 TM2_CORRIDOR_FRACTIONS := $(shell sed -n 's/^set feed_fractions {\(.*\)}$$/\1/p' $(SETTINGS))
 CORRIDORS = --corridor-fractions $(TM2_CORRIDOR_FRACTIONS) --corridor-width $(TM2_CORRIDOR_WIDTH)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ircr_$(corner).spef)
+HANDOFF_MODES = func shift bist
+HANDOFF_MODE_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ircr_$(mode).sdc)
+handoff_timing = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ircr_timing_$(mode)_$(1).rpt $(HANDOFF)/ircr_timing_$(mode)_$(1)_paths.rpt)
+HANDOFF_TIMING = $(call handoff_timing,slow) $(call handoff_timing,fast)
+HANDOFF_IR = $(HANDOFF)/ircr_ir_VDD.rpt $(HANDOFF)/ircr_ir_VSS.rpt
 HANDOFF_VIEWS = $(HANDOFF)/ircr.gds $(HANDOFF)/ircr.lef $(HANDOFF)/ircr.v $(HANDOFF_SPEF) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ircr_$(corner).lib) $(addprefix $(HANDOFF)/,$(HANDOFF_SDC)) \
-  $(HANDOFF)/ircr_spare_map.txt
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ircr_$(corner).lib) $(HANDOFF_MODE_SDC) \
+  $(HANDOFF)/ircr_spare_map.txt $(HANDOFF_TIMING) $(HANDOFF_IR)
+# The commit and run that the hand-off's README names; a release sets the run
+HANDOFF_RUN ?= a local build
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ", with changes not committed")
 
 .PHONY: gds fill handoff check-tm2 check-tm2-bad
 gds fill handoff check-tm2: THREADS = 4
@@ -420,12 +433,13 @@ $(HANDOFF)/ircr.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/ircr_abstract.lef $(HANDOFF)/ircr.v $(HANDOFF_SPEF) &: flow/handoff.tcl flow/extraction.tcl $(SETTINGS) $(GDS_DB)
+$(BUILD)/ircr_abstract.lef $(HANDOFF)/ircr.v $(HANDOFF_SPEF) $(HANDOFF)/ircr_spare_map.txt &: flow/handoff.tcl \
+    flow/extraction.tcl $(SETTINGS) $(GDS_DB)
 	@mkdir -p $(LOGS) $(HANDOFF)
-	FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
+	FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) ABSTRACT_LEF=$(BUILD)/ircr_abstract.lef $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
 
-$(HANDOFF)/ircr.lef: flow/abstract_obs.py $(HANDOFF)/ircr_abstract.lef
-	$(PYTHON) flow/abstract_obs.py $(HANDOFF)/ircr_abstract.lef --out $@ $(CORRIDORS)
+$(HANDOFF)/ircr.lef: flow/abstract_obs.py $(BUILD)/ircr_abstract.lef
+	$(PYTHON) flow/abstract_obs.py $(BUILD)/ircr_abstract.lef --out $@ $(CORRIDORS)
 
 # The timing views read the functional constraints without set_driving_cell, which
 # would count the driver of the clock ports into every arc.
@@ -433,21 +447,47 @@ $(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF)/ircr_%.lib: flow/timing_model.tcl $(GDS_DB) $(HANDOFF)/ircr_%.spef $(addprefix $(MODEL_SDC_DIR)/,$(HANDOFF_SDC))
+$(HANDOFF)/ircr_%.lib: flow/timing_model.tcl $(GDS_DB) $(HANDOFF)/ircr_%.spef $(addprefix $(MODEL_SDC_DIR)/,$(MODEL_SDC_FILES))
 	CORNER=$* FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) MODEL_SDC=$(MODEL_SDC_DIR)/ircr_func.sdc \
 	  $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Timing reports of every mode, one corner a session, and the constraints of
+# each mode as the timer writes them, with the port delays resolved
+$(call handoff_timing,slow) $(HANDOFF_MODE_SDC) &: flow/handoff_timing.tcl $(CONSTRAINTS) $(GDS_DB) \
+    $(HANDOFF)/ircr_slow.spef
+	CORNER=slow FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_timing.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_timing_slow.log
+	! grep -l '^ *source\b' $(HANDOFF_MODE_SDC)
 
-# The spare-cell map that the spares stage writes
-$(HANDOFF)/ircr_spare_map.txt: $(BUILD)/4_3_finish.odb
-	@mkdir -p $(@D)
-	cp $(REPORTS_DIR)/4_3_spare_map.rpt $@
+$(call handoff_timing,fast) &: flow/handoff_timing.tcl $(CONSTRAINTS) $(GDS_DB) $(HANDOFF)/ircr_fast.spef
+	CORNER=fast FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_timing.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_timing_fast.log
 
-handoff: $(HANDOFF_VIEWS)
-	ls -l $(HANDOFF_VIEWS)
+# Activity of the final netlist over the workload's peak window
+ACTIVITY = $(BUILD)/activity
+
+.PHONY: activity
+activity: THREADS = 4
+
+$(ACTIVITY)/peak.vcd: scripts/dump_activity.sh scripts/ircr_trace_tb.sv $(wildcard tb/*.sv) $(FINAL_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(LOGS)
+	THREADS=$(THREADS) bash scripts/dump_activity.sh $(FINAL_NETLIST) $(CELL_MODELS) $(ACTIVITY) peak 2>&1 \
+	  | tee $(LOGS)/activity.log
+
+activity: $(ACTIVITY)/peak.vcd
+
+# Static IR drop of each rail over that window
+$(HANDOFF_IR) &: flow/ir_report.tcl $(SETTINGS) $(CONSTRAINTS) $(GDS_DB) $(ACTIVITY)/peak.vcd
+	@mkdir -p $(LOGS) $(HANDOFF)
+	FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) PEAK_VCD=$(ACTIVITY)/peak.vcd $(LAYOUT) flow/ir_report.tcl 2>&1 \
+	  | tee $(LOGS)/ir_report.log
+
+# The hand-off's README, from its committed source
+$(HANDOFF)/README.rst: flow/handoff_readme.rst $(HANDOFF_VIEWS)
+	sed -e 's/@COMMIT@/$(HANDOFF_COMMIT)/' -e 's/@RUN@/$(HANDOFF_RUN)/' $< > $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
+	ls -l $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 
 # Fill coupling estimate
 # The GDS's metal fill is drawn into a copy of the final layout as one grounded

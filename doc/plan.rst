@@ -410,8 +410,10 @@ Power grid
 Standard-cell rails are on Metal1. Metal5 carries horizontal stripes, which also cross the SRAMs' Metal4 supply
 pins, and TopMetal1 carries wide vertical straps and the block's supply pins. Supply enters through six via stacks
 per rail from the chip's TopMetal2 straps, three on the north edge and three on the south, at about one sixth, one
-half and five sixths of the width. The straps carry current from both edges toward the middle, so the worst drop
-is at mid-height between the feed points.
+half and five sixths of the width. The straps carry current from both edges toward the middle, so we expected
+the worst drop at mid-height between the feed points. On the final layout it lies instead between the west and
+middle feed columns, near x = 650 um, and changes little with height, 5.1 to 5.4 mV from south to north on VDD
+(hand-off IR report on the layout of run s4). We have not traced why.
 
 The limit is a static drop of 2% per rail at 1.25 times peak power. Static drop scales with current, so this is
 1.6% at the peak power itself, measured over the peak window of the workload run (four lanes correlating while

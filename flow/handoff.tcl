@@ -7,7 +7,7 @@ set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 
 # Abstract, every routing layer closed over the die but at the pins
-write_abstract_lef -bloat_occupied_layers $handoff/ircr_abstract.lef
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 
 # LVS netlist with supplies
 # Fill cells hold no device and the GDS carries them as plain cells, so they are left out.
@@ -33,3 +33,47 @@ write_spef $handoff/ircr_typ.spef
 dict for {corner scale} $eco_cap_scale {
   write_scaled_spef $handoff/ircr_typ.spef $handoff/ircr_$corner.spef $scale
 }
+
+# Spare-cell map of the final layout
+# One line a spare cell: its cluster, instance, cell, lower-left corner and
+# orientation, and each input with the tie cell that holds it and its level.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set map [open $handoff/ircr_spare_map.txt w]
+puts $map "# ircr spare cells: cluster instance cell x_um y_um orientation input=tie_instance:level ..."
+set spares 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set name [$inst getName]
+  if {![regexp {^spare_([0-9]+)_} $name -> cluster] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set tie "open"
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        set master [[$other getInst] getMaster]
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
+          set tie "[[$other getInst] getName]:[expr {[$master getName] eq "sg13g2_tiehi" ? 1 : 0}]"
+        }
+      }
+    }
+    if {$tie eq "open"} {
+      error "spare $name input [[$iterm getMTerm] getName] is not held by a tie cell"
+    }
+    lappend inputs "[[$iterm getMTerm] getName]=$tie"
+  }
+  puts $map [format "%3d %-24s %-18s %9.3f %9.3f %-3s %s" $cluster $name [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [join $inputs " "]]
+  incr spares
+}
+close $map
+if {$spares == 0} {
+  error "no spare cell found in the final layout"
+}
+puts "spare map: $spares cells"
