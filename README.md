@@ -57,7 +57,8 @@ Done:
   BIST and the clock gates
 - constraints for the three modes, synthesis, and the layout flow to a routed, filled GDS with a post-route ECO
   stage that times the layout as sign-off does (run e1)
-- the hand-off views with a SPEF for each corner
+- the hand-off views with a SPEF for each corner, timing reports of every mode, IR reports of both rails and
+  constraints that stand alone, described by a README that `make handoff` writes into the hand-off folder
 - `make signoff` from a clean checkout and the release run, which passed (runs s5 and s6)
 
 The RTL has been frozen since commit da1b601. The outline is frozen at a die of 1988.16 x 1538.46 um
@@ -69,8 +70,8 @@ Open:
   preamble RAM's gate enable, the BIST gate's test input). They need a look inside the block, which the
   sign-off bench may not take. The fault testbench catches all six (`make test-faults-survivors`, run b3).
 - SRAM macros are the kit's black boxes in DRC and LVS.
-- The Liberty views leave out exceptions with `-through` or `-to`, and the hand-off SDC sources the sign-off
-  command's helper by its installed path.
+- The Liberty views carry the functional mode only and leave out the exceptions between clocks, which the
+  integration notes list with what the chip does instead.
 - The fill's coupling is an estimate (run f1), not part of the signed-off timing, and IR drop was not estimated
   with fill, since the fill touches neither rail.
 - Glitch power is not counted, and 1,045 of 16,644 points of the sign-off command's RTL comparison rest on
