@@ -159,3 +159,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.551
      - ``s6_release.rst``
+   * - v1
+     - 9a18e39
+     - release 1.0: make signoff, release run and make handoff from a clean clone, passed
+     - +1.288
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1.551
+     - ``v1_release.rst``

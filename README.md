@@ -10,35 +10,41 @@ with ten SRAM macros.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
-The picture is the routed layout of run s4. The design is signed off. `make signoff` from a clean checkout of
-commit dc8261b gave `SIGNOFF PASS`, and every one of our own checks passed (run s5). The release run of the
-sign-off command on that build passed as well (run s6). Later commits change only documents, run records and the
-make target that writes the README's picture.
+The picture is the routed layout of release 1.0. The design is signed off.
+
+## Release 1.0
+
+Release 1.0 is commit 9a18e39 (tag `v1.0`). From a clean clone of it with an empty build folder, `make signoff`
+gave `SIGNOFF PASS` with every one of our own checks passing, the sign-off command's release run
+(`signoff run signoff/ircr.toml --release`) gave `SIGNOFF PASS` with nothing pending, and `make handoff` wrote the
+hand-off views with their README (run v1). What is signed off is the filled GDS and its views, at every target
+in the table below at once. What stays open, with its reason, is listed under "What is done and what is open".
+Later commits change only documents, run records and one build-script fault found after the release (run v1).
 
 ## Targets and results
 
-Figures come from run s4 at commit f0a2c2f, whose layout the clean rebuild of run s5 reproduced, unless another
-run is named. `runs/runs.rst` lists the runs.
+Figures come from run v1, the release, unless another run is named. Its layout equals that of runs s4 and s5.
+`runs/runs.rst` lists the runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, slow corner (1.08 V, 125 C) | 8.695 ns, setup uncertainty 0.26 ns, 5% OCV | worst setup +1.288 ns (func and bist), +3.628 ns (shift at 40 ns) | s4 |
-| hold, slow and fast corners | uncertainty 0.05 ns | worst hold +0.064 ns (fast corner) | s4 |
-| port budgets | stream 3.5 ns, AXI4-Lite 7.8 ns, irq 4.3 ns, TAP 20 ns | met, port-register skew 0.097 ns | s4 |
-| skew over `clk` and `aclk`, SRAM clock pins included | 0.6 ns | 0.284 ns slow, 0.148 ns fast (own check), 0.162 ns at the registers (sign-off) | s4 |
-| four modems resolved | 40,000 cycles | 37,043 cycles (bench, `workload`) | s4 |
-| idle standard-cell power | 15% of full load | 10.2% (3.288 of 32.371 mW, typical corner) | s4 |
-| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 0.43%, VSS 0.43% | s4 |
-| utilization, aspect, die | 52%, about 1.3:1, die at most 3,058,800 um2 | 51.99%, core 1968.00 x 1515.78 um (1.30:1), die 3,058,705 um2 | s4 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, with no TopMetal2 drawn but fill | s4 |
-| antenna, fill density, DRC, LVS | clean, no waivers | 0 antenna violations, density met on every layer, DRC (main and extra rules) and LVS pass | s4 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation (own check) | s5 |
-| decap | 4% of standard-cell area | 4.19% | s4 |
-| spare cells | about 1.5%, every point within 150 um | 1.55%, farthest point 143.3 um | s4 |
-| placed size | about 31,000 cells planned | 59,957 placed cells, with the planned size corrected in the specification (run s1) | s1, s4 |
-| testbench, coverage, mutants | self-checking, 90% lines and branches, mutants 26 of 30 and 14 of 20 | nine runs pass on RTL and both netlists, coverage 98.85% lines and 97.48% branches, mutants 26 of 30 and 18 of 20 | b2, s4 |
-| equivalence | netlists equal to the RTL | equivalent (the equivalence check on the stitched netlist, and the sign-off command's `equiv` and `rtl`) | p1, s4 |
-| BIST on the final netlist | all ten macros pass | the `bist` and `bist_traffic` runs pass on the final netlist, and the fault testbench flags each injected SRAM fault on its own macro alone, on the RTL and the final netlist | s4, b3 |
+| core clock, every mode, slow corner (1.08 V, 125 C) | 8.695 ns, setup uncertainty 0.26 ns, 5% OCV | worst setup +1.288 ns (func and bist), +3.628 ns (shift at 40 ns) | v1 |
+| hold, slow and fast corners | uncertainty 0.05 ns | worst hold +0.064 ns (fast corner) | v1 |
+| port budgets | stream 3.5 ns, AXI4-Lite 7.8 ns, irq 4.3 ns, TAP 20 ns | met, port-register skew 0.097 ns | v1 |
+| skew over `clk` and `aclk`, SRAM clock pins included | 0.6 ns | 0.284 ns slow, 0.148 ns fast (own check), 0.162 ns at the registers (sign-off) | v1 |
+| four modems resolved | 40,000 cycles | 37,043 cycles (bench, `workload`) | v1 |
+| idle standard-cell power | 15% of full load | 10.2% (3.288 of 32.371 mW, typical corner) | v1 |
+| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 0.43%, VSS 0.43% (sign-off), 0.45% and 0.46% in the hand-off's own IR reports | v1 |
+| utilization, aspect, die | 52%, about 1.3:1, die at most 3,058,800 um2 | 51.99%, core 1968.00 x 1515.78 um (1.30:1), die 3,058,705 um2 | v1 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, with no TopMetal2 drawn but fill | v1 |
+| antenna, fill density, DRC, LVS | clean, no waivers | 0 antenna violations, density met on every layer, DRC (main and extra rules) and LVS pass | v1 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation (own check) | v1 |
+| decap | 4% of standard-cell area | 4.19% | v1 |
+| spare cells | about 1.5%, every point within 150 um | 1.55%, farthest point 143.3 um | v1 |
+| placed size | about 31,000 cells planned | 59,957 placed cells, with the planned size corrected in the specification (run s1) | s1, v1 |
+| testbench, coverage, mutants | self-checking, 90% lines and branches, mutants 26 of 30 and 14 of 20 | nine runs pass on RTL and both netlists, coverage 98.85% lines and 97.48% branches, mutants 26 of 30 and 18 of 20 | b2, v1 |
+| equivalence | netlists equal to the RTL | equivalent (the equivalence check on the stitched netlist, and the sign-off command's `equiv` and `rtl`) | p1, v1 |
+| BIST on the final netlist | all ten macros pass | the `bist` and `bist_traffic` runs pass on the final netlist, and the fault testbench flags each injected SRAM fault on its own macro alone, on the RTL and the final netlist | v1, b3 |
 | metal fill coupling (estimate) | every slack positive | with every fill shape grounded, setup +0.853 ns at slow and hold +0.029 ns at fast | f1 |
 
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
@@ -59,7 +65,8 @@ Done:
   stage that times the layout as sign-off does (run e1)
 - the hand-off views with a SPEF for each corner, timing reports of every mode, IR reports of both rails and
   constraints that stand alone, described by a README that `make handoff` writes into the hand-off folder
-- `make signoff` from a clean checkout and the release run, which passed (runs s5 and s6)
+- `make signoff` from a clean checkout, the release run and `make handoff`, which passed (runs s5, s6 and
+  release 1.0, run v1)
 
 The RTL has been frozen since commit da1b601. The outline is frozen at a die of 1988.16 x 1538.46 um
 and a core of 1968.00 x 1515.78 um, and the limits hold the die area.
