@@ -143,6 +143,9 @@ set before [eco_figures before]
 if {[dict get $before setup_ends] == 0 && ![dict get $before hold_low] && [dict get $before limits] == 0} {
   puts "eco: nothing to repair, the routed database is kept unchanged"
   file copy -force $results/5_2_route.odb $results/5_3_eco.odb
+  # The copy keeps the routed database's date, which make would take for a
+  # stale result, so it is dated now
+  file mtime $results/5_3_eco.odb [clock seconds]
   exit
 }
 
