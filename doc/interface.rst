@@ -3,7 +3,8 @@ Haddock-IRCR interface specification
 =======================================
 
 ``ircr`` takes the bins of a ranging zone on an AXI4-Stream input, is set up and read through an AXI4-Lite slave
-with an interrupt, and runs BIST from a JTAG TAP. Its ports and registers behave as given here. The algorithm, its
+with an interrupt, and runs BIST from a JTAG TAP. Its ports and registers behave as given here, for version 2 of
+the register map (release 1.2). Version 1 (releases 1.0 and 1.1) differs only as the last section says. The algorithm, its
 arithmetic and the resets' effects are in the design specification (*Haddock-IRCR design specification*), to
 which the sections below refer where a result is computed there.
 
@@ -107,11 +108,12 @@ Register map
 address     name            access  contents
 ==========  ==============  ======  ===========================================================================
 0x000       ``ID``          RO      0x4952_4352 (``IRCR`` in ASCII)
-0x004       ``VERSION``     RO      [7:0] ``LANES``, [15:8] version (1)
-0x008       ``CTRL``        RW      [0] ``RUN``, [1] ``IRQ_EN``. Reset 0
+0x004       ``VERSION``     RO      [7:0] ``LANES``, [15:8] version (2)
+0x008       ``CTRL``        RW      [0] ``RUN``, [1] ``IRQ_EN``, [2] ``DROP_EN``. Reset 0
 0x00C       ``RELEASE``     WO      writing 1 to bit 0 releases frozen results; reads 0
 0x010       ``STATUS``      RO      see below
-0x014       ``IRQ_STATUS``  W1C     [0] ``DONE``: results became valid. Writing 1 clears it
+0x014       ``IRQ_STATUS``  W1C     [0] ``DONE``: results became valid, [1] ``DROP``: capture dropped a zone.
+                                    Writing 1 to a bit clears it
 0x018       ``THRESHOLD``   RW      [31:0] peak threshold. Reset 0xFFFF_FFFF
 0x01C       ``PHASE``       RW      [15:0] ``BASE``, [31:16] ``STEP``. Reset: ``BASE`` 0, ``STEP`` 128
 0x020       ``WINDOW``      RW      [2:0] log2 of the estimator window, 1 to 6. A write of 0 stores 1, a
@@ -158,7 +160,42 @@ end of BIST, so no opportunity is resolved until software has loaded the table a
 When the opportunity ends, ``RESULT``, ``DELAY``, ``MAG``, ``CYCLES`` and the estimate RAMs hold its results,
 ``VALID`` rises, the capture buffer is freed, and ``DONE`` is set. ``irq`` is ``DONE`` AND ``IRQ_EN``, from a
 register, so it follows a change of either one ``aclk`` cycle later. Writing 1 to ``RELEASE`` clears ``VALID`` and
-lets the engine take the next buffer, but it does not clear ``DONE``. Estimate RAMs of modems beyond the count keep
+lets the engine take the next buffer, but it does not clear ``DONE``.
+
+Dropped-zone interrupt
+======================
+
+``DROP`` is set by every zone that capture drops for an early or late ``tlast``, which are exactly the zones that
+``STATUS.DROPPED`` counts, and it goes on being set once that count has saturated at 255. A zone dropped by a
+core reset or a BIST request is not counted and does not set ``DROP``. ``irq`` is (``DONE`` AND ``IRQ_EN``) OR
+(``DROP`` AND ``DROP_EN``), from a register, so it follows a change of any of the four one ``aclk`` cycle later.
+Software finds which of the two raised it in ``IRQ_STATUS``, and how many zones were lost in ``STATUS.DROPPED``.
+
+A drop is an event of the core clock, and ``IRQ_STATUS`` is an ``aclk`` register, so capture holds each drop for
+two ``clk`` cycles. The beat that drops a zone is accepted at a ``clk`` edge, the same edge at which ``DROPPED``
+counts it. Capture registers the drop at that edge and keeps it for the next two ``clk`` cycles, and because
+``aclk`` runs at half the rate with its rising edges on ``clk`` edges, exactly one ``aclk`` edge falls inside
+that hold. ``DROP`` is set at that edge, one or two ``clk`` cycles after ``DROPPED`` counts the zone, and ``irq``
+rises one ``aclk`` cycle later when ``DROP_EN`` is 1. Drops in consecutive cycles merge into one longer hold and
+set ``DROP`` the same way.
+
+``DROP`` follows ``DONE`` for clears and resets. Writing 1 to ``IRQ_STATUS`` bit 1 clears it, and bit 0 clears
+``DONE`` independently. If the hold of a drop covers the ``aclk`` edge at which a clear takes effect, ``DROP``
+stays set. A drop that sets ``DROP`` before that edge is cleared with it, so an interrupt handler should clear
+``DROP`` first and read ``STATUS.DROPPED`` after, and then it misses no drop: every later drop sets ``DROP`` again.
+
+A bus reset clears ``DROP`` and ``DROP_EN``. A drop held over an ``aclk`` edge at which the synchronized bus reset
+is still asserted, which lasts up to two ``aclk`` edges after ``aresetn`` rises, is counted in ``DROPPED`` but not
+recorded in ``DROP``. Every drop from the first register access after the bus reset on is recorded. A core reset
+clears ``DROP`` at the same ``aclk`` edge at which it clears ``DONE``, two or three ``aclk`` edges after ``rst_n``
+falls and at the latest at the first ``aclk`` edge after ``rst_n`` rises. Capture accepts no beat during a core
+reset, so nothing sets ``DROP`` again until the first beat after it, which may drop a zone and set ``DROP``
+normally. ``DROP_EN`` keeps its value over a core reset, and ``trst_n`` touches neither bit.
+
+During BIST capture accepts no beat, so nothing is dropped or counted, and ``DROP`` and ``DROP_EN`` keep their
+values, as ``DONE`` does. A zone cut by the BIST request is dropped without counting, and if the source goes on
+sending it, its remainder arrives after BIST as a fragment whose ``tlast`` comes early, which counts one drop and
+sets ``DROP``. Estimate RAMs of modems beyond the count keep
 older contents. Results read while ``VALID`` is 0 are those of the last opportunity or of the one in progress.
 
 Preamble window
@@ -201,6 +238,12 @@ BIST request during a resolution                The opportunity is abandoned wit
 BIST request while results are frozen           Results are invalidated at the end of BIST (``VALID`` falls), and
                                                 ``DONE`` keeps its value.
 ``DONE`` set and cleared in the same cycle      Set wins, so no completion is lost.
+A drop held over the ``aclk`` edge of a         ``DROP`` stays set, and ``DONE`` is cleared if bit 0 was written.
+``DROP`` clear
+``DROP_EN`` set while ``DROP`` is 1             ``irq`` rises one ``aclk`` cycle after the write takes effect.
+``IRQ_EN`` or ``DROP_EN`` cleared while         ``irq`` falls one ``aclk`` cycle later unless the other pair still
+``irq`` is high                                 holds it.
+A drop while ``DROPPED`` is 255                 ``DROPPED`` stays at 255, and ``DROP`` is set.
 Window access in flight across a core reset     The register side keeps its request and the core carries it out
                                                 after the reset, so a preamble write refused during ``BUSY`` but not
                                                 yet answered is carried out once the reset has cleared ``BUSY``.
@@ -230,3 +273,26 @@ buffer free, capture starting again at buffer 0, results invalid, ``RUN`` = 0 an
 engine has seen a request it always runs the whole entry, so ``PRE_LOST`` is set even if the request is withdrawn
 while the engine drains. The engine acts on the request level, so a request still set after a core reset starts
 BIST again. A capture resync in progress continues after BIST.
+
+Scan and test modes
+===================
+
+``DROP``, ``DROP_EN`` and the two capture registers that hold a drop for ``aclk`` are plain flip-flops outside the
+scan chains, because release 1.2 builds them from spare cells. In scan shift and capture they keep taking their
+functional inputs on every clock, so ``irq`` can change during a test. After a test the bus and core resets return
+them to 0 (the capture registers empty within two ``clk`` cycles of the core reset).
+
+Version 1
+=========
+
+Releases 1.0 and 1.1 carry version 1 of the register map. It differs from version 2 as follows:
+
+- ``VERSION[15:8]`` reads 1.
+- ``CTRL[2]`` reads 0 and ignores writes, and ``IRQ_STATUS[1]`` reads 0 and ignores writes.
+- ``irq`` is ``DONE`` AND ``IRQ_EN`` alone, and dropped zones are seen only by polling ``STATUS.DROPPED``.
+- Every ``clk`` and ``aclk`` flip-flop is on a scan chain.
+
+Software written for version 1 runs unchanged on version 2 if it writes 0 to the bits that version 1 does not
+name, because ``DROP_EN`` resets to 0. Version 1 ignored those bits, so a driver that writes ``CTRL`` as
+0xFFFF_FFFF turns ``DROP_EN`` on, and its ``irq`` then stays high after the first dropped zone until it clears
+``IRQ_STATUS`` bit 1. The TAP's ``IDCODE`` is the same in both versions.
