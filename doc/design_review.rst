@@ -150,3 +150,80 @@ Second round
      - Three 60 um TopMetal2 corridors kept free of fill and left open in the LEF, recorded in the integration
        notes.
      - fill script and hand-off LEF; TopMetal2 spacing script on the filled GDS (run s2)
+
+Register map version 2
+======================
+
+The dropped-zone interrupt of release 1.2 (the interface specification's version 2, and the design
+specification's section on it) was reviewed the same way before its patches were written, by reading the
+specification, the RTL change and the plan for mapping it onto spare cells. The cases worked through were a
+drop in the cycle of a clear and at each core-clock offset around it, a drop in each reset and in the first
+cycle after it, a drop at saturation, a drop during BIST, ``DROP_EN`` set while ``DROP`` is pending, the scan
+modes, drops in consecutive cycles, the core-to-register clock transfer, the power-up state of the hold
+registers, and the reach, types, clock leaves and timing of the spares. A drop is always seen by exactly one
+``aclk`` edge, every reset and the clear race behave as the specification says, and the gate counts can be
+built from the released netlist's nets. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The spare flop beside the only ``aclk`` leaf with room at the south of the register block takes its reset
+       pin from the nearest register's constant-high net, which already drives eight loads, so the join makes
+       nine, over the cells' fanout limit.
+     - medium
+     - The reset pin joins the nearest constant-high net with room for a load, and the ECO's connect stage
+       stops if any net that gains a load drives more than eight. A first trial did put a ninth load on the
+       bus-reset buffer behind ``DROP_EN``, which the timing stage reported; the tap moved to another copy.
+     - ECO connect stage; the sign-off command's fanout check on the ECO (run s8)
+   * - V2
+     - Two nets feed the ``DROPPED`` counter. One of them also holds the saturation and the core reset, and
+       with it a drop at 255 leaves ``DROP`` at 0 and every core reset sets ``DROP``.
+     - medium
+     - The capture registers take ``net9549`` (``early | late``) and its inverse by name.
+     - the sign-off command's equivalence check of the ECO's netlist with the patched RTL; bench runs
+       ``drop_irq`` (saturation) and ``drop_resets`` on the ECO's netlist (run s8)
+   * - V3
+     - The read multiplexer has no net that equals a reply bit, and the index decodes hold on every page: a read
+       term added after the low-page select makes a read of the preamble word at 0x208 return ``DROP_EN`` in
+       bit 2.
+     - medium
+     - New read terms enter ahead of the low-page select (bits 1 and 2), and the ``VERSION`` change uses a
+       select made of the index decode and the low-page select; the nets are listed in the design
+       specification.
+     - the sign-off command's equivalence check of the ECO (run s8); the testbench's preamble reads after the
+       dropped-zone runs are not a directed case for these addresses
+   * - V4
+     - The specification said that no drop is lost between the read of ``IRQ_STATUS`` and the clear. A drop
+       three or more core cycles before the clear's edge sets ``DROP`` and is then cleared, and a handler that
+       reads ``DROPPED`` before clearing misses it until the next drop.
+     - medium
+     - The claim is removed; the specification asks the handler to clear ``DROP`` first and read ``DROPPED``
+       after.
+     - bench run ``drop_irq``, which sweeps a drop from six cycles before to three after the clear's edge
+   * - V5
+     - Version 1 ignored writes to unnamed bits, so a version 1 driver that writes ``CTRL`` as 0xFFFF_FFFF
+       turns ``DROP_EN`` on and gets an ``irq`` that stays high after the first dropped zone.
+     - low
+     - The Version 1 section states the condition (write 0 to bits that version 1 does not name).
+     - documentation only; no bench run models a version 1 driver
+   * - V6
+     - The design specification's Test section still said that every ``clk`` and ``aclk`` flop is a scan flop,
+       and its ``rst_n`` row did not name ``DROP``.
+     - low
+     - Both amended.
+     - documentation only
+   * - V7
+     - The four new flops cannot be loaded by scan, so a single-capture stuck-at pattern sees them as unknown,
+       and ``DROP_EN`` stuck at 0 cannot be detected by scan.
+     - low
+     - The excluded cone is stated with a bound (at most 190 of 409,712 pin faults); the dropped-zone bench
+       runs serve as functional patterns.
+     - no fault simulator is run; the bound is counted from the ECO's cells
+

@@ -295,8 +295,8 @@ reset          minimum       what it does alone
 =============  ============  ===========================================================================
 ``rst_n``      4 ``clk``     Clears the capture stage (all buffers free, a partial zone is dropped), the
                cycles        engine (idle, results invalid, BIST select off) and the BIST controller. It
-                             also clears ``CTRL.RUN`` and the ``DONE`` interrupt status in the register
-                             block, so ``irq`` falls. Register settings, the preamble table and the estimate
+                             also clears ``CTRL.RUN`` and the ``DONE`` and ``DROP`` interrupt status in
+                             the register block, so ``irq`` falls. Register settings, the preamble table and the estimate
                              RAMs keep their contents. A window access in flight completes or is refused as
                              a whole.
 ``aresetn``    4 ``aclk``    Resets the AXI4-Lite slave and every register to its reset value, including
@@ -344,7 +344,8 @@ idle block (R6).
 Test
 ====
 
-Every flip-flop in the ``clk`` and ``aclk`` domains is a muxed-D scan flop. The TAP's own flops are left out,
+Every flip-flop in the ``clk`` and ``aclk`` domains is a muxed-D scan flop, except the four that release 1.2
+builds from spare cells (see the dropped-zone interrupt below). The TAP's own flops are left out,
 because they run on ``tck`` and are the access path to BIST. Eight chains, balanced within each domain and never
 mixing two clocks, are stitched by placement after the first global placement, and no chain ends on a
 synchronizer's first stage. ``test_mode`` makes every clock gate transparent and hands the resets to the reset
@@ -455,3 +456,97 @@ with ``WINDOW`` = 6 give a third report 15.5 dB below the second. ``WINDOW`` = 3
 hypotheses away, outside the tested range at ``STEP`` = 128, so it resolves modems 12 or more apart with no false
 report, and it is the reset value. Smaller windows only suit modems far apart, and wider ones need a threshold
 above the images or a software check of the reported delays. The figures depend on the threshold.
+
+Dropped-zone interrupt (release 1.2)
+====================================
+
+Release 1.2 adds an interrupt for dropped zones, register map version 2 of the interface specification. The base
+layers of release 1.1 count as taped out, so the change is a metal-only ECO on release 1.1's final routed
+database. It is built from the spare clusters that the layout carries, and no cell is added, removed, moved or
+resized, filler cells included. The frozen RTL and scripts stay as they are and still rebuild release 1.1, and
+the RTL and testbench changes are patches in ``eco/drop_irq/`` that make applies to a copy.
+
+Logic
+-----
+
+Four registers are new. Two sit in capture on the always-on core clock and hold each drop for two cycles, and two
+sit in the register block on ``aclk``.
+
+==================  =======  =======================================================================
+register            clock    next state
+==================  =======  =======================================================================
+``drop_event_q``    ``clk``  ``early | late``, the drop of the beat accepted at this edge
+``drop_pulse_q``    ``clk``  ``early | late | drop_event_q``
+``drop_enable``     ``aclk`` 0 in a bus reset, else ``access_wdata[2]`` on a ``CTRL`` write, else held
+``drop``            ``aclk`` 0 in a bus reset, else 1 when ``drop_pulse_q`` is 1, else 0 on a clear
+                             or the core reset mark, else held
+==================  =======  =======================================================================
+
+``irq`` takes ``(done & irq_enable) | (drop & drop_enable)``, and the read multiplexer returns ``drop_enable`` in
+``CTRL[2]``, ``drop`` in ``IRQ_STATUS[1]`` and 2 in ``VERSION[15:8]``. ``early | late`` is the signal that already
+counts ``DROPPED``, so the two always agree. ``drop_pulse_q`` is high for the two core cycles after the accepting
+edge, and since ``aclk`` rises on every second ``clk`` edge, exactly one ``aclk`` edge samples it. The path from
+``drop_pulse_q`` to ``drop`` is an ordinary ``clk`` to ``aclk`` path of the related clocks, timed with one core
+period.
+
+Mapping onto spares
+-------------------
+
+Each cluster holds two ``nand2``, two ``nor2``, two ``inv``, one ``buf`` and one ``dfrbpq`` flop, all inputs tied
+low. The patch is written in those cell types, with inputs taken from nets that the released netlist already
+has, found by tracing the named registers' input cones:
+
+==============================  =========================================================================
+net                             carries
+==============================  =========================================================================
+``net9549``, ``_030968_``       ``early | late`` and its inverse, the drop that counts ``DROPPED``
+``net7147``, ``net1558``        the synchronized bus reset and its inverse (buffered copies)
+``_027819_``                    neither a ``CTRL`` write nor a bus reset, the hold term of ``IRQ_EN``
+``_012874_``                    ``access_wdata[1]`` without a bus reset
+``net7496``                     a low-page write with byte 0 strobed
+``_012031_``, ``_012032_``      the index decodes of ``CTRL`` and ``IRQ_STATUS``, on every page
+``_012035_``, ``net10009``      the inverted ``VERSION`` index decode and the inverted low-page select of
+                                the read multiplexer
+``_020716_``, ``_020726_``      reply bits 1 and 2 of the low page, ahead of the gate that selects them
+``_026949_``, ``_026956_``      reply bits 8 and 9, window replies included
+``_012915_``                    ``done & irq_enable`` without a bus reset, the old ``irq`` input
+==============================  =========================================================================
+
+The index decodes hold for every page, so each new read term is added where the low-page select still
+follows: bits 1 and 2 ahead of that select, and the ``VERSION`` change through a select made from the index
+decode and the low-page select together. A read of the preamble window at 0x204 or 0x208 therefore still
+returns the table word. The ECO script lists these nets with the cell that must drive each, and stops if one
+differs. The sign-off command's equivalence check then compares the ECO's netlist with the patched RTL,
+synthesized afresh, register by register.
+
+=====================================  =====  =====  =====  =====
+function                               nand2  nor2   inv    flop
+=====================================  =====  =====  =====  =====
+drop hold in capture                   1             1      2
+``DROP_EN``                            3      1      1      1
+``DROP``                               3      3      1      1
+``irq``                                1      2      1
+``CTRL[2]``, ``IRQ_STATUS[1]``         4             2
+``VERSION[15:8]``                             3      2
+total                                  12     9      8      4
+=====================================  =====  =====  =====  =====
+
+Every gate and flop goes to the nearest free spare of its type. A gate's place is judged from the pins that it
+joins, and gates that join only other new gates are placed after those. A flop's clock comes from the nearest
+leaf of its domain's tree that has fewer than eight sinks, because eight is the cells' fanout limit, and the
+same limit holds for every net that gains a load. Every ``aclk`` leaf is ungated, and the capture registers take
+an ungated ``clk`` leaf, since a drop can happen in any cycle in which capture accepts a beat. The spare flop's
+reset pin joins the constant-high net of the nearest register with room for a load, as its reset is synchronous
+in logic like every other register's.
+
+Only the touched nets are routed again, on Metal2 and Metal3, and every mode is timed at both corners as
+sign-off times it. Repairs would use spare buffers and inverter pairs, or the router's layers, and nothing else.
+
+The new flops are not scan flops, so they stay outside the chains, which still shift as before. Scan loads no
+value into them, so a single-capture stuck-at pattern sees them as unknown, and faults behind them (for example
+``DROP_EN`` stuck at 0) are left to functional patterns such as the testbench's dropped-zone runs. The ECO's own
+cells carry 95 pins, so at most 190 of the 409,712 stuck-at faults on the pins of the ECO's final netlist
+(0.05%, fill, decap, tie and antenna cells left out) lose their scan test. No fault simulator was run, so this is
+a bound, not a measured coverage. The ECO has its own sign-off configuration, with
+the locked limits, a frozen table that holds the base layers, pins and outline to release 1.1's database, and
+goals of no cell added, removed, moved or resized.
