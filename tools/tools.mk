@@ -15,6 +15,9 @@ SYNTH = $(GATESYN)
 # Place and route: one Tcl script a stage, which ends the session
 LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
+# The layout tool's own commands that the ECO scripts need, behind neutral names
+export LAYOUT_HOOKS = $(CURDIR)/tools/layout_hooks.tcl
+
 # OpenROAD with its database in Python, for the floorplan check
 LAYOUT_PYTHON = $(OPENROAD) -python
 
