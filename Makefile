@@ -267,17 +267,19 @@ signoff-function:
 # Full sign-off from a clean build: the layout to the filled GDS and hand-off views, the sign-off command,
 # then our own checks; every part runs, and any failure fails the target
 signoff:
-	$(MAKE) --no-print-directory final fill handoff
+	$(MAKE) --no-print-directory final fill handoff-views eco-views
 	@status=0; \
 	signoff run signoff/ircr.toml --out build/signoff/ircr -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	$(MAKE) --no-print-directory check-tm2 check-tm2-bad || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS = model-check model-rebuilt test-faults signoff-function ci-place check-floorplan-bad check-tm2-bad equivalence early
+CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function ci-place check-floorplan-bad check-tm2-bad \
+  equivalence early
 
 ci:
 	@passed=0; failed=0; \
@@ -295,7 +297,7 @@ ci:
 # reset check. Each check closes with a count and fails on a miss or when it
 # cannot run. A missing layout fails its check, as these targets never build
 # one. own-checks-bad feeds each check a damaged input, which it must fail.
-OWN = build/own_checks
+OWN ?= build/own_checks
 OWN_CHECKS = own-skew own-power own-decap own-spares own-utilization own-scan own-reset own-faults
 FINAL_DB ?= $(BUILD)/final.odb
 FINAL_DEF ?= $(BUILD)/final.def
@@ -344,9 +346,12 @@ own-scan: $(CELL_MODELS)
 	THREADS=$(THREADS) bash scripts/check_scan.sh $(FINAL_NETLIST) $(STITCHED_NETLIST) $(CELL_MODELS) $(OWN)/scan 2>&1 \
 	  | tee $(OWN)/scan.log
 
+# The RTL of design.json by default; RESET_X_FILES gives a netlist instead
+RESET_X_FILES ?=
+
 own-reset:
 	@mkdir -p $(OWN)
-	bash scripts/check_reset_x.sh $(OWN)/reset 2>&1 | tee $(OWN)/reset.log
+	bash scripts/check_reset_x.sh $(OWN)/reset $(RESET_X_FILES) 2>&1 | tee $(OWN)/reset.log
 
 own-faults: $(CELL_MODELS)
 	@mkdir -p $(OWN)
@@ -375,12 +380,16 @@ own-checks-bad: $(CELL_MODELS)
 # closes TopMetal2 everywhere else. Each Liberty view is written in a session of its own.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
-GDS_DEF ?= $(BUILD)/final.def
-GDS_DB ?= $(BUILD)/final.odb
-HANDOFF = $(BUILD)/handoff
+# The folder of the final database whose GDS and views are made: release 1.1's
+# by default, an ECO's when given
+FINAL_DIR ?= $(BUILD)
+FINAL_LOGS = $(FINAL_DIR)/logs
+GDS_DEF ?= $(FINAL_DIR)/final.def
+GDS_DB ?= $(FINAL_DIR)/final.odb
+HANDOFF = $(FINAL_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
 MODEL_SDC_FILES = ircr_func.sdc ircr_shift.sdc ircr_capture.sdc ircr_clocks.sdc ircr_ports.sdc
-MODEL_SDC_DIR = $(BUILD)/model_sdc
+MODEL_SDC_DIR = $(FINAL_DIR)/model_sdc
 TM2_CORRIDOR_WIDTH = 60
 TM2_CORRIDOR_CLEARANCE = 5
 TM2_CORRIDOR_FRACTIONS := $(shell sed -n 's/^set feed_fractions {\(.*\)}$$/\1/p' $(SETTINGS))
@@ -399,50 +408,52 @@ HANDOFF_VIEWS = $(HANDOFF)/ircr.gds $(HANDOFF)/ircr.lef $(HANDOFF)/ircr.v $(HAND
   $(HANDOFF)/ircr_spare_map.txt $(HANDOFF_TIMING) $(HANDOFF_IR)
 # The commit and run that the hand-off's README names; a release sets the run
 HANDOFF_RUN ?= a local build
-HANDOFF_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ", with changes not committed")
+HANDOFF_RELEASE ?= release 1.1, register map version 1
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ", with changes not committed")
 
-.PHONY: gds fill handoff check-tm2 check-tm2-bad
-gds fill handoff check-tm2: THREADS = 4
+.PHONY: gds fill handoff handoff-views check-tm2 check-tm2-bad
+gds fill handoff handoff-views check-tm2: THREADS = 4
 
-$(BUILD)/unfilled.gds: flow/gds.py $(GDS_DEF)
-	@mkdir -p $(LOGS)
+$(FINAL_DIR)/unfilled.gds: flow/gds.py $(GDS_DEF)
+	@mkdir -p $(FINAL_LOGS)
 	$(GDS_PYTHON) flow/gds.py --def $(GDS_DEF) --out $@ --tech $(KLAYOUT_TECH)/sg13g2.lyt \
 	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  --cell-gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds --macro-dir $(SRAM_DIR) \
-	  2>&1 | tee $(LOGS)/gds.log
+	  2>&1 | tee $(FINAL_LOGS)/gds.log
 
-gds: $(BUILD)/unfilled.gds
+gds: $(FINAL_DIR)/unfilled.gds
 
-$(BUILD)/final.gds: flow/fill.py $(BUILD)/unfilled.gds
-	$(GDS_PYTHON) flow/fill.py --gds $(BUILD)/unfilled.gds --out $@ --macro-dir $(SRAM_DIR) $(CORRIDORS) \
-	  --corridor-clearance $(TM2_CORRIDOR_CLEARANCE) --threads $(THREADS) 2>&1 | tee $(LOGS)/fill.log
+$(FINAL_DIR)/final.gds: flow/fill.py $(FINAL_DIR)/unfilled.gds
+	$(GDS_PYTHON) flow/fill.py --gds $(FINAL_DIR)/unfilled.gds --out $@ --macro-dir $(SRAM_DIR) $(CORRIDORS) \
+	  --corridor-clearance $(TM2_CORRIDOR_CLEARANCE) --threads $(THREADS) 2>&1 | tee $(FINAL_LOGS)/fill.log
 
 # Density by the kit's deck, every layer's figure and the rules it flags
-$(REPORTS_DIR)/density.txt: $(BUILD)/final.gds
-	@mkdir -p $(REPORTS_DIR)
-	rm -rf $(BUILD)/density
-	$(GDS_PYTHON) $(KLAYOUT_TECH)/drc/run_drc.py --path=$< --topcell=$(DESIGN_NAME) --run_dir=$(BUILD)/density \
-	  --density_only --density_thr=$(THREADS) > $(LOGS)/density.log 2>&1
-	grep -h "Density % =" $(BUILD)/density/*_density.log | sed 's/.*: //' > $@.new
-	test $$(wc -l < $@.new) -ge 10 || { echo "the density deck gave no table, see $(LOGS)/density.log"; exit 1; }
-	grep -h -o "Violated rules are : .*\|KLayout DRC Check Passed" $(LOGS)/density.log >> $@.new
+$(FINAL_DIR)/reports/density.txt: $(FINAL_DIR)/final.gds
+	@mkdir -p $(FINAL_DIR)/reports
+	rm -rf $(FINAL_DIR)/density
+	$(GDS_PYTHON) $(KLAYOUT_TECH)/drc/run_drc.py --path=$< --topcell=$(DESIGN_NAME) --run_dir=$(FINAL_DIR)/density \
+	  --density_only --density_thr=$(THREADS) > $(FINAL_LOGS)/density.log 2>&1
+	grep -h "Density % =" $(FINAL_DIR)/density/*_density.log | sed 's/.*: //' > $@.new
+	test $$(wc -l < $@.new) -ge 10 || { echo "the density deck gave no table, see $(FINAL_LOGS)/density.log"; exit 1; }
+	grep -h -o "Violated rules are : .*\|KLayout DRC Check Passed" $(FINAL_LOGS)/density.log >> $@.new
 	mv $@.new $@
 	cat $@
 
-fill: $(BUILD)/final.gds $(REPORTS_DIR)/density.txt
+fill: $(FINAL_DIR)/final.gds $(FINAL_DIR)/reports/density.txt
 
 # Hand-off views
-$(HANDOFF)/ircr.gds: $(BUILD)/final.gds
+$(HANDOFF)/ircr.gds: $(FINAL_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/ircr_abstract.lef $(HANDOFF)/ircr.v $(HANDOFF_SPEF) $(HANDOFF)/ircr_spare_map.txt &: flow/handoff.tcl \
+$(FINAL_DIR)/ircr_abstract.lef $(HANDOFF)/ircr.v $(HANDOFF_SPEF) $(HANDOFF)/ircr_spare_map.txt &: flow/handoff.tcl \
     flow/extraction.tcl $(SETTINGS) $(GDS_DB)
-	@mkdir -p $(LOGS) $(HANDOFF)
-	FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) ABSTRACT_LEF=$(BUILD)/ircr_abstract.lef $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
+	@mkdir -p $(FINAL_LOGS) $(HANDOFF)
+	FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) ABSTRACT_LEF=$(FINAL_DIR)/ircr_abstract.lef $(LAYOUT) flow/handoff.tcl 2>&1 \
+	  | tee $(FINAL_LOGS)/handoff.log
 
-$(HANDOFF)/ircr.lef: flow/abstract_obs.py $(BUILD)/ircr_abstract.lef
-	$(PYTHON) flow/abstract_obs.py $(BUILD)/ircr_abstract.lef --out $@ $(CORRIDORS)
+$(HANDOFF)/ircr.lef: flow/abstract_obs.py $(FINAL_DIR)/ircr_abstract.lef
+	$(PYTHON) flow/abstract_obs.py $(FINAL_DIR)/ircr_abstract.lef --out $@ $(CORRIDORS)
 
 # The timing views read the functional constraints without set_driving_cell, which
 # would count the driver of the clock ports into every arc.
@@ -452,51 +463,54 @@ $(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
 
 $(HANDOFF)/ircr_%.lib: flow/timing_model.tcl $(GDS_DB) $(HANDOFF)/ircr_%.spef $(addprefix $(MODEL_SDC_DIR)/,$(MODEL_SDC_FILES))
 	MODE=func CORNER=$* FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) MODEL_SDC=$(MODEL_SDC_DIR)/ircr_func.sdc \
-	  $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+	  $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(FINAL_LOGS)/timing_model_$*.log
 
 $(TEST_VIEWS): $(HANDOFF)/ircr_%.lib: flow/timing_model.tcl $(GDS_DB) $(HANDOFF)/ircr_slow.spef $(HANDOFF)/ircr_fast.spef \
     $(addprefix $(MODEL_SDC_DIR)/,$(MODEL_SDC_FILES))
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) \
 	  MODEL_SDC=$(MODEL_SDC_DIR)/ircr_$(firstword $(subst _, ,$*)).sdc \
-	  $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+	  $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(FINAL_LOGS)/timing_model_$*.log
 
 # Timing reports of every mode, one corner a session, and the constraints of
 # each mode as the timer writes them, with the port delays resolved
 $(call handoff_timing,slow) $(HANDOFF)/ircr_timing_test_mode_slow.rpt $(HANDOFF_MODE_SDC) &: flow/handoff_timing.tcl $(CONSTRAINTS) $(GDS_DB) \
     $(HANDOFF)/ircr_slow.spef
 	CORNER=slow FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_timing.tcl 2>&1 \
-	  | tee $(LOGS)/handoff_timing_slow.log
+	  | tee $(FINAL_LOGS)/handoff_timing_slow.log
 	! grep -l '^ *source\b' $(HANDOFF_MODE_SDC)
 
 $(call handoff_timing,fast) &: flow/handoff_timing.tcl $(CONSTRAINTS) $(GDS_DB) $(HANDOFF)/ircr_fast.spef
 	CORNER=fast FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_timing.tcl 2>&1 \
-	  | tee $(LOGS)/handoff_timing_fast.log
+	  | tee $(FINAL_LOGS)/handoff_timing_fast.log
 
 # Activity of the final netlist over the workload's peak window
-ACTIVITY = $(BUILD)/activity
+ACTIVITY = $(FINAL_DIR)/activity
 
 .PHONY: activity
 activity: THREADS = 4
 
 $(ACTIVITY)/peak.vcd: scripts/dump_activity.sh scripts/ircr_trace_tb.sv $(wildcard tb/*.sv) $(FINAL_NETLIST) $(CELL_MODELS)
-	@mkdir -p $(LOGS)
+	@mkdir -p $(FINAL_LOGS)
 	THREADS=$(THREADS) bash scripts/dump_activity.sh $(FINAL_NETLIST) $(CELL_MODELS) $(ACTIVITY) peak 2>&1 \
-	  | tee $(LOGS)/activity.log
+	  | tee $(FINAL_LOGS)/activity.log
 
 activity: $(ACTIVITY)/peak.vcd
 
 # Static IR drop of each rail over that window
 $(HANDOFF_IR) &: flow/ir_report.tcl $(SETTINGS) $(CONSTRAINTS) $(GDS_DB) $(ACTIVITY)/peak.vcd
-	@mkdir -p $(LOGS) $(HANDOFF)
+	@mkdir -p $(FINAL_LOGS) $(HANDOFF)
 	FINAL_ODB=$(GDS_DB) HANDOFF_DIR=$(HANDOFF) PEAK_VCD=$(ACTIVITY)/peak.vcd $(LAYOUT) flow/ir_report.tcl 2>&1 \
-	  | tee $(LOGS)/ir_report.log
+	  | tee $(FINAL_LOGS)/ir_report.log
 
 # The hand-off's README, from its committed source
 $(HANDOFF)/README.rst: flow/handoff_readme.rst $(HANDOFF_VIEWS)
-	sed -e 's/@COMMIT@/$(HANDOFF_COMMIT)/' -e 's/@RUN@/$(HANDOFF_RUN)/' $< > $@
+	sed -e 's/@COMMIT@/$(HANDOFF_COMMIT)/' -e 's/@RUN@/$(HANDOFF_RUN)/' -e 's/@RELEASE@/$(HANDOFF_RELEASE)/' $< > $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
+# The views of one layout, then those of release 1.1 and of the ECO
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 	ls -l $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
+
+handoff: handoff-views eco-handoff
 
 # Fill coupling estimate
 # The GDS's metal fill is drawn into a copy of the final layout as one grounded
@@ -526,13 +540,108 @@ fill-coupling: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.def
 	  --out $(FILL_COUPLING)/fill_coupling.txt
 
 # TopMetal2 spacing (TM2.bR) on the filled GDS, and once on drawn faults
-check-tm2: $(BUILD)/final.gds
-	@mkdir -p $(LOGS)
+check-tm2: $(FINAL_DIR)/final.gds
+	@mkdir -p $(FINAL_LOGS)
 	$(GDS_PYTHON) scripts/check_tm2_spacing.py $< $(CORRIDORS) --corridor-clearance $(TM2_CORRIDOR_CLEARANCE) \
-	  2>&1 | tee $(LOGS)/check_tm2.log
+	  2>&1 | tee $(FINAL_LOGS)/check_tm2.log
 
 check-tm2-bad:
 	$(GDS_PYTHON) tests/test_check_tm2_spacing.py
+
+# Release 1.2: the dropped-zone interrupt, a metal-only ECO on release 1.1's final database
+# The frozen RTL and scripts rebuild release 1.1. The ECO's RTL and testbench changes are
+# patches applied to a copy of the project, in which the simulations and our own checks of
+# the ECO run; its layout stages start from release 1.1's final database and change only
+# the wiring of spare cells.
+ECO_BUILD = build/drop_irq
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = eco/drop_irq/rtl.patch eco/drop_irq/tb.patch
+ECO_LAYOUT = eco/drop_irq/settings.tcl $(SETTINGS)
+ECO_ENV = ECO_START_DB=$(BUILD)/final.odb ECO_RESULTS_DIR=$(ECO_BUILD) ECO_REPORTS_DIR=$(ECO_BUILD)/reports
+PROJECT_FILES := $(shell find . -path ./build -prune -o -path ./.git -prune -o -type f -print | sort)
+ECO_COPY = $(CURDIR)/$(ECO_BUILD)
+ECO_RUN ?= a local build
+
+.PHONY: eco-sources eco-synth eco-layout eco-views eco-handoff eco-own-checks eco-signoff eco-function mask-changes
+eco-views eco-handoff eco-own-checks: THREADS = 4
+
+$(STAMPS)/eco_sources.sha256: $(PROJECT_FILES) FORCE
+	$(call stamp)
+
+$(ECO_SRC)/.patched: $(STAMPS)/eco_sources.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_SRC)/.patched
+
+# The patched RTL, synthesized as the equivalence reference
+$(ECO_BUILD)/synth/1_synth.v: $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_BUILD)/logs
+	cd $(ECO_SRC) && $(SYNTH) tools/synth.tcl ../synth $(LANES) 2>&1 | tee ../logs/1_synth.log
+
+eco-synth: $(ECO_BUILD)/synth/1_synth.v
+
+# Spares joined, touched nets routed again, every mode timed, final views
+$(ECO_BUILD)/1_connect.odb: eco/drop_irq/connect.tcl $(ECO_LAYOUT) $(BUILD)/final.odb
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_ENV) $(LAYOUT) eco/drop_irq/connect.tcl 2>&1 | tee $(ECO_BUILD)/logs/1_connect.log
+
+$(ECO_BUILD)/2_route.odb: eco/drop_irq/route.tcl $(ECO_LAYOUT) $(ECO_BUILD)/1_connect.odb
+	$(ECO_ENV) $(LAYOUT) eco/drop_irq/route.tcl 2>&1 | tee $(ECO_BUILD)/logs/2_route.log
+
+$(ECO_BUILD)/reports/3_timing.rpt: eco/drop_irq/timing.tcl flow/extraction.tcl $(ECO_LAYOUT) $(CONSTRAINTS) \
+    $(ECO_BUILD)/2_route.odb
+	$(ECO_ENV) $(LAYOUT) eco/drop_irq/timing.tcl 2>&1 | tee $(ECO_BUILD)/logs/3_timing.log
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: eco/drop_irq/final.tcl $(ECO_LAYOUT) \
+    $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/reports/3_timing.rpt
+	$(ECO_ENV) $(LAYOUT) eco/drop_irq/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/4_final.log
+
+eco-layout: $(ECO_BUILD)/final.def $(ECO_BUILD)/synth/1_synth.v
+
+# Wiring and mask layers against release 1.1
+$(ECO_BUILD)/reports/route_changes.txt: scripts/route_changes.py $(BUILD)/final.def $(ECO_BUILD)/final.def
+	$(PYTHON) scripts/route_changes.py $(BUILD)/final.def $(ECO_BUILD)/final.def \
+	  --touched $(ECO_BUILD)/touched_nets.txt --out $@
+
+$(ECO_BUILD)/reports/mask_changes.txt: scripts/mask_changes.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	$(GDS_PYTHON) scripts/mask_changes.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --threads $(THREADS) --out $@
+
+mask-changes: $(ECO_BUILD)/reports/route_changes.txt $(ECO_BUILD)/reports/mask_changes.txt
+	cat $^
+
+# GDS, fill and the TopMetal2 check of the ECO, by this Makefile run on its layout
+eco-views: eco-layout fill
+	$(MAKE) --no-print-directory fill check-tm2 FINAL_DIR=$(ECO_BUILD)
+	$(MAKE) --no-print-directory mask-changes
+
+# Hand-off views of the ECO, made in the patched copy, whose testbench gives the activity
+eco-handoff: eco-views eco-sources
+	$(MAKE) -C $(ECO_SRC) --no-print-directory handoff-views FINAL_DIR=$(ECO_COPY) \
+	  FINAL_NETLIST=$(ECO_COPY)/final.v HANDOFF_COMMIT="$(HANDOFF_COMMIT)" HANDOFF_RUN="$(ECO_RUN)" \
+	  HANDOFF_RELEASE="release 1.2, register map version 2, a metal-only ECO on release 1.1"
+
+# Our own checks on the ECO's layout, run in the patched copy: the spares left, the scan
+# shift and the four-state reset check on its netlist, and the rest as for release 1.1
+eco-own-checks: eco-views eco-sources
+	$(MAKE) -C $(ECO_SRC) --no-print-directory own-checks OWN=$(ECO_COPY)/own_checks \
+	  FINAL_DB=$(ECO_COPY)/final.odb FINAL_DEF=$(ECO_COPY)/final.def FINAL_NETLIST=$(ECO_COPY)/final.v \
+	  STITCHED_NETLIST=$(CURDIR)/$(BUILD)/3_2_scan_stitch.v \
+	  RESET_X_FILES="$(ECO_COPY)/final.v scripts/sg13g2_slgcp_1.v"
+
+# Sign-off of the ECO: the sign-off command on its configuration, then our own checks
+eco-signoff: eco-views eco-handoff
+	@status=0; \
+	signoff run signoff/ircr_drop_irq.toml --out build/signoff/ircr_drop_irq -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# The ECO's bench and design in CI
+eco-function: eco-sources
+	signoff run signoff/ircr_drop_irq.toml --only lock,design,bench --out build/signoff-eco-function -j $(THREADS)
 
 clean-layout:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/final.* $(STAMPS)/floorplan.sha256 \
