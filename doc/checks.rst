@@ -88,18 +88,20 @@ Spares are found by name (an instance name that starts with ``spare`` or has it 
 tie cells that hold their inputs carry the same name but are not spares. A spare whose centre lies within 20 um of
 another belongs to its cluster, and a cluster stands at the mean of its cells' centres.
 
-The check asks four things:
+A spare whose output drives anything is taken as used by an ECO. Used spares are listed by cluster, with the
+cells that each cluster has left, and they count neither in the share nor in the reach. The check asks five
+things of what is left:
 
-* Spares are 1.2% to 1.8% of the instances without fill and decap, which is how we read "about 1.5%".
-* Every input of every spare sits on a net driven by a tie cell or on a supply, and no spare output drives
-  anything.
+* Free spares are 1.2% to 1.8% of the instances without fill and decap, which is how we read "about 1.5%".
+* Every input of every free spare sits on a net driven by a tie cell or on a supply.
+* Every input of every used spare sits on a net that has a driver.
 * Every spare is placed.
-* Every point of the core, macros included, on a 10 um grid from corner to corner, lies within 150 um of a
-  cluster's centre, measured in a straight line.
+* Every point of the core, macros included, on a 10 um grid from corner to corner, lies within 150 um of the
+  centre of a cluster that still has a free cell, measured in a straight line.
 
-With ``SPARE_MAP`` set, the script writes one line a cluster (centre and cell count), and ``make own-spares`` leaves
-this map in ``build/own_checks/spare_map.txt``. A spare used by an ECO drives logic, so after one the check fails
-until the map and this rule are brought up to date.
+With ``SPARE_MAP`` set, the script writes one line a cluster (centre and count of free cells), and ``make
+own-spares`` leaves this map in ``build/own_checks/spare_map.txt``. On release 1.1 no spare is used, and the
+check reads the same as before ECOs were counted.
 
 Utilization
 ===========
@@ -154,6 +156,7 @@ skew              four delay cells in front of one register's clock pin (``tests
 decap             every decap cell removed
 spares, reach     the spares in the west half of the core removed
 spares, tie-offs  one spare input cut from its tie cell
+spares, used      a spare made to drive a new buffer, with one of its inputs left on no net
 utilization       every standard cell listed twice in the DEF
 power             the idle dump replaced by the full-load dump (reads the dumps that ``own-power`` leaves)
 scan              flops 10 and 20 of chain 0 change places, with the chain's length kept
@@ -169,7 +172,8 @@ Limits of these checks
   workload run, and the figures hold for that run's traffic alone.
 * The spare reach is a straight-line distance to a cluster's centre, not a routed one.
 * The scan check shifts only. Capture is left to a fault simulator, which the project does not have.
-* The reset check runs on the RTL, so X pessimism or optimism of the netlist's cells is not covered.
+* The reset check of release 1.1 runs on the RTL, so X pessimism or optimism of the netlist's cells is not
+  covered there. For release 1.2 it runs on the ECO's final netlist with the kit's cell models.
 
 BIST against faults and the idle clock gates
 ============================================

@@ -37,43 +37,81 @@ dict for {corner scale} $eco_cap_scale {
 # Spare-cell map of the final layout
 # One line a spare cell: its cluster, instance, cell, lower-left corner and
 # orientation, and each input with the tie cell that holds it and its level.
+# A spare whose output drives a load was used by an ECO, and its line gives
+# "used" and the net on each input and output instead.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set map [open $handoff/ircr_spare_map.txt w]
-puts $map "# ircr spare cells: cluster instance cell x_um y_um orientation input=tie_instance:level ..."
-set spares 0
+set lines {}
+set used 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   set name [$inst getName]
   if {![regexp {^spare_([0-9]+)_} $name -> cluster] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set inputs {}
+  set in_use 0
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set tie "open"
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      foreach other [$net getITerms] {
-        set master [[$other getInst] getMaster]
-        if {[$other isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
-          set tie "[[$other getInst] getName]:[expr {[$master getName] eq "sg13g2_tiehi" ? 1 : 0}]"
-        }
+    if {[$iterm isOutputSignal] && $net ne "NULL"
+        && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      set in_use 1
+    }
+  }
+  if {$in_use} {
+    set inputs {used}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
+      if {[$iterm isInputSignal]} {
+        lappend inputs $pin
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $pin
       }
     }
-    if {$tie eq "open"} {
-      error "spare $name input [[$iterm getMTerm] getName] is not held by a tie cell"
+    lappend inputs {*}$outputs
+    incr used
+  } else {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set tie "open"
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          set master [[$other getInst] getMaster]
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
+            set tie "[[$other getInst] getName]:[expr {[$master getName] eq "sg13g2_tiehi" ? 1 : 0}]"
+          }
+        }
+      }
+      if {$tie eq "open"} {
+        error "spare $name input [[$iterm getMTerm] getName] is not held by a tie cell"
+      }
+      lappend inputs "[[$iterm getMTerm] getName]=$tie"
     }
-    lappend inputs "[[$iterm getMTerm] getName]=$tie"
   }
-  puts $map [format "%3d %-24s %-18s %9.3f %9.3f %-3s %s" $cluster $name [[$inst getMaster] getName] \
+  lappend lines [format "%3d %-24s %-18s %9.3f %9.3f %-3s %s" $cluster $name [[$inst getMaster] getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [join $inputs " "]]
-  incr spares
 }
-close $map
-if {$spares == 0} {
+if {[llength $lines] == 0} {
   error "no spare cell found in the final layout"
 }
-puts "spare map: $spares cells"
+
+# The comment line names the used form only when the map holds one, so a
+# layout without an ECO keeps the map it always had.
+set map [open $handoff/ircr_spare_map.txt w]
+set header "# ircr spare cells: cluster instance cell x_um y_um orientation input=tie_instance:level ..."
+if {$used > 0} {
+  append header ", or for a spare used by an ECO: used input=net ... output=net"
+}
+puts $map $header
+puts $map [join $lines \n]
+close $map
+if {$used > 0} {
+  puts "spare map: [llength $lines] cells, $used of them used by an ECO"
+} else {
+  puts "spare map: [llength $lines] cells"
+}

@@ -30,6 +30,34 @@ proc tie_driven {net} {
   return [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]
 }
 
+proc driven {net} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drives_load {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"
+        && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Spares and the instances they are counted against. A tie cell named as a
 # spare only holds the others' inputs, so it is not one.
 set spares {}
@@ -44,47 +72,78 @@ foreach inst [$block getInsts] {
     lappend spares $inst
   }
 }
-set share [expr {double([llength $spares]) / max(1, $instances)}]
-puts [format "spares %d of %d instances without fill and decap: %.2f%% (%.1f%% to %.1f%%)" [llength $spares] \
+
+# Spares used by an ECO
+# A spare whose output drives a load has become logic. It stays out of the
+# share and the clusters, and a cluster with no free cell left drops out.
+set free {}
+set used [dict create]
+set cells [dict create]
+foreach inst $spares {
+  set name [$inst getName]
+  if {![regexp {(?i)spare_([0-9]+)_(.+)$} $name -> cluster cell]} {
+    set cluster $name
+    set cell $name
+  }
+  if {[drives_load $inst]} {
+    dict lappend used $cluster $cell
+  } else {
+    lappend free $inst
+    dict lappend cells $cluster $cell
+  }
+}
+if {[dict size $used] > 0} {
+  puts "spares used by an ECO: [llength [concat {*}[dict values $used]]] in [dict size $used] clusters"
+  foreach cluster [lsort -dictionary [dict keys $used]] {
+    set left [expr {[dict exists $cells $cluster] ? [lsort -dictionary [dict get $cells $cluster]] : "none"}]
+    puts "  cluster $cluster: used [lsort -dictionary [dict get $used $cluster]], left $left"
+  }
+}
+
+set share [expr {double([llength $free]) / max(1, $instances)}]
+puts [format "spares %d of %d instances without fill and decap: %.2f%% (%.1f%% to %.1f%%)" [llength $free] \
   $instances [expr {100 * $share}] [expr {100 * [lindex $share_range 0]}] [expr {100 * [lindex $share_range 1]}]]
 expect [expr {$share >= [lindex $share_range 0] && $share <= [lindex $share_range 1]}] \
   [format "spare share %.2f%% lies outside %.1f%% to %.1f%%" [expr {100 * $share}] \
   [expr {100 * [lindex $share_range 0]}] [expr {100 * [lindex $share_range 1]}]]
 
-# Tie-offs: every input on a tie cell or a supply, and no output in use
+# Inputs: a free spare's on a tie cell or a supply, a used spare's on a driven net
 set untied {}
-set used {}
+set floating {}
 set unplaced {}
 set masters [dict create]
 foreach inst $spares {
-  dict incr masters [[$inst getMaster] getName]
+  set in_use [expr {$inst ni $free}]
+  if {!$in_use} {
+    dict incr masters [[$inst getMaster] getName]
+  }
   if {![$inst isPlaced]} {
     lappend unplaced [$inst getName]
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set net [$iterm getNet]
-    if {[$iterm isInputSignal]} {
-      if {$net eq "NULL" || ![tie_driven $net]} {
-        lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$in_use} {
+      if {$net eq "NULL" || ![driven $net]} {
+        lappend floating $pin
       }
-    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        lappend used "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
+    } elseif {$net eq "NULL" || ![tie_driven $net]} {
+      lappend untied $pin
     }
   }
 }
 puts "spare cells by kind: $masters"
 expect [expr {[llength $spares] > 0}] "no instance is named as a spare"
 expect [expr {[llength $untied] == 0}] "[llength $untied] spare inputs not tied off, such as [lrange $untied 0 2]"
-expect [expr {[llength $used] == 0}] "[llength $used] spare outputs drive logic, such as [lrange $used 0 2]"
+expect [expr {[llength $floating] == 0}] \
+  "[llength $floating] inputs of used spares have no driver, such as [lrange $floating 0 2]"
 expect [expr {[llength $unplaced] == 0}] "[llength $unplaced] spares are not placed, such as [lrange $unplaced 0 2]"
 
-# Clusters, joined by nearness
-set points [lmap inst $spares {centre $inst}]
+# Clusters of free spares, joined by nearness
+set points [lmap inst $free {centre $inst}]
 set count [llength $points]
 set parent {}
 for {set i 0} {$i < $count} {incr i} {

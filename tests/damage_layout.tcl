@@ -74,6 +74,34 @@ switch $damage {
       }
     }
   }
+  spare_used_floating {
+    # One spare drives a new buffer, as after an ECO, and one of its inputs is left open
+    foreach inst [$block getInsts] {
+      if {[regexp {(?i)(^|[._])spare} [$inst getName]] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        set load [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] damage_load]
+        $load setLocation {*}[$inst getLocation]
+        $load setPlacementStatus PLACED
+        set net [odb::dbNet_create $block damage_load_input]
+        [$load findITerm A] connect $net
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+            puts "[$inst getName]/[[$iterm getMTerm] getName] drives [$load getName]"
+            break
+          }
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+            puts "cut [$inst getName]/[[$iterm getMTerm] getName] from its tie and left it open"
+            break
+          }
+        }
+        break
+      }
+    }
+  }
   default {
     error "no damage named $damage"
   }

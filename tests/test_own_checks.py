@@ -83,6 +83,10 @@ class Test:
     def spares_tied(self):
         self.layout_check("spares_tied", "spare_untied", "scripts/check_spares.tcl", r"^FAIL .*spare inputs not tied")
 
+    def spares_floating(self):
+        self.layout_check("spares_floating", "spare_used_floating", "scripts/check_spares.tcl",
+                          r"^FAIL .*inputs of used spares have no driver")
+
     def utilization(self):
         # Every standard cell is listed twice, which doubles their area
         source = os.environ["FINAL_DEF"]
@@ -153,7 +157,7 @@ class Test:
         self.judge("reset", bad, clean, r"^FAIL  s_axil_bvalid unknown")
 
 
-TESTS = ["skew", "decap", "spares_reach", "spares_tied", "utilization", "power", "scan", "reset"]
+TESTS = ["skew", "decap", "spares_reach", "spares_tied", "spares_floating", "utilization", "power", "scan", "reset"]
 
 
 def main():
