@@ -197,8 +197,9 @@ built from the released netlist's nets. The faults found:
      - New read terms enter ahead of the low-page select (bits 1 and 2), and the ``VERSION`` change uses a
        select made of the index decode and the low-page select; the nets are listed in the design
        specification.
-     - the sign-off command's equivalence check of the ECO (run s8); the testbench's preamble reads after the
-       dropped-zone runs are not a directed case for these addresses
+     - the sign-off command's equivalence check of the ECO (run s8); bench run ``drop_irq``, which reads the
+       preamble words at 0x204, 0x208 and 0x214, the estimate words at 0x1004, 0x1008 and 0x1014 and the
+       unmapped 0x104, 0x108 and 0x114 with ``DROP_EN`` and ``DROP`` set
    * - V4
      - The specification said that no drop is lost between the read of ``IRQ_STATUS`` and the clear. A drop
        three or more core cycles before the clear's edge sets ``DROP`` and is then cleared, and a handler that
