@@ -558,7 +558,9 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = eco/drop_irq/rtl.patch eco/drop_irq/tb.patch
 ECO_LAYOUT = eco/drop_irq/settings.tcl $(SETTINGS)
 ECO_ENV = ECO_START_DB=$(BUILD)/final.odb ECO_RESULTS_DIR=$(ECO_BUILD) ECO_REPORTS_DIR=$(ECO_BUILD)/reports
-PROJECT_FILES := $(shell find . -path ./build -prune -o -path ./.git -prune -o -type f -print | sort)
+# The copy is made again when a file that it builds or runs changes, not for records and documents
+PROJECT_FILES := $(shell find . \( -path ./build -o -path ./.git -o -path ./runs -o -path ./doc \) -prune -o -type f \
+  ! -name '*.md' -print | sort)
 ECO_COPY = $(CURDIR)/$(ECO_BUILD)
 ECO_RUN ?= a local build
 
