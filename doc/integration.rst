@@ -11,7 +11,8 @@ specification (*Haddock-IRCR design specification*).
 
 Unless another run is named, figures here come from the final layout of release 1.1, signed off in run s7
 (commit 37ca5d3) and rebuilt from a clean clone in run v2. Release 1.0 (runs s4 and v1) had the same placement,
-pins and scan chains, and a clock tree, routing and figures that differ slightly.
+pins and scan chains, and a clock tree, routing and figures that differ slightly. Release 1.2, a metal-only ECO
+on release 1.1, is described in its own section below.
 
 Outline and pins
 ================
@@ -410,6 +411,30 @@ cluster, the instance, the cell, the lower-left corner in um, the orientation, a
 
       0 spare_0_flop_0           sg13g2_dfrbpq_1       97.440   105.840 MX
         RESET_B=spare_0_tie_1:0 D=spare_0_tie_1:0 CLK=spare_0_tie_1:0
+
+Release 1.2
+===========
+
+Release 1.2 carries version 2 of the register map, which adds an interrupt for dropped zones (``CTRL.DROP_EN``,
+``IRQ_STATUS.DROP``, ``VERSION`` 2), as the interface specification gives it. Software should clear ``DROP``
+before it reads ``STATUS.DROPPED``. For the chip, release 1.2 is a metal-only change of release 1.1: the same
+cells in the same places, the same outline, pins, LEF and supply, and the same scan chains and port budgets.
+Four spare flops and 29 spare gates of six clusters near the register block and capture now carry the new logic,
+so the layers from Metal2 to Metal5 and Via1 to Via4 differ from release 1.1, and every base layer, Metal1,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged (run e2). ``make handoff`` writes release 1.2's views
+into ``build/drop_irq/handoff/``, in the same form as release 1.1's.
+
+The four new flops are plain flip-flops outside the scan chains, clocked from ``clknet_leaf_26_clk`` and
+``clknet_leaf_27_clk`` (the always-on core clock near capture) and ``clknet_leaf_5_aclk`` and
+``clknet_leaf_6_aclk``. In scan shift and capture they take functional values, so ``irq`` may change during a
+test, and the chip should reset the block after one. The spare map marks the 33 used spares with ``used`` and the
+nets of their pins instead of their tie cells::
+
+     73 spare_73_flop_0          sg13g2_dfrbpq_1     1349.760  1243.620 R0  used
+        RESET_B=net560 D=net9549 CLK=clknet_leaf_26_clk Q=eco_drop_event_q
+
+895 spares are left, 1.49% of the instances, and every point of the core still lies within 142.8 um of a cluster
+with a free cell.
 
 Known weaknesses
 ================

@@ -209,3 +209,23 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.550
      - ``v2_release.rst``
+   * - e2
+     - 21049ef
+     - dropped-zone ECO: spares bound, touched nets routed on Metal2-Metal3, every mode timed; five routing trials
+     - +1.162
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 1.550
+     - ``e2_drop_irq_eco.rst``
+   * - s8
+     - 21049ef
+     - full sign-off of the ECO (release 1.2) with its record, passed
+     - +1.162
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 1.550
+     - ``s8_drop_irq_signoff.rst``

@@ -17,3 +17,21 @@ ircr,setup_slack_ns,1.16159
 ircr,synth_cells,52241
 ircr,timed_endpoints,48638
 ircr,wire_length_um,2.95373e+06
+ircr_drop_irq,bench_idle_from_ns,1.49866e+06
+ircr_drop_irq,bench_idle_to_ns,1.50126e+06
+ircr_drop_irq,bench_peak_from_ns,31023
+ircr_drop_irq,bench_peak_to_ns,35466
+ircr_drop_irq,bench_resolve_cycles,37043
+ircr_drop_irq,cell_area_um2,832238
+ircr_drop_irq,core_area_um2,2.98306e+06
+ircr_drop_irq,die_area_um2,3.0587e+06
+ircr_drop_irq,excepted_endpoints,352
+ircr_drop_irq,exceptions,16
+ircr_drop_irq,hold_slack_ns,0.061652
+ircr_drop_irq,max_delays_ns,48.695
+ircr_drop_irq,period_ns,8.695
+ircr_drop_irq,power_mw,49.1015
+ircr_drop_irq,setup_slack_ns,1.16159
+ircr_drop_irq,synth_cells,51862
+ircr_drop_irq,timed_endpoints,48654
+ircr_drop_irq,wire_length_um,2.96182e+06

@@ -10,9 +10,34 @@ with ten SRAM macros.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
-The picture is the routed layout of release 1.1. The design is signed off.
+The picture is the routed layout of release 1.1, which release 1.2 changes only in a few wires. Both releases are
+signed off.
 
 ## Releases
+
+Release 1.2 adds an interrupt for dropped zones, as register map version 2 of the interface specification. For
+software: `CTRL[2]` `DROP_EN`, `IRQ_STATUS[1]` `DROP` (write 1 to clear; a drop held over the clear's edge keeps
+it set), `irq` as (`DONE` and `IRQ_EN`) or (`DROP` and `DROP_EN`), and `VERSION[15:8]` reading 2. A handler
+should clear `DROP` before it reads `STATUS.DROPPED`. For the chip, it is a metal-only ECO on release 1.1's final
+database: the same cells in the same places, filler cells included, the same outline, pins, LEF, scan chains and
+port budgets. Four spare flops and 29 spare gates in six clusters carry the new logic, 75 nets are routed again,
+and the masks from Metal2 to Metal5 and Via1 to Via4 change, while every base layer, Metal1, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 stay as they are (run e2). The four new flops are not on the scan chains, which still
+shift unchanged; at most 190 of 409,712 pin faults lose their scan test.
+
+- The frozen RTL and scripts still rebuild release 1.1 byte for byte. The RTL and testbench changes are patches
+  in `eco/drop_irq/`, applied by make to a copy under `build/`, and the patched RTL is synthesized as the
+  equivalence reference.
+- The ECO's stages (`eco/drop_irq/connect.tcl`, `route.tcl`, `timing.tcl`, `final.tcl`) start from release 1.1's
+  final database, bind the patch to the nearest free spares by type, route only the touched nets, and time every
+  mode at both corners. No repair was needed.
+- `signoff/ircr_drop_irq.toml` includes the same locked limits and holds the ECO to release 1.1's database in its
+  `[frozen]` table, with no cell added, removed, moved or resized as goals. Its sign-off passed (run s8).
+- `make signoff` signs off both releases, `make handoff` writes both sets of views (release 1.2's in
+  `build/drop_irq/handoff/`), and CI runs the ECO's lock, design and bench too.
+
+The release 1.2 record run from a clean clone is listed under "What is done and what is open" until it has
+run.
 
 Release 1.1 adds stuck-at capture as a fourth timed mode, times the scan enable's switching and the test-mode
 resets, and gives the chip timing views of shift and capture. Against release 1.0:
@@ -30,15 +55,14 @@ resets, and gives the chip timing views of shift and capture. Against release 1.
 - The hand-off IR reports' difference from sign-off is traced to the two tools' readings of flop clock-pin power
   and of the cells' ties to the rails (run i1).
 
-Release 1.1 is commit 14fc4a7 (tag `v1.1`). From a clean clone of it with an empty build folder, `make signoff`
+Release 1.1 is commit 14fc4a7. From a clean clone of it with an empty build folder, `make signoff`
 gave `SIGNOFF PASS` with every one of our own checks passing, the sign-off command's release run
 (`signoff run signoff/ircr.toml --release`) gave `SIGNOFF PASS` with nothing pending and capture among the modes,
 and `make handoff` had the hand-off views with their README (run v2). The clean build's layout is byte for byte
 the one signed off with the record in run s7. What is signed off is the filled GDS and its views, at every target
-in the table below at once. Later commits change only run records, this README and the wording of the
-integration notes.
+in the table below at once. Later commits up to release 1.2 left release 1.1's database as it was.
 
-Release 1.0 is commit 9a18e39 (tag `v1.0`, run v1). Its history is unchanged, and its layout is the one before
+Release 1.0 is commit 9a18e39 (run v1). Its history is unchanged, and its layout is the one before
 the clock-tree stage's new port buffer. What stays open, with its reason, is listed under "What is done and what
 is open".
 
@@ -69,6 +93,19 @@ Figures come from run s7 (commit a700573, on the layout built from commit 37ca5d
 | BIST on the final netlist | all ten macros pass | the `bist` and `bist_traffic` runs pass on the final netlist, and the fault testbench flags each injected SRAM fault on its own macro alone, on the RTL and the final netlist | s7, b3 |
 | metal fill coupling (estimate) | every slack positive | with every fill shape grounded, setup +0.969 ns at slow and hold +0.045 ns at fast | f1 |
 
+Release 1.2 (run s8) reads the same figures in every row above, except power (49.10 mW), idle power (10.3%, 3.332
+of 32.443 mW), the spares (895 free, 1.49%, every point within 142.8 um of a cluster with a free cell), and the
+bench's twelve runs with the dropped-zone runs among them (coverage 98.86% lines and 97.49% branches). Its own
+targets:
+
+| ECO target | limit | measured | run |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 each, filler cells included | 0, 0, 0, 0 (sign-off's frozen check); 75 nets routed again | s8 |
+| release 1.1's database held | ports, placement, base layers, pins, pin order, outline, clock tree but the new sinks, TopVia1 to TopMetal2 | unchanged | s8 |
+| mask layers | only what the change needs | Metal2 to Metal5 and Via1 to Via4 differ from release 1.1's filled GDS; Metal1 and every layer from TopVia1 up, and every base layer, do not | e2 |
+| equivalence | the ECO's netlist equal to the patched RTL | equivalent (sign-off's `equiv` against the resynthesized patched RTL, and `rtl`) | s8 |
+| scan | every chain shifts | all eight chains shift on the ECO's netlist; four new flops outside them | s8 |
+
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
 RC extraction rules of the kit are nominal only, and sign-off scales them by 1.12 and 0.88 for the slow and fast
 corners. Power is from a run without cell delays, so glitch power is not counted. The fill figures are an
@@ -91,11 +128,24 @@ Done:
   release 1.0, run v1)
 - stuck-at capture timed as a fourth mode with the scan enable's switching and the test-mode resets, and timing
   views of shift and capture (run c1, signed off in run s7), and release 1.1 from a clean clone (run v2)
+- register map version 2 with the dropped-zone interrupt, specified and reviewed, as RTL and testbench patches
+  and a metal-only ECO on release 1.1's database from spare cells (run e2), signed off with its own
+  configuration, our own checks on its layout and its hand-off views (run s8)
 
-The RTL has been frozen since commit da1b601. The outline is frozen at a die of 1988.16 x 1538.46 um
+The RTL in `rtl/` has been frozen since commit da1b601; release 1.2's RTL is the frozen RTL with
+`eco/drop_irq/rtl.patch`. The outline is frozen at a die of 1988.16 x 1538.46 um
 and a core of 1968.00 x 1515.78 um, and the limits hold the die area.
 
 Open:
+
+- Release 1.2 has not yet been rebuilt and signed off from a clean clone with the release run of the sign-off
+  command.
+- Release 1.2 changes Metal4, Metal5, Via3 and Via4 as well as the layers that its new wires need, because the
+  router routes anew the part of a touched net near its new pin, and 15 touched nets had routes on Metal4 (run e2
+  lists what was tried). Our own equivalence script did not decide the ECO's routed netlist within its 1,500 s
+  budget (530 points open); sign-off's equivalence check passed.
+- The four flops of release 1.2 are outside the scan chains, and no fault simulator was run; the loss of scan
+  coverage is a bound (at most 190 of 409,712 pin faults).
 
 - The sign-off bench still leaves six mutants alive (four in the BIST collars and the TAP's fail flags, the
   preamble RAM's gate enable, the BIST gate's test input). They need a look inside the block, which the
@@ -124,8 +174,11 @@ inputs, proves the stitched netlist equal to the RTL, and runs the early sign-of
 
 `make final` continues through routing and the post-route ECO stage to the final database, `make fill` and
 `make handoff` to the filled GDS and the hand-off views (LEF, Liberty and SPEF for each corner, Liberty of the
-test modes, LVS netlist, SDC and timing reports of each mode, IR reports, spare-cell map), and `make signoff` rebuilds all of it and runs the sign-off command and our own checks
-(`make own-checks`, `make check-tm2`). `make test` and `make test-fourstate` run the testbench alone,
+test modes, LVS netlist, SDC and timing reports of each mode, IR reports, spare-cell map) of release 1.1 and of
+release 1.2. `make eco-layout` builds release 1.2's database from release 1.1's, and `make eco-views` its filled
+GDS with the record of changed nets and mask layers. `make signoff` rebuilds all of it and runs the sign-off
+command on both configurations and our own checks on both layouts (`make own-checks`, `make check-tm2`,
+`make eco-own-checks`). `make test` and `make test-fourstate` run the testbench alone,
 `make test-faults` the fault-injection testbench, and `make fill-coupling` the fill estimate.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed
@@ -144,8 +197,9 @@ and the step each one runs are in `tools/README.rst`.
 | `tests/` | tests of our own checks on damaged inputs, and the hand-applied survivors of the mutant check |
 | `constraints/` | SDC by mode |
 | `flow/` | layout scripts, one a stage, and their settings |
-| `scripts/` | our own checks |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `scripts/` | our own checks, and the records of an ECO's changed nets and mask layers |
+| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, and the specification's limits |
+| `eco/` | release 1.2's patches and ECO scripts |
 | `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tools/` | everything that names the tools |
