@@ -451,6 +451,10 @@ Known weaknesses
   shows. The fault-injection testbench catches all six (run b3).
 * ``test_mode`` is held in every mode, so its paths are not timed against a clock. Its settling time is reported
   (6.867 ns at the slow corner) and the chip must leave one tester period for it.
+* Release 1.2's four new flops are outside the scan chains, so faults behind them (at most 190 of 409,712 pin
+  faults) have no scan test, and the chip's production test should run a dropped-zone pattern. Release 1.2 also
+  changes Metal4, Metal5, Via3 and Via4, which its new wires do not use, because the router routed anew parts of
+  touched nets that ran there (run e2).
 * The hand-off's IR reports read 6 to 7% more drop than sign-off at 13% less power, because the two tools read
   the flops' clock-pin power and the cells' ties to the rails differently (run i1). The notes quote sign-off's
   figures.
