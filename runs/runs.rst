@@ -229,3 +229,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.550
      - ``s8_drop_irq_signoff.rst``
+   * - v3
+     - 0faf3fe
+     - release 1.2: make signoff of both releases, release run of the ECO and make handoff from a clean clone, passed
+     - +1.162
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 1.550
+     - ``v3_release.rst``

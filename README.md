@@ -36,8 +36,12 @@ shift unchanged; at most 190 of 409,712 pin faults lose their scan test.
 - `make signoff` signs off both releases, `make handoff` writes both sets of views (release 1.2's in
   `build/drop_irq/handoff/`), and CI runs the ECO's lock, design and bench too.
 
-The release 1.2 record run from a clean clone is listed under "What is done and what is open" until it has
-run.
+Release 1.2 is commit 0faf3fe. From a clean clone of it with an empty build folder, `make signoff` gave
+`SIGNOFF PASS` for both configurations (`ircr`, release 1.1, and `ircr_drop_irq`, release 1.2) with every one of
+our own checks passing on both layouts, the sign-off command's release run
+(`signoff run signoff/ircr_drop_irq.toml --release`) gave `SIGNOFF PASS` with nothing pending, and `make handoff`
+had both sets of views (run v3). Both layouts are byte for byte the ones of runs s7 and s8. Later commits change
+only run records and this README.
 
 Release 1.1 adds stuck-at capture as a fourth timed mode, times the scan enable's switching and the test-mode
 resets, and gives the chip timing views of shift and capture. Against release 1.0:
@@ -68,7 +72,8 @@ is open".
 
 ## Targets and results
 
-Figures come from run s7 (commit a700573, on the layout built from commit 37ca5d3) unless another run is named.
+Figures come from run s7 (commit a700573, on the layout built from commit 37ca5d3) unless another run is named;
+runs v2 and v3 rebuilt the same layout from clean clones.
 `runs/runs.rst` lists the runs.
 
 | target | limit | measured | run |
@@ -130,7 +135,8 @@ Done:
   views of shift and capture (run c1, signed off in run s7), and release 1.1 from a clean clone (run v2)
 - register map version 2 with the dropped-zone interrupt, specified and reviewed, as RTL and testbench patches
   and a metal-only ECO on release 1.1's database from spare cells (run e2), signed off with its own
-  configuration, our own checks on its layout and its hand-off views (run s8)
+  configuration, our own checks on its layout and its hand-off views (run s8), and release 1.2 from a clean
+  clone (run v3)
 
 The RTL in `rtl/` has been frozen since commit da1b601; release 1.2's RTL is the frozen RTL with
 `eco/drop_irq/rtl.patch`. The outline is frozen at a die of 1988.16 x 1538.46 um
@@ -138,8 +144,6 @@ and a core of 1968.00 x 1515.78 um, and the limits hold the die area.
 
 Open:
 
-- Release 1.2 has not yet been rebuilt and signed off from a clean clone with the release run of the sign-off
-  command.
 - Release 1.2 changes Metal4, Metal5, Via3 and Via4 as well as the layers that its new wires need, because the
   router routes anew the part of a touched net near its new pin, and 15 touched nets had routes on Metal4 (run e2
   lists what was tried). Our own equivalence script did not decide the ECO's routed netlist within its 1,500 s
