@@ -41,7 +41,7 @@ Release 1.2 is commit 0faf3fe. From a clean clone of it with an empty build fold
 our own checks passing on both layouts, the sign-off command's release run
 (`signoff run signoff/ircr_drop_irq.toml --release`) gave `SIGNOFF PASS` with nothing pending, and `make handoff`
 had both sets of views (run v3). Both layouts are byte for byte the ones of runs s7 and s8. Later commits change
-only run records and this README.
+only run records, this README and the integration notes' list of weaknesses.
 
 Release 1.1 adds stuck-at capture as a fourth timed mode, times the scan enable's switching and the test-mode
 resets, and gives the chip timing views of shift and capture. Against release 1.0:
