@@ -172,7 +172,8 @@ Open:
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. It runs the model's self-check,
 checks that the generated tables and cases match the committed ones, runs the fault-injection testbench on the
 RTL, runs the sign-off command on the lock,
-design, bench, mutants and coverage, takes the design through synthesis, floorplan, grid, global placement and
+design, bench, mutants and coverage, and on the lock, design and bench of release 1.2's configuration (with the
+patched copy that `make eco-sources` makes), takes the design through synthesis, floorplan, grid, global placement and
 scan stitching with the placement and floorplan checks, runs the floorplan and TopMetal2 checks once on damaged
 inputs, proves the stitched netlist equal to the RTL, and runs the early sign-off on the placed layout.
 
