@@ -43,8 +43,9 @@ set_dont_use {
     sg13g2_dlygate*
 }
 
-# Design
-read_rtl -top ircr -ignore_assertions -parameter LANES=$lanes [lsort [glob rtl/*.v]]
+# Design, from rtl/ or from the folder that RTL_DIR names
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+read_rtl -top ircr -ignore_assertions -parameter LANES=$lanes [lsort [glob $rtl_dir/*.v]]
 
 # Registers keep their names and polarity, and equal ones stay apart,
 # so the per-lane copies of the strip output survive and equivalence can pair them
@@ -53,7 +54,9 @@ set_register_policy keep
 set_keep_registers
 set_clock_gating -off
 
-read_sdc -read_dir /opt/signoff constraints/ircr_func.sdc
+# A grade's constraints source the shared clock and port files from constraints/
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/ircr_func.sdc"}]
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 
 # Each reset synchronizer's test-mode bypass stays one mux on its own output net.
 # Merged into the registers' reset logic, it would leave a path from the raw reset port
