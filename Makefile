@@ -8,9 +8,28 @@ SHELL := /bin/bash
 
 DESIGN_NAME := ircr
 LANES ?= 4
+
+# Speed grades
+# GRADE=130 builds the 130 MHz grade into its own folder: release 1.2's RTL with the
+# grade's changes, from a patched copy, and the grade's constraints and settings.
+# Without it, the flow builds release 1.1.
+GRADE ?=
+ifneq ($(GRADE),)
+GRADE_NAME = ircr_$(GRADE)
+GRADE_DIR = grades/$(GRADE_NAME)
+BUILD = build/$(GRADE_NAME)
+GRADE_SRC = $(BUILD)/src
+CONSTRAINTS_DIR = constraints/$(GRADE_NAME)
+CORE_PERIOD_NS := $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(CONSTRAINTS_DIR)/ircr_func.sdc)
+RTL_DIR = $(GRADE_SRC)/rtl
+export GRADE_SETTINGS = $(CURDIR)/$(GRADE_DIR)/settings.tcl
+GRADE_INPUTS = $(GRADE_DIR)/settings.tcl $(GRADE_DIR)/pins.tcl
+export CONSTRAINTS_DIR RTL_DIR CORE_PERIOD_NS
+endif
 BUILD ?= build/ircr
+CONSTRAINTS_DIR ?= constraints
 NETLIST ?= $(BUILD)/1_synth.v
-SDC_FILE ?= constraints/ircr_func.sdc
+SDC_FILE ?= $(CONSTRAINTS_DIR)/ircr_func.sdc
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -27,10 +46,16 @@ export REPORTS_DIR = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 
+ifeq ($(GRADE),)
 RTL = $(sort $(wildcard rtl/*.v))
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+else
+RTL = $(GRADE_SRC)/rtl.sha256
+endif
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc $(CONSTRAINTS_DIR)/*.sdc))
 SETTINGS = flow/settings.tcl
-SCAN_SCRIPTS = flow/clock_domain.tcl $(SETTINGS)
+# The stages follow the grade's settings and pins too
+LAYOUT_SETTINGS = $(SETTINGS) $(GRADE_INPUTS)
+SCAN_SCRIPTS = flow/clock_domain.tcl $(LAYOUT_SETTINGS)
 
 .PHONY: all synth floorplan pdn place cts hold finish route eco final ci-place picture check-floorplan check-floorplan-bad clean-layout FORCE \
   test test-fourstate test-faults test-faults-survivors model-check model-rebuilt equivalence early signoff-function signoff ci
@@ -62,7 +87,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 synth: $(BUILD)/1_synth.v
 
 # Floorplan, with the scan flops swapped in before the grid
-$(STAMPS)/floorplan.sha256: flow/floorplan.tcl $(SETTINGS) $(NETLIST) $(CONSTRAINTS) FORCE
+$(STAMPS)/floorplan.sha256: flow/floorplan.tcl $(LAYOUT_SETTINGS) $(NETLIST) $(CONSTRAINTS) FORCE
 	$(call stamp, $(SDC_FILE) $(PLANNED_CELL_AREA))
 
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha256
@@ -77,7 +102,7 @@ $(BUILD)/2_2_scan_swap.odb: $(STAMPS)/scan_swap.sha256
 floorplan: $(BUILD)/2_2_scan_swap.odb
 
 # Power grid
-$(STAMPS)/pdn.sha256: flow/pdn.tcl $(SETTINGS) $(BUILD)/2_2_scan_swap.odb FORCE
+$(STAMPS)/pdn.sha256: flow/pdn.tcl $(LAYOUT_SETTINGS) $(BUILD)/2_2_scan_swap.odb FORCE
 	$(call stamp)
 
 $(BUILD)/2_3_pdn.odb: $(STAMPS)/pdn.sha256
@@ -86,7 +111,7 @@ $(BUILD)/2_3_pdn.odb: $(STAMPS)/pdn.sha256
 pdn: $(BUILD)/2_3_pdn.odb
 
 # Global placement, then scan stitching by location
-$(STAMPS)/global_place.sha256: flow/place.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/2_3_pdn.odb FORCE
+$(STAMPS)/global_place.sha256: flow/place.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS) $(BUILD)/2_3_pdn.odb FORCE
 	$(call stamp, $(SDC_FILE))
 
 $(BUILD)/3_1_place_gp.odb: $(STAMPS)/global_place.sha256
@@ -99,7 +124,7 @@ $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sha256
 	$(call layout_stage, flow/scan_stitch.tcl, 3_2_scan_stitch)
 
 # Repair and detailed placement
-$(STAMPS)/detail_place.sha256: flow/detail_place.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/3_2_scan_stitch.odb FORCE
+$(STAMPS)/detail_place.sha256: flow/detail_place.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS) $(BUILD)/3_2_scan_stitch.odb FORCE
 	$(call stamp, $(SDC_FILE))
 
 $(BUILD)/3_3_place.odb: $(STAMPS)/detail_place.sha256
@@ -110,7 +135,7 @@ place: $(BUILD)/3_3_place.odb $(BUILD)/3_place.png
 # Clock tree
 STAGE_REPORT = flow/stage_report.tcl
 
-$(STAMPS)/cts.sha256: flow/cts.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/3_3_place.odb FORCE
+$(STAMPS)/cts.sha256: flow/cts.tcl $(STAGE_REPORT) $(LAYOUT_SETTINGS) $(CONSTRAINTS) $(BUILD)/3_3_place.odb FORCE
 	$(call stamp, $(SDC_FILE))
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sha256
@@ -119,7 +144,7 @@ $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sha256
 cts: $(BUILD)/4_1_cts.odb
 
 # Hold repair
-$(STAMPS)/hold.sha256: flow/hold.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_1_cts.odb FORCE
+$(STAMPS)/hold.sha256: flow/hold.tcl $(STAGE_REPORT) $(LAYOUT_SETTINGS) $(CONSTRAINTS) $(BUILD)/4_1_cts.odb FORCE
 	$(call stamp, $(SDC_FILE) $(HOLD_MARGIN))
 
 $(BUILD)/4_2_hold.odb: $(STAMPS)/hold.sha256
@@ -128,7 +153,7 @@ $(BUILD)/4_2_hold.odb: $(STAMPS)/hold.sha256
 hold: $(BUILD)/4_2_hold.odb
 
 # Spare cells and decap
-$(STAMPS)/decap_spares.sha256: flow/decap_spares.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) \
+$(STAMPS)/decap_spares.sha256: flow/decap_spares.tcl $(STAGE_REPORT) $(LAYOUT_SETTINGS) $(CONSTRAINTS) \
     $(BUILD)/4_2_hold.odb FORCE
 	$(call stamp, $(SDC_FILE) $(HOLD_MARGIN))
 
@@ -140,7 +165,7 @@ finish: $(BUILD)/4_3_finish.odb
 # Global and detailed routing
 ROUTED = $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb
 
-$(STAMPS)/route.sha256: flow/route.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/4_3_finish.odb FORCE
+$(STAMPS)/route.sha256: flow/route.tcl $(STAGE_REPORT) $(LAYOUT_SETTINGS) $(CONSTRAINTS) $(BUILD)/4_3_finish.odb FORCE
 	$(call stamp, $(SDC_FILE) $(HOLD_MARGIN))
 
 $(ROUTED) &: $(STAMPS)/route.sha256
@@ -150,7 +175,7 @@ route: $(BUILD)/5_2_route.odb
 
 # Post-route ECO: timed in every mode as sign-off times it, and repaired in
 # place where anything fails; a clean database passes unchanged
-$(STAMPS)/eco.sha256: flow/eco.tcl flow/extraction.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/eco.sha256: flow/eco.tcl flow/extraction.tcl $(STAGE_REPORT) $(LAYOUT_SETTINGS) $(CONSTRAINTS) $(BUILD)/5_2_route.odb FORCE
 	$(call stamp)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256
@@ -161,7 +186,7 @@ eco: $(BUILD)/5_3_eco.odb
 # Fill cells and the final views
 FINAL_VIEWS = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
 
-$(STAMPS)/final.sha256: flow/final.tcl $(STAGE_REPORT) $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_3_eco.odb FORCE
+$(STAMPS)/final.sha256: flow/final.tcl $(STAGE_REPORT) $(LAYOUT_SETTINGS) $(CONSTRAINTS) $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp, $(SDC_FILE))
 
 $(FINAL_VIEWS) &: $(STAMPS)/final.sha256
@@ -184,8 +209,14 @@ doc-picture: $(BUILD)/final.def
 doc-pins: $(BUILD)/final.def
 	$(LAYOUT_PYTHON) scripts/pin_table.py $(BUILD)/final.def doc/pins.rst < /dev/null 2>&1 | tee $(LOGS)/doc_pins.log
 
+# The 130 MHz grade's pins, as release 1.1's final layout places them, committed with this as
+# their generator
+.PHONY: grade-pins
+grade-pins: $(BUILD)/final.def
+	$(PYTHON) scripts/pin_placement.py $(BUILD)/final.def grades/ircr_130/pins.tcl
+
 # CI: the flow through global placement and stitching, then its checks
-$(STAMPS)/check_place.sha256: flow/check_place.tcl scripts/check_floorplan.py $(SETTINGS) $(CONSTRAINTS) \
+$(STAMPS)/check_place.sha256: flow/check_place.tcl scripts/check_floorplan.py $(LAYOUT_SETTINGS) $(CONSTRAINTS) \
     $(BUILD)/3_2_scan_stitch.odb FORCE
 	$(call stamp, $(SDC_FILE))
 
@@ -644,6 +675,77 @@ eco-signoff: eco-views eco-handoff
 # The ECO's bench and design in CI
 eco-function: eco-sources
 	signoff run signoff/ircr_drop_irq.toml --only lock,design,bench --out build/signoff-eco-function -j $(THREADS)
+
+# Speed grade 130: release 1.2's function at a 7.692 ns core clock, in release 1.1's outline
+# and pins. Run with GRADE=130 (the grade-130-* targets below do that). Its RTL is release
+# 1.2's, patched as the ECO patches it and then by the grade's own patch, in a copy of the
+# project under its build folder, in which its testbench, hand-off views and our own checks
+# run too; its layout runs this flow with the grade's constraints and settings.
+ifneq ($(GRADE),)
+GRADE_PATCHES = $(ECO_PATCHES) $(wildcard $(GRADE_DIR)/rtl.patch)
+GRADE_COPY = $(CURDIR)/$(BUILD)
+GRADE_RUN ?= a local build
+RELEASE_LEF = build/ircr/handoff/ircr.lef
+
+.PHONY: grade-sources grade-views grade-handoff grade-own-checks grade-dropin grade-dropin-bad grade-signoff grade-function
+grade-views grade-handoff grade-own-checks grade-dropin: THREADS = 4
+
+$(STAMPS)/grade_sources.sha256: $(PROJECT_FILES) FORCE
+	$(call stamp)
+
+# The copy, and a hash of its RTL, which synthesis follows
+$(GRADE_SRC)/rtl.sha256: $(STAMPS)/grade_sources.sha256
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(GRADE_SRC)
+	for patch in $(GRADE_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; done
+	cd $(GRADE_SRC) && sha256sum rtl/*.v > rtl.sha256
+
+grade-sources: $(GRADE_SRC)/rtl.sha256
+
+# Layout, GDS, fill and the TopMetal2 check
+grade-views: final fill
+	$(MAKE) --no-print-directory check-tm2
+
+# Hand-off views, made in the copy, whose testbench gives the activity at the grade's clock
+grade-handoff: grade-views grade-sources
+	$(MAKE) -C $(GRADE_SRC) --no-print-directory handoff-views FINAL_DIR=$(GRADE_COPY) \
+	  FINAL_NETLIST=$(GRADE_COPY)/final.v HANDOFF_COMMIT="$(HANDOFF_COMMIT)" HANDOFF_RUN="$(GRADE_RUN)" \
+	  HANDOFF_RELEASE="release 1.3, the 130 MHz grade, register map version 2"
+
+# Drop-in: the grade's abstract against release 1.1's
+grade-dropin: grade-handoff
+	$(PYTHON) scripts/check_dropin.py $(RELEASE_LEF) $(BUILD)/handoff/ircr.lef 2>&1 | tee $(BUILD)/own_checks_dropin.log
+
+# The drop-in check on damaged copies of release 1.1's abstract, each of which it must fail
+grade-dropin-bad:
+	$(PYTHON) tests/test_check_dropin.py $(RELEASE_LEF) $(BUILD)/dropin_tests
+
+# Our own checks on the grade's layout, run in the copy, with the four-state reset check
+# on its netlist
+grade-own-checks: grade-views grade-sources
+	$(MAKE) -C $(GRADE_SRC) --no-print-directory own-checks OWN=$(GRADE_COPY)/own_checks \
+	  FINAL_DB=$(GRADE_COPY)/final.odb FINAL_DEF=$(GRADE_COPY)/final.def FINAL_NETLIST=$(GRADE_COPY)/final.v \
+	  STITCHED_NETLIST=$(GRADE_COPY)/3_2_scan_stitch.v \
+	  RESET_X_FILES="$(GRADE_COPY)/final.v scripts/sg13g2_slgcp_1.v"
+
+# Sign-off of the grade: the sign-off command on its configuration, then our own checks
+grade-signoff: grade-views grade-handoff
+	@status=0; \
+	signoff run signoff/$(GRADE_NAME).toml --out build/signoff/$(GRADE_NAME) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-dropin || status=1; \
+	$(MAKE) --no-print-directory grade-dropin-bad || status=1; \
+	exit $$status
+
+# The grade's bench and design in CI
+grade-function: grade-sources
+	signoff run signoff/$(GRADE_NAME).toml --only lock,design,bench --out build/signoff-$(GRADE_NAME)-function \
+	  -j $(THREADS)
+endif
+
+grade-130-%:
+	$(MAKE) --no-print-directory GRADE=130 grade-$*
 
 clean-layout:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/final.* $(STAMPS)/floorplan.sha256 \

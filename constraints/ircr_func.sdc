@@ -2,6 +2,10 @@
 
 set core_period 8.695
 set bus_period 17.39
+# Port budgets outside the block, in ns of the port's clock
+set stream_budget 3.5
+set bus_budget 7.8
+set irq_budget 4.3
 # rst_n, aresetn and trst_n enter asynchronously, through synchronizers or to the TAP's clear
 set test_session 0
 source [file join [file dirname [info script]] ircr_clocks.sdc]

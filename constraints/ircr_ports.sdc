@@ -1,4 +1,5 @@
-# Port budgets of every mode, read after the clocks and the mode's case analysis
+# Port budgets of every mode, read after the clocks and the mode's case analysis, with the
+# budgets that the mode file sets
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -12,27 +13,27 @@ set bus_clock [at_mean_arrival aclk]
 
 # Bin stream
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$core_clock -max 3.5 $stream_inputs
+set_input_delay {*}$core_clock -max $stream_budget $stream_inputs
 set_input_delay {*}$core_clock -min 0.1 $stream_inputs
-set_output_delay {*}$core_clock -max 3.5 [get_ports s_axis_tready]
+set_output_delay {*}$core_clock -max $stream_budget [get_ports s_axis_tready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports s_axis_tready]
 
 # Register bus
 set bus_inputs [get_ports s_axil_* -filter "direction == input"]
 set bus_outputs [get_ports s_axil_* -filter "direction == output"]
-set_input_delay {*}$bus_clock -max 7.8 $bus_inputs
+set_input_delay {*}$bus_clock -max $bus_budget $bus_inputs
 set_input_delay {*}$bus_clock -min 0.1 $bus_inputs
-set_output_delay {*}$bus_clock -max 7.8 $bus_outputs
+set_output_delay {*}$bus_clock -max $bus_budget $bus_outputs
 set_output_delay {*}$bus_clock -min 0.0 $bus_outputs
 
 # Interrupt
-set_output_delay {*}$bus_clock -max 4.3 [get_ports irq]
+set_output_delay {*}$bus_clock -max $irq_budget [get_ports irq]
 set_output_delay {*}$bus_clock -min 0.0 [get_ports irq]
 
 # Scan chains, on the tester's clk
-set_input_delay {*}$core_clock -max 3.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max $stream_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.1 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 3.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max $stream_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # TAP, timed from the tck pin

@@ -15,7 +15,9 @@ set ::clock_tree_built 1
 
 # Every mode's constraints, with sign-off's on-chip variation. A trial may
 # give another folder of constraints.
-set constraints_dir [expr {[info exists ::env(ECO_CONSTRAINTS)] ? $::env(ECO_CONSTRAINTS) : "constraints"}]
+if {[info exists ::env(ECO_CONSTRAINTS)]} {
+  set constraints_dir $::env(ECO_CONSTRAINTS)
+}
 foreach mode $eco_modes {
   set_mode $mode
   read_sdc [file join $constraints_dir ircr_$mode.sdc]

@@ -88,6 +88,11 @@ set site_width [expr {double([$core_site getWidth]) / $dbu}]
 set row_height [expr {double([$core_site getHeight]) / $dbu}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# A speed grade that drops into an earlier release's place keeps that core, whatever its netlist's area
+if {[info exists fixed_core_size]} {
+  lassign $fixed_core_size core_width core_height
+  puts [format "core fixed by the settings at %.2f x %.2f um" $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $core_space_x}]
 set die_height [expr {$core_height + 2 * $core_space_y}]
 initialize_floorplan -site $site \
@@ -281,8 +286,13 @@ foreach port [get_ports *] {
   }
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $corner_keepout -min_distance $pin_spacing
+# A speed grade that drops into an earlier release's place takes that release's pins
+if {[info exists fixed_pins_file]} {
+  source $fixed_pins_file
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $corner_keepout -min_distance $pin_spacing
+}
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
 report_design_area

@@ -13,7 +13,7 @@ read_db $::env(FINAL_ODB)
 set ::clock_tree_built 1
 foreach mode $eco_modes {
   set_mode $mode
-  read_sdc [file join constraints ircr_$mode.sdc]
+  read_sdc [file join $constraints_dir ircr_$mode.sdc]
 }
 read_spef -name $corner $handoff/ircr_$corner.spef
 foreach mode $eco_modes {

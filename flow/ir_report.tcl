@@ -105,7 +105,7 @@ foreach tech_layer [[ord::get_db_tech] getLayers] {
 
 # Activity of the window on every pin
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints ircr_func.sdc]
+read_sdc [file join $constraints_dir ircr_func.sdc]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 read_vcd -scope ircr_trace_tb/bench/dut -nets $vcd
 

@@ -21,6 +21,12 @@ foreach master $macro_masters {
 }
 set site CoreSite
 
+# Constraints of every mode, one folder a speed grade
+set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+  set constraints_dir [file normalize $::env(CONSTRAINTS_DIR)]
+}
+
 # Cells that no repair may use
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
@@ -184,3 +190,9 @@ set eco_rounds 2
 # misses: on the scan_en tree sign-off read slews 3.5% above this timer's.
 set eco_limit_margin 5
 set eco_limit_rows 200
+
+# Speed grade
+# A grade's own settings, by stage, are read last and override those above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -8,7 +8,7 @@ foreach master $macro_masters {
   read_liberty $sram_dir/lib/${master}_typ_1p20V_25C.lib
 }
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints ircr_func.sdc]
+read_sdc [file join $constraints_dir ircr_func.sdc]
 source $platform_dir/setRC.tcl
 annotate_parasitics $platform_dir/rcx_patterns.rules
 

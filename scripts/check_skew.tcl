@@ -22,7 +22,7 @@ foreach master $macro_masters {
 # The tree is built, so the constraints propagate the clocks. Derates are taken
 # off, because skew is a property of the tree and OCV is margined elsewhere.
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints ircr_func.sdc]
+read_sdc [file join $constraints_dir ircr_func.sdc]
 unset_timing_derate
 source $platform_dir/setRC.tcl
 

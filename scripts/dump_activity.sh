@@ -37,7 +37,7 @@ verilator --binary --timing -sv -Wno-fatal --assert --timescale 1ns/1ps -DFUNCTI
   || fail "the testbench does not build on $netlist ($build/build.log)"
 
 # Workload run, which must pass on the netlist and gives the windows
-run=("$build/obj/Vircr_trace_tb" +test=workload +period_ns=8.695)
+run=("$build/obj/Vircr_trace_tb" +test=workload "+period_ns=${CORE_PERIOD_NS:-8.695}")
 timeout 1800 "${run[@]}" > "$build/workload.log" 2>&1
 if ! grep -q "^BENCH PASS" "$build/workload.log" || grep -q -E "BENCH FAIL|%Error|Assertion failed" "$build/workload.log"; then
   fail "the workload run does not pass on the netlist ($build/workload.log)"
