@@ -24,6 +24,9 @@ CORE_PERIOD_NS := $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(CONST
 RTL_DIR = $(GRADE_SRC)/rtl
 export GRADE_SETTINGS = $(CURDIR)/$(GRADE_DIR)/settings.tcl
 GRADE_INPUTS = $(GRADE_DIR)/settings.tcl $(GRADE_DIR)/pins.tcl
+# Set here, not taken from the environment, where a release build may have exported its own
+NETLIST = $(BUILD)/1_synth.v
+SDC_FILE = $(CONSTRAINTS_DIR)/ircr_func.sdc
 export CONSTRAINTS_DIR RTL_DIR CORE_PERIOD_NS
 endif
 BUILD ?= build/ircr
@@ -295,21 +298,35 @@ early: $(BUILD)/3_2_scan_stitch.odb
 signoff-function:
 	signoff run signoff/ircr.toml --only lock,design,bench,mutants,coverage --out build/signoff-function -j $(THREADS)
 
-# Full sign-off from a clean build: the layout to the filled GDS and hand-off views, the sign-off command,
-# then our own checks; every part runs, and any failure fails the target
+# Full sign-off from a clean build: every layout to its filled GDS and hand-off views, then
+# the sign-off command on each configuration, one at a time, while our own checks of the
+# three layouts run beside it; every part runs, and any failure fails the target
 signoff:
-	$(MAKE) --no-print-directory final fill handoff-views eco-views
+	$(MAKE) --no-print-directory final fill handoff-views eco-views eco-handoff
+	$(MAKE) --no-print-directory GRADE=130 grade-views grade-handoff
+	$(MAKE) --no-print-directory -j 2 signoff-commands signoff-own-checks
+
+.PHONY: signoff-commands signoff-own-checks
+signoff-commands:
 	@status=0; \
 	signoff run signoff/ircr.toml --out build/signoff/ircr -j $(THREADS) || status=1; \
+	signoff run signoff/ircr_drop_irq.toml --out build/signoff/ircr_drop_irq -j $(THREADS) || status=1; \
+	signoff run signoff/ircr_130.toml --out build/signoff/ircr_130 -j $(THREADS) || status=1; \
+	exit $$status
+
+signoff-own-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	$(MAKE) --no-print-directory check-tm2 check-tm2-bad || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory GRADE=130 grade-own-checks grade-equivalence grade-dropin grade-dropin-bad || status=1; \
 	exit $$status
 
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function ci-place check-floorplan-bad check-tm2-bad \
+CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function grade-130-function ci-place \
+  check-floorplan-bad check-tm2-bad \
   equivalence early
 
 ci:
@@ -542,6 +559,7 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 	ls -l $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 
 handoff: handoff-views eco-handoff
+	$(MAKE) --no-print-directory GRADE=130 grade-handoff
 
 # Fill coupling estimate
 # The GDS's metal fill is drawn into a copy of the final layout as one grounded
@@ -687,7 +705,8 @@ GRADE_COPY = $(CURDIR)/$(BUILD)
 GRADE_RUN ?= a local build
 RELEASE_LEF = build/ircr/handoff/ircr.lef
 
-.PHONY: grade-sources grade-views grade-handoff grade-own-checks grade-dropin grade-dropin-bad grade-signoff grade-function
+.PHONY: grade-sources grade-views grade-handoff grade-own-checks grade-equivalence grade-dropin grade-dropin-bad grade-signoff \
+  grade-function
 grade-views grade-handoff grade-own-checks grade-dropin: THREADS = 4
 
 $(STAMPS)/grade_sources.sha256: $(PROJECT_FILES) FORCE
@@ -713,6 +732,11 @@ grade-handoff: grade-views grade-sources
 	  FINAL_NETLIST=$(GRADE_COPY)/final.v HANDOFF_COMMIT="$(HANDOFF_COMMIT)" HANDOFF_RUN="$(GRADE_RUN)" \
 	  HANDOFF_RELEASE="release 1.3, the 130 MHz grade, register map version 2"
 
+# Equivalence of the grade's stitched netlist with its RTL, in the copy, whose rtl/ is the grade's
+grade-equivalence: $(BUILD)/3_2_scan_stitch.odb grade-sources
+	cd $(GRADE_SRC) && bash tools/equivalence.sh $(GRADE_COPY)/3_2_scan_stitch.v $(GRADE_COPY)/stages \
+	  $(GRADE_COPY)/equivalence 2>&1 | tee $(GRADE_COPY)/logs/equivalence.log
+
 # Drop-in: the grade's abstract against release 1.1's
 grade-dropin: grade-handoff
 	$(PYTHON) scripts/check_dropin.py $(RELEASE_LEF) $(BUILD)/handoff/ircr.lef 2>&1 | tee $(BUILD)/own_checks_dropin.log
@@ -734,6 +758,7 @@ grade-signoff: grade-views grade-handoff
 	@status=0; \
 	signoff run signoff/$(GRADE_NAME).toml --out build/signoff/$(GRADE_NAME) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-equivalence || status=1; \
 	$(MAKE) --no-print-directory grade-dropin || status=1; \
 	$(MAKE) --no-print-directory grade-dropin-bad || status=1; \
 	exit $$status

@@ -27,23 +27,24 @@ name = "capture"
 sdc = ["constraints/ircr_130/ircr_capture.sdc"]
 
 # Port budgets beyond the locked ones
-# The tester drives and strobes the data ports during scan shift and capture too, on their functional budgets
+# The tester drives and strobes the data ports during scan shift and capture too. Its clocks are those of
+# release 1.1, so the budgets stay release 1.1's, and the chip's test logic needs no change.
 [[timing.port]]
 name = "s_axis_*"
 modes = ["shift", "capture"]
-input_ns = [0.1, 3.1]
-output_ns = [0.0, 3.1]
+input_ns = [0.1, 3.5]
+output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "s_axil_*"
 modes = ["shift", "capture"]
-input_ns = [0.1, 6.9]
-output_ns = [0.0, 6.9]
+input_ns = [0.1, 7.8]
+output_ns = [0.0, 7.8]
 
 [[timing.port]]
 name = "irq"
 modes = ["shift", "capture"]
-output_ns = [0.0, 3.81]
+output_ns = [0.0, 4.3]
 
 # The scan enable switches around the capture pulse; the tester changes it within half its period
 [[timing.port]]
@@ -68,13 +69,26 @@ modes = ["shift", "capture"]
 input_ns = [0.1, 20.0]
 
 # Chain ends, on clk in every mode because the chains stay wired in functional use, on the bin stream's budget
+# of each mode
 [[timing.port]]
 name = "scan_in*"
+modes = ["func", "bist"]
 input_ns = [0.1, 3.1]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func", "bist"]
 output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.1, 3.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 3.5]
 
 # Capture buffers
 [[macro]]
@@ -146,3 +160,12 @@ start = "build/ircr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopVia2", "TopMetal2"]
 reason = "the 130 MHz grade replaces release 1.1 in the same place on the chip, so its boundary must not move"
+
+# The grade's own setup target, above the locked limit's positive slack
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.10
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min = 0.10

@@ -2,10 +2,11 @@
 
 set core_period 40.0
 set bus_period 40.0
-# Port budgets outside the block, in ns of the port's clock
-set stream_budget 3.1
-set bus_budget 6.9
-set irq_budget 3.81
+# Port budgets outside the block, in ns of the port's clock. The tester's clocks are those of
+# release 1.1, so its test-mode budgets stay as they were.
+set stream_budget 3.5
+set bus_budget 7.8
+set irq_budget 4.3
 # rst_n, aresetn and trst_n are timed from the ports, since test mode bypasses the synchronizers
 set test_session 1
 source [file join [file dirname [info script]] .. ircr_clocks.sdc]
