@@ -201,10 +201,12 @@ $(BUILD)/final.png: flow/picture.tcl $(BUILD)/final.def
 	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=1200 $(PICTURE) flow/picture.tcl 2>&1 \
 	  | tee $(LOGS)/final_picture.log
 
-# The README's picture of the final layout, committed with this as its generator
+# The README's picture of the final layout, committed with this as its generator; make
+# GRADE=130 doc-picture draws the grade's
+DOC_PICTURE = doc/$(if $(GRADE),$(GRADE_NAME),ircr)_routed.png
 .PHONY: doc-picture
 doc-picture: $(BUILD)/final.def
-	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=doc/ircr_routed.png IMAGE_WIDTH=640 $(PICTURE) flow/picture.tcl 2>&1 \
+	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$(DOC_PICTURE) IMAGE_WIDTH=640 $(PICTURE) flow/picture.tcl 2>&1 \
 	  | tee $(LOGS)/doc_picture.log
 
 # The pin table of the final layout, committed with this as its generator
@@ -457,6 +459,7 @@ HANDOFF_VIEWS = $(HANDOFF)/ircr.gds $(HANDOFF)/ircr.lef $(HANDOFF)/ircr.v $(HAND
 # The commit and run that the hand-off's README names; a release sets the run
 HANDOFF_RUN ?= a local build
 HANDOFF_RELEASE ?= release 1.1, register map version 1
+HANDOFF_CLOCK ?= 115 MHz
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ", with changes not committed")
 
 .PHONY: gds fill handoff handoff-views check-tm2 check-tm2-bad
@@ -552,7 +555,8 @@ $(HANDOFF_IR) &: flow/ir_report.tcl $(SETTINGS) $(CONSTRAINTS) $(GDS_DB) $(ACTIV
 
 # The hand-off's README, from its committed source
 $(HANDOFF)/README.rst: flow/handoff_readme.rst $(HANDOFF_VIEWS)
-	sed -e 's/@COMMIT@/$(HANDOFF_COMMIT)/' -e 's/@RUN@/$(HANDOFF_RUN)/' -e 's/@RELEASE@/$(HANDOFF_RELEASE)/' $< > $@
+	sed -e 's/@COMMIT@/$(HANDOFF_COMMIT)/' -e 's/@RUN@/$(HANDOFF_RUN)/' -e 's/@RELEASE@/$(HANDOFF_RELEASE)/' \
+	  -e 's/@CLOCK@/$(HANDOFF_CLOCK)/' $< > $@
 
 # The views of one layout, then those of release 1.1 and of the ECO
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
@@ -730,7 +734,7 @@ grade-views: final fill
 grade-handoff: grade-views grade-sources
 	$(MAKE) -C $(GRADE_SRC) --no-print-directory handoff-views FINAL_DIR=$(GRADE_COPY) \
 	  FINAL_NETLIST=$(GRADE_COPY)/final.v HANDOFF_COMMIT="$(HANDOFF_COMMIT)" HANDOFF_RUN="$(GRADE_RUN)" \
-	  HANDOFF_RELEASE="release 1.3, the 130 MHz grade, register map version 2"
+	  HANDOFF_RELEASE="release 1.3, the 130 MHz grade, register map version 2" HANDOFF_CLOCK="130 MHz"
 
 # Equivalence of the grade's stitched netlist with its RTL, in the copy, whose rtl/ is the grade's
 grade-equivalence: $(BUILD)/3_2_scan_stitch.odb grade-sources

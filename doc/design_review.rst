@@ -228,3 +228,52 @@ built from the released netlist's nets. The faults found:
        runs serve as functional patterns.
      - no fault simulator is run; the bound is counted from the ECO's cells
 
+
+The 130 MHz grade
+=================
+
+The design specification's section on the 130 MHz grade was reviewed against the grade's locked limits, its
+constraints and sign-off configuration, and the sign-off timing of the first routed layout (run g1), for timing
+and budget faults. The budgets were recomputed: the port shares of the new periods, the residual read's
+arithmetic against sign-off's path, the macro clock lead against the macro input paths, hold and skew, the
+enable-path budget, the ``clk`` to ``aclk`` transfers at the new periods, the TAP and reset bounds that use the
+core period, the test-mode budgets, the 40,000-cycle bound in time, and the scaling of power and IR drop. These
+held, and every figure of the path-class table matched sign-off's. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The grade's own target of 0.10 ns of setup slack in ``func`` and ``bist`` was checked by nothing: the
+       locked limits ask only for a positive slack, so a layout at +0.02 ns would have signed off.
+     - medium
+     - The grade's sign-off configuration holds ``setup_slack_func_slow_1p08V_125C_ns`` and
+       ``setup_slack_bist_slow_1p08V_125C_ns`` to at least 0.10 as goals.
+     - the sign-off command's goals check (run g3), and once with the bound at 0.40, which must fail
+   * - G2
+     - The specification said that up to about 1 ns more macro clock lead could be taken from the macro input
+       paths. The SRAM clock pins are already the earliest sinks, with 0.25 ns of skew, so 1 ns more lead gives
+       about 1.25 ns of skew against the 0.6 ns target.
+     - medium
+     - The specification now gives the skew target as the bound, about 0.35 ns more lead on this layout.
+     - our own skew check at both corners on the final layout (run g3)
+   * - G3
+     - The test-mode port budgets had been scaled with the core clock (3.1, 6.9 and 3.81 ns), although scan shift
+       and capture stay at 40 ns. That asks the chip's test logic for more than release 1.1 did, in a grade that
+       must drop into its place.
+     - low
+     - Shift and capture keep release 1.1's budgets (3.5, 7.8 and 4.3 ns) in the grade's constraints and
+       sign-off configuration, and the scan ports take the bin stream's budget of each mode.
+     - the sign-off command's timing of shift and capture at every corner (run g3)
+   * - G4
+     - The specification quoted the estimate RAMs' read slack at 1.8 ns and said that the layout tool reads about
+       0.1 ns below sign-off. Sign-off reads estimate RAM 2 at 1.19 ns, and for macro reads the two timers agree.
+     - low
+     - The specification quotes sign-off's figures for every macro type.
+     - sign-off's timing data of the grade's layout (runs g1 and g3)

@@ -10,10 +10,11 @@ estimates that modem's channel at that delay, and subtracts the regenerated prea
 It stops after four modems, or when no peak clears the threshold, and raises an interrupt. Software reads the
 delays, peak magnitudes and channel estimates over AXI4-Lite.
 
-The block is one flat level, ``ircr``, on IHP SG13G2 at 115 MHz with ten SRAM macros. The register map, the
-ports and what happens when requests meet are given in the interface specification (*Haddock-IRCR interface
-specification*). This document covers the algorithm with its arithmetic, the pass schedule, the memories, clocks,
-resets, test, floorplan and power grid, and derives the main sizes and margins.
+The block is one flat level, ``ircr``, on IHP SG13G2 at 115 MHz with ten SRAM macros, and a 130 MHz grade of it has
+a section of its own. The register map, the ports and what happens when requests meet are given in the interface
+specification (*Haddock-IRCR interface specification*). This document covers the algorithm with its arithmetic, the
+pass schedule, the memories, clocks, resets, test, floorplan and power grid, and derives the main sizes and
+margins.
 
 .. contents::
    :local:
@@ -472,15 +473,15 @@ Logic
 Four registers are new. Two sit in capture on the always-on core clock and hold each drop for two cycles, and two
 sit in the register block on ``aclk``.
 
-==================  =======  =======================================================================
-register            clock    next state
-==================  =======  =======================================================================
-``drop_event_q``    ``clk``  ``early | late``, the drop of the beat accepted at this edge
-``drop_pulse_q``    ``clk``  ``early | late | drop_event_q``
-``drop_enable``     ``aclk`` 0 in a bus reset, else ``access_wdata[2]`` on a ``CTRL`` write, else held
-``drop``            ``aclk`` 0 in a bus reset, else 1 when ``drop_pulse_q`` is 1, else 0 on a clear
-                             or the core reset mark, else held
-==================  =======  =======================================================================
+==================  ========  =======================================================================
+register            clock     next state
+==================  ========  =======================================================================
+``drop_event_q``    ``clk``   ``early | late``, the drop of the beat accepted at this edge
+``drop_pulse_q``    ``clk``   ``early | late | drop_event_q``
+``drop_enable``     ``aclk``  0 in a bus reset, else ``access_wdata[2]`` on a ``CTRL`` write, else held
+``drop``            ``aclk``  0 in a bus reset, else 1 when ``drop_pulse_q`` is 1, else 0 on a clear
+                              or the core reset mark, else held
+==================  ========  =======================================================================
 
 ``irq`` takes ``(done & irq_enable) | (drop & drop_enable)``, and the read multiplexer returns ``drop_enable`` in
 ``CTRL[2]``, ``drop`` in ``IRQ_STATUS[1]`` and 2 in ``VERSION[15:8]``. ``early | late`` is the signal that already
@@ -550,3 +551,132 @@ cells carry 95 pins, so at most 190 of the 409,712 stuck-at faults on the pins o
 a bound, not a measured coverage. The ECO has its own sign-off configuration, with
 the locked limits, a frozen table that holds the base layers, pins and outline to release 1.1's database, and
 goals of no cell added, removed, moved or resized.
+
+The 130 MHz grade (release 1.3)
+===============================
+
+The 130 MHz grade is the same block at a 7.692 ns core clock. It has release 1.2's function, register map version
+2, and release 1.1's outline and pins, so it drops into the same place on the chip. ``aclk`` stays at half the
+core clock (15.384 ns) and ``tck`` at 50 ns, and scan shift and capture stay at 40 ns. BIST runs at the new core
+speed. Releases 1.1 and 1.2 are unchanged and are still built and signed off beside the grade.
+
+==========================  ================  ================  ============================================
+item                        115 MHz           130 MHz grade     note
+==========================  ================  ================  ============================================
+``clk``                     8.695 ns          7.692 ns          slow corner, 1.08 V, 125 C
+``aclk``                    17.39 ns          15.384 ns         rising edges on every second ``clk`` edge
+bin stream in and out       3.5 ns            3.1 ns            about 40% of the core period
+register bus in and out     7.8 ns            6.9 ns            45% of the ``aclk`` period
+``irq``                     4.3 ns            3.81 ns           about half the core period
+TAP data                    20 ns             20 ns             from the ``tck`` pin
+setup slack at sign-off     above 0           at least 0.10 ns  ``func`` and ``bist``, slow corner, 5% OCV
+==========================  ================  ================  ============================================
+
+The limits themselves only ask for a positive slack. The grade's own target of 0.10 ns in ``func`` and ``bist``
+covers what the layout tool's extraction and the metal fill can still move, and the run records report it.
+Every other target of release 1.1 holds for the grade as well: skew, idle power (both measured at 130 MHz), IR
+drop at the grade's own peak window, decap, spares, the layout decks, BIST on the final netlist, scan and
+coverage. Four modems must still resolve within 40,000 core cycles, which is 308 us at 130 MHz. The residual
+loop from the read address to the write-back of the same bin stays at four cycles, because the grade's one RTL
+change is in the reset synchronizers.
+
+Build
+-----
+
+The grade is built by the same flow with ``GRADE=130``. Its RTL is release 1.2's, made by applying the ECO's
+patches to a copy under ``build/ircr_130/src``. Every change that the grade makes to that RTL is one more patch there,
+``grades/ircr_130/rtl.patch``, which gives each change with its reason. The grade has its own constraints in
+``constraints/ircr_130/``, which set the periods and port budgets and share the clock and port files with
+release 1.1, and its own settings in ``grades/ircr_130/settings.tcl``. These fix the core at release 1.1's
+1968.00 x 1515.78 um, whatever the netlist's area, and take every signal pin from ``grades/ircr_130/pins.tcl``,
+which ``make grade-pins`` writes from release 1.1's final layout. Since the macros, the grid and its six feed
+points per rail are all placed from the core outline, they land where release 1.1 has them.
+
+Memory read paths
+-----------------
+
+The macros set the floor. In the kit's slow Liberty the two-port 512x32's read data arrives 6.56 to 6.86 ns after
+its clock, the single-port 512x32's 6.38 to 6.69 ns, and the 256x32 and 64x64 about 5.3 ns, depending on the
+clock slew and the load. The read register sits at the pin with no logic in front of it, so the path is the
+macro, a short wire and the register's setup. For the residual's worst bit on the first routed layout (run g1)
+the period is shared as follows:
+
+==========================================  ========  =============================================
+item                                        ns        note
+==========================================  ========  =============================================
+period                                      7.692
+setup uncertainty                           -0.260
+read, 6.59 ns with the 5% late derate       -6.918    the D pin is at the macro's pin edge
+setup of the scan read register             -0.317    ``sg13g2_sdfrbpq_2``
+macro clock lead, net of OCV                +0.040    macro clock pin at 1.490, register at 1.530
+clock reconvergence credit                  +0.123    the shared part of the two clock paths
+slack                                       +0.361    sign-off reads +0.359
+==========================================  ========  =============================================
+
+Without the lead the two-port macro leaves under 0.2 ns, and the 115 MHz plan's 0.15 ns lead is what this path
+lives on, so the tree keeps it. The lead is paid for by the paths into the macros' address, data and enable
+pins, which launch from registers on the later leaves. On the same layout these have 3.1 ns of slack or more at
+the slow corner (the worst is an estimate RAM's write enable), so they do not bind. The skew target does: it
+counts the SRAM clock pins, which are already the earliest sinks of the tree (0.25 ns of skew on this layout), so
+about 0.35 ns more lead is all that the 0.6 ns target leaves. An earlier macro clock also helps hold into the
+macros, where every driven pin already carries a delay cell. We keep 0.15 ns, because the target is met with it
+and a longer lead would change the tree that the grade shares with release 1.1's scripts.
+
+At sign-off the capture RAMs read with 0.49 to 0.54 ns of slack, the preamble table with 1.02 ns and the
+estimate RAMs with 1.19 to 1.84 ns.
+
+Other path classes
+------------------
+
+The first placement and the first routed layout show the next classes. Slacks are the worst of each class at
+the slow corner in ``func``, with 5% OCV. The placement figures use ideal clocks and estimated wires
+(``scripts/path_classes.tcl``), the routed ones are sign-off's, and "near" counts ends within 1 ns of failing.
+
+====================  =================  ===============  ====  ==============================================
+class                 first placement    routed, g1       near  worst path
+====================  =================  ===============  ====  ==============================================
+rotator               +0.47              +0.339           59    cosine register to complex product
+macro read            +0.19              +0.359           160   residual ``A_DOUT`` to its read register
+regenerator           +0.76              +0.401           14    preamble entry to subtrahend
+lanes                 +0.55              +0.431           117   strip copy to the lane's complex product
+estimator             +0.66              +0.448           29    reciprocal to the scaled estimate
+strip                 +0.77              +0.533           43    bin word to the per-lane copies
+peak                  +0.78              +0.709           4     cross term of the squared magnitude
+input ports           +1.00              +0.912           14    ``s_axis_tvalid`` to a buffer state
+engine                over 1             +1.166           0     core reset synchronizer to a loaded register
+macro inputs          over 1             +3.110           0     estimate RAM write enable
+clock-gate enables    over 1             +5.236           0     lanes enable register to its gate
+====================  =================  ===============  ====  ==============================================
+
+The multipliers of the rotator and the lanes are the deepest logic. Each is one register stage from operand to
+product, a 21-bit operand by a 12-bit cosine or sine, and synthesis at 7.692 ns already built them for the clock (its estimate met the period
+with 0.04 ns to spare, with a lane's sine register to its product as the latest path). The lanes' fan-out is
+handled as in release 1.1: the strip registers one copy of its output for each lane, placed at the lane, so no
+residual bin drives more than one lane's inputs. The enable registers of the root gates are set a cycle early
+and drive their gates directly. Their budget is the period less the insertion delay (1.5 ns here), the
+clock-to-output, the gate's setup and the uncertainty, about 5 ns, and they have 5.2 ns.
+
+Since every class meets the target on the first routed layout, the grade changes no placement or clock-tree
+setting and no RTL for timing. Hold is repaired as for release 1.1, to 0.1 ns after the tree and at global route
+and to 0.05 ns in the post-route ECO.
+
+Reset synchronizer bypass
+-------------------------
+
+In test mode each reset synchronizer hands its output to the reset port, through a bypass selected by
+``test_mode``. At 8.695 ns synthesis built that bypass as a mux. At 7.692 ns it built the core one from an
+``a21oi`` and an ``o21ai`` in which ``rst_n`` still reaches the output on a branch that only the logic cancels,
+since ``!stage2`` covers ``!stage2 & rst_n``, so holding ``test_mode`` at 0 does not cut it. Sign-off's crossing
+check then saw ``rst_n`` reach every core register without passing the synchronizer (run g2). The grade's RTL
+therefore instantiates the kit's ``sg13g2_mux2_1`` for the bypass inside the synchronizer wrapper, as the clock
+gates instantiate their cell, and ``test_mode`` on its select cuts the raw reset in every functional mode. The
+synchronizer's output net stays untouched in synthesis, so synthesis now estimates its unbuffered fan-out as a
+1.74 ns miss and builds the rest of the netlist for the period that it can reach. Layout buffers that net as
+before, and the routed layout meets the target (run g3).
+
+Power
+-----
+
+Dynamic power grows with the clock, so the peak window's power is about 13% above release 1.2's, and the IR drop
+is judged at the grade's own peak window against the same 1.6%. Idle power against full load is measured with
+both windows at 130 MHz, the workload run at the grade's period giving the activity.

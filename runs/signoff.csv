@@ -17,6 +17,24 @@ ircr,setup_slack_ns,1.16159
 ircr,synth_cells,52241
 ircr,timed_endpoints,48638
 ircr,wire_length_um,2.95373e+06
+ircr_130,bench_idle_from_ns,1.32562e+06
+ircr_130,bench_idle_to_ns,1.32822e+06
+ircr_130,bench_peak_from_ns,27426
+ircr_130,bench_peak_to_ns,31356
+ircr_130,bench_resolve_cycles,37043
+ircr_130,cell_area_um2,839193
+ircr_130,core_area_um2,2.98306e+06
+ircr_130,die_area_um2,3.0587e+06
+ircr_130,excepted_endpoints,348
+ircr_130,exceptions,16
+ircr_130,hold_slack_ns,0.063915
+ircr_130,max_delays_ns,47.692
+ircr_130,period_ns,7.692
+ircr_130,power_mw,56.2702
+ircr_130,setup_slack_ns,0.307929
+ircr_130,synth_cells,52842
+ircr_130,timed_endpoints,48672
+ircr_130,wire_length_um,2.90339e+06
 ircr_drop_irq,bench_idle_from_ns,1.49866e+06
 ircr_drop_irq,bench_idle_to_ns,1.50126e+06
 ircr_drop_irq,bench_peak_from_ns,31023
