@@ -322,7 +322,7 @@ signoff-own-checks:
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	$(MAKE) --no-print-directory check-tm2 check-tm2-bad || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory GRADE=130 grade-own-checks grade-equivalence grade-dropin grade-dropin-bad || status=1; \
+	$(MAKE) --no-print-directory -k GRADE=130 grade-own-checks grade-equivalence grade-dropin grade-dropin-bad || status=1; \
 	exit $$status
 
 # Continuous integration
