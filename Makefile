@@ -570,7 +570,7 @@ handoff: handoff-views eco-handoff
 # net, extracted as sign-off extracts, and the worst setup and hold ends are
 # timed with and without it. The extraction runs in OpenROAD, whose result
 # equals sign-off's, and the timing in the layout tool.
-FILL_COUPLING = build/fill_coupling
+FILL_COUPLING = $(if $(GRADE),$(BUILD),build)/fill_coupling
 .PHONY: fill-coupling
 fill-coupling: THREADS = 4
 fill-coupling: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.def

@@ -44,7 +44,7 @@ unset text
 # and again after them, because the arrivals leave the timer with reduced models of the nets.
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints ircr_func.sdc]
+read_sdc [file join $constraints_dir ircr_func.sdc]
 read_spef $spef
 
 # Every endpoint of the compared check, at its worst path
