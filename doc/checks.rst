@@ -173,7 +173,10 @@ Limits of these checks
 * The spare reach is a straight-line distance to a cluster's centre, not a routed one.
 * The scan check shifts only. Capture is left to a fault simulator, which the project does not have.
 * The reset check of release 1.1 runs on the RTL, so X pessimism or optimism of the netlist's cells is not
-  covered there. For release 1.2 it runs on the ECO's final netlist with the kit's cell models.
+  covered there. For release 1.2 and the 130 MHz grade it runs on the final netlist with the kit's cell models.
+* The drop-in check compares abstracts, not layouts: a change that the LEF does not show (a TopMetal1 strap
+  under the blockage, say) passes it. The sign-off command's frozen check holds the grade's ports, pins, pin
+  order and outline on the layout itself.
 
 BIST against faults and the idle clock gates
 ============================================
@@ -191,3 +194,18 @@ Fill coupling, an estimate
 alone carries, does to the worst 100 setup ends at the slow corner and the worst 100 hold ends at the fast
 corner, with every fill shape tied to ground (run f1). It stops with an error when the fill is missing from its
 input, and fails when a slack with fill is negative.
+
+Drop-in of the 130 MHz grade
+============================
+
+The 130 MHz grade must drop into release 1.1's place on the chip. ``make grade-130-dropin`` compares the grade's
+hand-off LEF with release 1.1's (``scripts/check_dropin.py``): the macro's name, class, origin and size, the set of
+pins, their order, each pin's direction, use, layers and shapes, and every blockage on TopVia1, TopMetal1, TopVia2
+and TopMetal2. Antenna figures are not compared, since the wiring behind each pin is the grade's own. It closes
+with ``dropin: N passed, N failed``.
+
+``make grade-130-dropin-bad`` runs ``tests/test_check_dropin.py`` on six copies of release 1.1's LEF: an
+unchanged copy, which must pass, and copies with ``irq`` moved by one track (0.48 um), ``s_axis_tvalid`` on
+Metal4, the outline one site wider, one TopMetal2 blockage taken out, and no macro at all, each of which must
+fail on the item it damages. ``make grade-130-own-checks`` runs the checks above on the grade's layout, in its
+patched copy, with the idle and full-load windows at 130 MHz.

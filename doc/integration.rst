@@ -12,7 +12,7 @@ specification (*Haddock-IRCR design specification*).
 Unless another run is named, figures here come from the final layout of release 1.1, signed off in run s7
 (commit 37ca5d3) and rebuilt from a clean clone in run v2. Release 1.0 (runs s4 and v1) had the same placement,
 pins and scan chains, and a clock tree, routing and figures that differ slightly. Release 1.2, a metal-only ECO
-on release 1.1, is described in its own section below.
+on release 1.1, and the 130 MHz grade, release 1.3, are described in their own sections below.
 
 Outline and pins
 ================
@@ -435,6 +435,47 @@ nets of their pins instead of their tie cells::
 
 895 spares are left, 1.49% of the instances, and every point of the core still lies within 142.8 um of a cluster
 with a free cell.
+
+The 130 MHz grade (release 1.3)
+===============================
+
+Release 1.3 is a faster grade of the same block, with release 1.2's function and release 1.1's outline, pins and
+supply pins, so it drops into the place on the chip that release 1.1 takes. Software sees register map version 2,
+as in release 1.2, and nothing else changes at the registers. ``make handoff`` writes its views into
+``build/ircr_130/handoff/``, in the same form as release 1.1's, and figures in this section come from run
+g3 (commit 3716e7a and its fixes, rebuilt from a clean clone in run v4).
+
+For the chip, these differ from release 1.1:
+
+=======================  ========================  ========================================================
+item                     release 1.1 and 1.2       130 MHz grade
+=======================  ========================  ========================================================
+``clk``                  8.695 ns                  7.692 ns (130 MHz), BIST at the same speed
+``aclk``                 17.39 ns                  15.384 ns, still half the core clock, edges aligned
+bin stream budget        3.5 ns                    3.1 ns in functional use and BIST
+register bus budget      7.8 ns                    6.9 ns in functional use and BIST
+``irq`` budget           4.3 ns                    3.81 ns in functional use and BIST
+scan ports in use        3.5 ns                    3.1 ns in functional use and BIST
+test modes               40 ns, budgets as above   unchanged: 40 ns, with release 1.1's budgets
+TAP                      20 ns at 50 ns            unchanged
+reset wire bound         8.695 ns                  7.692 ns (one core period)
+power at the peak        49.08 and 49.10 mW        56.27 mW
+static IR drop           0.433% and 0.437%         0.571% (VDD) and 0.500% (VSS)
+=======================  ========================  ========================================================
+
+The LEF is the same as release 1.1's in its outline, class, pins (shapes, layers, directions and order) and its
+blockages on the TopMetal layers, which the project's drop-in check compares (``scripts/check_dropin.py``), and
+the sign-off command holds the grade's ports, pins, pin order and outline to release 1.1's database. Only the
+antenna figures of the pins differ, since the wiring behind them is new. The chip's straps, corridors and the six
+via stacks per rail stay as they are. The clock tree is new, so the chip must take the insertion delay and the
+port budgets' reference registers from the grade's own views (``ircr_func.sdc`` and the timing reports), not
+from release 1.1's. The grade's Liberty views, SPEF, SDC of every mode, timing and IR reports and spare map
+replace release 1.1's one for one. The spare map lists the grade's own clusters, all free.
+
+The reset synchronizers' test-mode bypass is an instance of ``sg13g2_mux2_1`` in the grade (the design
+specification gives the reason), and the scan chains are stitched anew on the grade's placement, with the same
+counts of chains as release 1.1: seven of 667 or 668 flops on ``clk`` and one of 191 on ``aclk``. The grade's
+four dropped-zone registers are scan flops, unlike release 1.2's spares, so nothing is left out of scan.
 
 Known weaknesses
 ================

@@ -239,3 +239,43 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.550
      - ``v3_release.rst``
+   * - g1
+     - d9901da
+     - 130 MHz grade: first synthesis and layout on release 1.1's floorplan, paths by class, sign-off timing
+     - +0.339
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1.549
+     - ``g1_grade_first_run.rst``
+   * - g2
+     - d9901da
+     - 130 MHz grade: first full sign-off, failed on the reset synchronizer's bypass (crossings)
+     - +0.339
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1.549
+     - ``g2_grade_signoff.rst``
+   * - g3
+     - 3716e7a
+     - 130 MHz grade: full sign-off with its record, passed
+     - +0.308
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1.557
+     - ``g3_grade_signoff.rst``
+   * - f2
+     - after 675bf71
+     - 130 MHz grade: fill coupling estimate on the layout of g3
+     - +0.117 with fill
+     - 0
+     - +0.038 with fill
+     - 0
+     - 0
+     - 1.557
+     - ``f2_grade_fill_coupling.rst``

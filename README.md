@@ -6,14 +6,37 @@ the modems whose preambles collided there one at a time: it correlates the resid
 64 delay hypotheses, keeps the strongest delay above a threshold, estimates that modem's channel, and subtracts
 the regenerated preamble in place, for up to four modems. Results and channel estimates are read over AXI4-Lite,
 with an interrupt, and BIST runs from a JTAG TAP. The block is one flat level, `ircr`, on IHP SG13G2 at 115 MHz,
-with ten SRAM macros.
+with ten SRAM macros, and release 1.3 is a 130 MHz grade of it in the same outline and pins.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
-The picture is the routed layout of release 1.1, which release 1.2 changes only in a few wires. Both releases are
-signed off.
+The picture is the routed layout of release 1.1, which release 1.2 changes only in a few wires. The 130 MHz
+grade's layout is in `doc/ircr_130_routed.png`. All three releases are signed off.
 
 ## Releases
+
+Release 1.3 is the 130 MHz grade: release 1.2's function (register map version 2) at a 7.692 ns core clock, with
+`aclk` at 15.384 ns and BIST at the new core speed, in release 1.1's outline, pins and supply pins, so that it
+drops into the same place on the chip. Releases 1.1 and 1.2 are unchanged beside it.
+
+- The same flow builds it with `GRADE=130` into `build/ircr_130/`: release 1.2's RTL with one more patch,
+  `grades/ircr_130/rtl.patch`, its own constraints (`constraints/ircr_130/`) and settings
+  (`grades/ircr_130/settings.tcl`), which fix the core and take every pin from release 1.1's layout
+  (`grades/ircr_130/pins.tcl`, written by `make grade-pins`). Release 1.1 and 1.2 still rebuild byte for byte.
+- The one RTL change instantiates the kit's mux as the reset synchronizers' test-mode bypass. Synthesized at
+  7.692 ns, the bypass had become gates that left `rst_n` reaching the core registers past the synchronizer,
+  which sign-off's crossing check failed (run g2). No RTL changed for timing: every path class met the grade's
+  own target of +0.10 ns on the first routed layout (run g1), with the rotator's product and the residual
+  read as the worst classes. The residual loop stays at four cycles.
+- `signoff/ircr_130.toml` includes the locked limits of the grade, holds the ports, pins, pin order and outline
+  to release 1.1's layout in its `[frozen]` table, and holds setup in `func` and `bist` to +0.10 ns as goals.
+  Our drop-in check (`scripts/check_dropin.py`) compares the grade's LEF with release 1.1's.
+- The specification's section on the grade derives the memory read budget and the next path classes, and a
+  review of it and of the limits found four faults (G1 to G4 in the design review), all fixed.
+- `make signoff` signs off all three configurations, `make handoff` writes the grade's views into
+  `build/ircr_130/handoff/`, and CI runs the grade's lock, design and bench too.
+
+@RELEASE13@
 
 Release 1.2 adds an interrupt for dropped zones, as register map version 2 of the interface specification. For
 software: `CTRL[2]` `DROP_EN`, `IRQ_STATUS[1]` `DROP` (write 1 to clear; a drop held over the clear's edge keeps
@@ -111,6 +134,29 @@ targets:
 | equivalence | the ECO's netlist equal to the patched RTL | equivalent (sign-off's `equiv` against the resynthesized patched RTL, and `rtl`) | s8 |
 | scan | every chain shifts | all eight chains shift on the ECO's netlist; four new flops outside them | s8 |
 
+The 130 MHz grade against release 1.2, at the grade's own limits (run g3; run v4 rebuilt the same layouts):
+
+| target | limit for the grade | release 1.2 (s8) | 130 MHz grade (g3) |
+|---|---|---|---|
+| core clock | 7.692 ns (8.695 ns for 1.2) | 8.695 ns | 7.692 ns |
+| setup, slow corner, func and bist | above 0, and +0.10 ns as the grade's own goal | +1.162 ns | +0.308 ns |
+| setup, slow corner, shift and capture (40 ns) | above 0 | +3.620 ns | +3.686 ns |
+| hold, fast corner, every mode | above 0 | +0.062 ns | +0.064 ns |
+| port budgets in func and bist | stream 3.1 ns, AXI4-Lite 6.9 ns, irq 3.81 ns, TAP 20 ns | 3.5, 7.8, 4.3, 20 ns, met | met, port-register skew 0.114 ns |
+| skew over `clk` and `aclk` | 0.6 ns | 0.245 / 0.148 ns (own, slow / fast), 0.203 ns (sign-off) | 0.268 / 0.116 ns (own), 0.160 ns (sign-off) |
+| four modems resolved | 40,000 cycles | 37,043 | 37,043 (308 us at 130 MHz is the bound) |
+| power at the peak window (sign-off, cells and macros) | reported | 49.10 mW | 56.27 mW |
+| standard cells at full load and idle (own check, typical) | idle at most 15% | 32.443 and 3.332 mW, 10.3% | 37.481 and 3.770 mW, 10.1% |
+| static IR drop, VDD and VSS | 1.6% at the peak | 0.433% and 0.437% | 0.571% and 0.500% |
+| cells (sign-off: logic cells, buffers and ties aside; synthesized; placed) | 112,000 planned (62,000 for 1.2) | 50,432; 51,862; 59,937 | 49,286; 52,842; 60,867 |
+| cell area and utilization in the same core | reported | 832,238 um2, 51.97% | 839,193 um2, 52.20% |
+| wire length | reported | 2,961,820 um | 2,903,386 um |
+| decap, spares | 4%; about 1.5%, 150 um | 4.20%; 895 free (1.49%), 142.8 um | 4.19%; 928 (1.52%), 143.2 um |
+| antenna, density, DRC, LVS, TM2.bR | clean, no waivers | clean | clean |
+| drop-in | release 1.1's outline, pins, pin order, TopMetal layers | unchanged (frozen check) | unchanged (frozen check, and our LEF check 11 of 11) |
+| testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 |
+| equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass; eight chains shift (7 x 667/668 on `clk`, 191 on `aclk`) |
+
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
 RC extraction rules of the kit are nominal only, and sign-off scales them by 1.12 and 0.88 for the slow and fast
 corners. Power is from a run without cell delays, so glitch power is not counted. The fill figures are an
@@ -137,13 +183,22 @@ Done:
   and a metal-only ECO on release 1.1's database from spare cells (run e2), signed off with its own
   configuration, our own checks on its layout and its hand-off views (run s8), and release 1.2 from a clean
   clone (run v3)
+- the 130 MHz grade, specified and reviewed, built by the same flow from release 1.2's RTL with one patch,
+  signed off with its own configuration and our own checks including the drop-in check (runs g1 to g3), with its
+  hand-off views, and release 1.3 from a clean clone (run v4)
+- the four-state simulator run over release 1.2's final testbench as a whole, on release 1.2's RTL and on the
+  grade's: 13 of 13 runs passed on each (run v4's record lists them)
 
 The RTL in `rtl/` has been frozen since commit da1b601; release 1.2's RTL is the frozen RTL with
-`eco/drop_irq/rtl.patch`. The outline is frozen at a die of 1988.16 x 1538.46 um
+`eco/drop_irq/rtl.patch`, and release 1.3's is release 1.2's with `grades/ircr_130/rtl.patch`. The outline is frozen at a die of 1988.16 x 1538.46 um
 and a core of 1968.00 x 1515.78 um, and the limits hold the die area.
 
 Open:
 
+- The grade's synthesis keeps the reset synchronizers' output net untouched, so it estimates that net's fan-out
+  unbuffered, misses its own estimate by 1.74 ns and builds the rest for the period that it can reach
+  (FLOW-042). Layout buffers the net and the grade meets its target, but its netlist was not built against the
+  full clock (run g3).
 - Release 1.2 changes Metal4, Metal5, Via3 and Via4 as well as the layers that its new wires need, because the
   router routes anew the part of a touched net near its new pin, and 15 touched nets had routes on Metal4 (run e2
   lists what was tried). Our own equivalence script did not decide the ECO's routed netlist within its 1,500 s
@@ -172,8 +227,8 @@ Open:
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. It runs the model's self-check,
 checks that the generated tables and cases match the committed ones, runs the fault-injection testbench on the
 RTL, runs the sign-off command on the lock,
-design, bench, mutants and coverage, and on the lock, design and bench of release 1.2's configuration (with the
-patched copy that `make eco-sources` makes), takes the design through synthesis, floorplan, grid, global placement and
+design, bench, mutants and coverage, and on the lock, design and bench of release 1.2's and the 130 MHz grade's
+configurations (with the patched copies that `make eco-sources` and `make grade-130-sources` make), takes the design through synthesis, floorplan, grid, global placement and
 scan stitching with the placement and floorplan checks, runs the floorplan and TopMetal2 checks once on damaged
 inputs, proves the stitched netlist equal to the RTL, and runs the early sign-off on the placed layout.
 
@@ -182,9 +237,12 @@ inputs, proves the stitched netlist equal to the RTL, and runs the early sign-of
 test modes, LVS netlist, SDC and timing reports of each mode, IR reports, spare-cell map) of release 1.1 and of
 release 1.2. `make eco-layout` builds release 1.2's database from release 1.1's, and `make eco-views` its filled
 GDS with the record of changed nets and mask layers. `make signoff` rebuilds all of it and runs the sign-off
-command on both configurations and our own checks on both layouts (`make own-checks`, `make check-tm2`,
-`make eco-own-checks`). `make test` and `make test-fourstate` run the testbench alone,
-`make test-faults` the fault-injection testbench, and `make fill-coupling` the fill estimate.
+command on the three configurations, one at a time, and our own checks on the three layouts beside it (`make
+own-checks`, `make check-tm2`, `make eco-own-checks`, `make grade-130-own-checks` with the grade's equivalence
+and drop-in checks). `make test` and `make test-fourstate` run the testbench alone,
+`make test-faults` the fault-injection testbench, and `make fill-coupling` the fill estimate. The 130 MHz grade
+is built by the same targets with `GRADE=130` (for example `make GRADE=130 final`) into `build/ircr_130/`, and
+`make grade-130-signoff` signs it off alone; `tools/README.rst` lists its targets.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed
 off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow's platform files under `$FLOW_HOME`,
@@ -200,11 +258,12 @@ and the step each one runs are in `tools/README.rst`.
 | `model/` | the reference model, the case generator and the table generator |
 | `tests/cases/` | cases written by the model (generated, with their generator) |
 | `tests/` | tests of our own checks on damaged inputs, and the hand-applied survivors of the mutant check |
-| `constraints/` | SDC by mode |
+| `constraints/` | SDC by mode, and the 130 MHz grade's in `constraints/ircr_130/` |
 | `flow/` | layout scripts, one a stage, and their settings |
 | `scripts/` | our own checks, and the records of an ECO's changed nets and mask layers |
-| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.1, of the ECO and of the 130 MHz grade, and the specification's limits |
 | `eco/` | release 1.2's patches and ECO scripts |
+| `grades/` | the 130 MHz grade's RTL patch, layout settings, pin placement and design file |
 | `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tools/` | everything that names the tools |
