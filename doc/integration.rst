@@ -472,6 +472,9 @@ port budgets' reference registers from the grade's own views (``ircr_func.sdc`` 
 from release 1.1's. The grade's Liberty views, SPEF, SDC of every mode, timing and IR reports and spare map
 replace release 1.1's one for one. The spare map lists the grade's own clusters, all free.
 
+The ``test_mode`` settling time of the grade is 6.345 ns at the slow corner (``ircr_timing_test_mode_slow.rpt``),
+so one tester period of 40 ns still covers it.
+
 The reset synchronizers' test-mode bypass is an instance of ``sg13g2_mux2_1`` in the grade (the design
 specification gives the reason), and the scan chains are stitched anew on the grade's placement, with the same
 counts of chains as release 1.1: seven of 667 or 668 flops on ``clk`` and one of 191 on ``aclk``. The grade's
@@ -498,4 +501,7 @@ Known weaknesses
   touched nets that ran there (run e2).
 * The hand-off's IR reports read 6 to 7% more drop than sign-off at 13% less power, because the two tools read
   the flops' clock-pin power and the cells' ties to the rails differently (run i1). The notes quote sign-off's
-  figures.
+  figures. For the 130 MHz grade the hand-off's report reads 7.5% less drop than sign-off on ``VDD`` (0.528%
+  against 0.571%), and that difference was not traced (run v4).
+* The 130 MHz grade's fill coupling is an estimate too (run f2): with every fill shape grounded, the worst of the
+  100 worst setup ends reads +0.117 ns and of the 100 worst hold ends +0.038 ns.

@@ -279,3 +279,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.557
      - ``f2_grade_fill_coupling.rst``
+   * - v4
+     - 675bf71
+     - release 1.3: make signoff of releases 1.1, 1.2 and the 130 MHz grade, release run of the grade and make handoff from a clean clone, passed
+     - +0.308
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1.557
+     - ``v4_release.rst``

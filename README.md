@@ -36,7 +36,13 @@ drops into the same place on the chip. Releases 1.1 and 1.2 are unchanged beside
 - `make signoff` signs off all three configurations, `make handoff` writes the grade's views into
   `build/ircr_130/handoff/`, and CI runs the grade's lock, design and bench too.
 
-@RELEASE13@
+Release 1.3 is commit 675bf71. From a clean clone of it with an empty build folder, `make signoff` gave
+`SIGNOFF PASS` for all three configurations (`ircr`, `ircr_drop_irq` and `ircr_130`), with every one of our own
+checks passing on all three layouts and the grade's drop-in and equivalence checks passing, in 108 minutes; the
+sign-off command's release run of the grade (`signoff run signoff/ircr_130.toml --release`) gave `SIGNOFF PASS`
+with nothing pending, and `make handoff` had all three sets of views (run v4). Releases 1.1 and 1.2 are byte for
+byte the layouts of runs s7 and s8, and the grade's is run g3's. Later commits change only documents, run
+records and the fill estimate's folder and constraints (run f2).
 
 Release 1.2 adds an interrupt for dropped zones, as register map version 2 of the interface specification. For
 software: `CTRL[2]` `DROP_EN`, `IRQ_STATUS[1]` `DROP` (write 1 to clear; a drop held over the clear's edge keeps
@@ -195,6 +201,8 @@ and a core of 1968.00 x 1515.78 um, and the limits hold the die area.
 
 Open:
 
+- The grade's hand-off IR report reads 0.528% on `VDD` where sign-off reads 0.571%, while for release 1.1 it read
+  6 to 7% more than sign-off (run i1). This difference was not traced; the notes quote sign-off's figures.
 - The grade's synthesis keeps the reset synchronizers' output net untouched, so it estimates that net's fan-out
   unbuffered, misses its own estimate by 1.74 ns and builds the rest for the period that it can reach
   (FLOW-042). Layout buffers the net and the grade meets its target, but its netlist was not built against the
@@ -214,9 +222,10 @@ Open:
   chip does instead. BIST has no view of its own, and the test-mode views give the recovery and removal of
   `trst_n` as setup and hold arcs.
 - `test_mode` is held in every mode, so its paths are not timed against a clock. Its settling time (6.867 ns at
-  the slow corner) is reported, and the integration notes ask the chip for one tester period.
-- The fill's coupling is an estimate (run f1), not part of the signed-off timing, and IR drop was not estimated
-  with fill, since the fill touches neither rail.
+  the slow corner, 6.345 ns in the grade) is reported, and the integration notes ask the chip for one tester period.
+- The fill's coupling is an estimate (runs f1 and f2, the grade's with +0.117 ns setup and +0.038 ns hold left on
+  the worst 100 ends with every fill shape grounded), not part of the signed-off timing, and IR drop was not
+  estimated with fill, since the fill touches neither rail.
 - The hand-off's own IR reports read 6 to 7% more drop than sign-off's, at less power. The causes are traced
   (run i1), not removed, and the notes quote sign-off's figures.
 - Glitch power is not counted, and 1,045 of 16,644 points of the sign-off command's RTL comparison rest on
