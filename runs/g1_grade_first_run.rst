@@ -12,7 +12,8 @@ Trials before the run
 Three faults of the new build showed in trials and were fixed before this run:
 
 - Synthesis read no clock. The grade's mode files source the shared clock and port files from the folder above,
-  which synthesis may not read by default, so it warned (SDC-002) and built for area ("no path is timed"). The
+  which synthesis may not read by default, so it warned that it could not read them and built the netlist for
+  area, with no path timed. The
   synthesis script now names ``constraints/`` as a folder it may read.
 - The floorplan sizes the core from the netlist's area, and the grade's netlist gave a die 0.48 um wider than
   release 1.1's, with every pin placed anew. The grade's settings now fix the core at release 1.1's
@@ -61,7 +62,7 @@ clock-gate enables    over 1     +5.236    0     ``enable_lanes`` to ``u_cg_lane
 
 At placement the residual's read is the worst class, because the clocks are still ideal and the macro clock lead
 does not exist yet. After the tree it gains the lead and the reconvergence credit and reads +0.36 ns. The
-residual read's budget is derived in the specification's section on the grade. The laypnr timer on the routed
+residual read's budget is derived in the specification's section on the grade. The layout tool's timer on the routed
 layout (``scripts/path_classes.tcl`` with extraction) read the macro reads at +0.36 (residual), +0.49 to +0.55
 (capture), +1.03 (preamble) and +1.81 ns (estimate RAM 0), and the paths into the pins of those macros at +3.45 ns or more.
 

@@ -16,21 +16,18 @@ ran side by side::
     SIGNOFF PASS ircr_130: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The run took 24 minutes for the sign-off command. Our own checks passed 8 of 8 (``own-checks``), the grade's
-stitched netlist was proved equal to its RTL (``grade-130-equivalence``, eqcheck ``EQUIVALENT (exit 0)``), the
+stitched netlist was proved equal to its RTL (``grade-130-equivalence``, exit 0), the
 drop-in check passed 11 of 11 and its damage tests 6 of 6. ``runs/signoff.csv`` holds the recorded row.
 
 Synthesis
 =========
 
 The mux is kept as written, and the synchronizer's output net stays untouched in synthesis, so synthesis now
-estimates the net's fan-out unbuffered::
-
-    Note: [FLOW-040] 52852 cells, 4926 of them registers, area 1413207.8; the clock of 7.69 ns is missed by
-    1.74 ns, by an estimate of the layout
-    Note: [FLOW-046] the latest path runs from u_core_reset_sync.stage2$_DFF_P_/Q to s_axis_tready
-
-It then built the rest for the period that it could reach (FLOW-042), with 358 cells and 10,209 um2 more than
-in run g1. Layout buffers the net as before, and the routed layout's setup slack is 0.03 ns below g1's.
+estimates the net's fan-out unbuffered. Its estimate puts the latest path from
+``u_core_reset_sync.stage2`` to ``s_axis_tready`` and misses the 7.692 ns clock by 1.74 ns, and it then builds
+the rest of the netlist for the period that it can reach (52,852 cells, 358 more than in run g1, and 10,209 um2
+more). ``tools/README.rst`` quotes the messages. Layout buffers the net as before, and the routed layout's setup
+slack is 0.03 ns below g1's.
 
 Figures
 =======

@@ -27,7 +27,7 @@ checks of the three layouts ran beside them. The verdict lines::
                  own-checks: 8 passed, 0 failed   (on the ECO's layout, in its patched copy)
   release 1.3:   SIGNOFF PASS ircr_130: 31 passed; not applicable: rebuilt, levels, faults
                  own-checks: 8 passed, 0 failed   (on the grade's layout, in its patched copy)
-                 eqcheck Verdict: EQUIVALENT (exit 0)   (stitched netlist against the grade's RTL)
+                 equivalence check: equivalent, exit 0   (stitched netlist against the grade's RTL)
                  dropin: 11 passed, 0 failed
                  dropin damage tests: 6 passed, 0 failed
                  6 passed, 0 failed      (TM2.bR on the grade's filled GDS)

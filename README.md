@@ -205,7 +205,7 @@ Open:
   6 to 7% more than sign-off (run i1). This difference was not traced; the notes quote sign-off's figures.
 - The grade's synthesis keeps the reset synchronizers' output net untouched, so it estimates that net's fan-out
   unbuffered, misses its own estimate by 1.74 ns and builds the rest for the period that it can reach
-  (FLOW-042). Layout buffers the net and the grade meets its target, but its netlist was not built against the
+  (`tools/README.rst` quotes its messages). Layout buffers the net and the grade meets its target, but its netlist was not built against the
   full clock (run g3).
 - Release 1.2 changes Metal4, Metal5, Via3 and Via4 as well as the layers that its new wires need, because the
   router routes anew the part of a touched net near its new pin, and 15 touched nets had routes on Metal4 (run e2
