@@ -36,12 +36,12 @@ drops into the same place on the chip. Releases 1.1 and 1.2 are unchanged beside
 - `make signoff` signs off all three configurations, `make handoff` writes the grade's views into
   `build/ircr_130/handoff/`, and CI runs the grade's lock, design and bench too.
 
-Release 1.3 is commit 675bf71. From a clean clone of it with an empty build folder, `make signoff` gave
-`SIGNOFF PASS` for all three configurations (`ircr`, `ircr_drop_irq` and `ircr_130`), with every one of our own
-checks passing on all three layouts and the grade's drop-in and equivalence checks passing, in 108 minutes; the
-sign-off command's release run of the grade (`signoff run signoff/ircr_130.toml --release`) gave `SIGNOFF PASS`
-with nothing pending, and `make handoff` had all three sets of views (run v4). Releases 1.1 and 1.2 are byte for
-byte the layouts of runs s7 and s8, and the grade's is run g3's. Later commits change only documents, run
+Release 1.3 is commit 675bf71. From a clean clone of it with an empty build folder, `make signoff` gave `SIGNOFF
+PASS` for all three configurations (`ircr`, `ircr_drop_irq` and `ircr_130`), with every one of our own checks
+passing on all three layouts and the grade's drop-in and equivalence checks passing, in 108 minutes; the sign-off
+command's release run of the grade (`signoff run signoff/ircr_130.toml --release`) gave `SIGNOFF PASS` with nothing
+pending, and `make handoff` had all three sets of views (run v4). Releases 1.1 and 1.2 are byte for byte the
+layouts of runs s7 and s8, and the grade's is run g3's. Later commits change only documents, the tools notes, run
 records and the fill estimate's folder and constraints (run f2).
 
 Release 1.2 adds an interrupt for dropped zones, as register map version 2 of the interface specification. For
