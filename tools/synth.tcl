@@ -61,7 +61,22 @@ read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 # Each reset synchronizer's test-mode bypass stays one mux on its own output net.
 # Merged into the registers' reset logic, it would leave a path from the raw reset port
 # that case analysis on test_mode cannot cut, and the reset would reach registers unsynchronized.
-set_dont_touch [get_nets {u_core_reset_sync.reset_out u_bus_reset_sync.reset_out}]
+# SYNTH_BUFFER_RESETS=1 keeps the two instances whole instead of their output nets. The mux and
+# its net stay, but the net may take buffers. Unbuffered, the kit's mux drives the whole reset
+# net in the estimate, which then misses the clock by far and relaxes it for the whole netlist.
+set buffer_resets [expr {[info exists ::env(SYNTH_BUFFER_RESETS)] ? $::env(SYNTH_BUFFER_RESETS) : 0}]
+if {$buffer_resets} {
+    # A bypass built of gates is still merged into the reset logic inside a kept instance,
+    # so the run stops unless each bypass is the kit's mux.
+    foreach sync {u_core_reset_sync u_bus_reset_sync} {
+        if {[llength [get_cells -quiet -filter {ref_name =~ sg13g2_mux2_*} $sync.u_bypass]] != 1} {
+            error "SYNTH_BUFFER_RESETS needs the kit's mux as $sync.u_bypass"
+        }
+    }
+    set_dont_touch [get_cells {u_core_reset_sync u_bus_reset_sync}]
+} else {
+    set_dont_touch [get_nets {u_core_reset_sync.reset_out u_bus_reset_sync.reset_out}]
+}
 
 synthesize -stages $output/stages
 
@@ -73,3 +88,7 @@ report_checks -path_count 20 > $output/synth_timing.rpt
 report_wns >> $output/synth_timing.rpt
 report_tns >> $output/synth_timing.rpt
 write_netlist -flat $output/1_synth.v
+
+# Core clock and slack for the log check
+puts [format "Clock clk: period %.3f ns in the constraints, worst slack %.4f ns as reported and %.4f ns at that period" \
+    [get_property [get_clocks clk] period] [worst_slack] [worst_slack -as_given]]

@@ -12,6 +12,10 @@ KLAYOUT ?= klayout
 # Synthesis: a Tcl script with its words, run from the project's root
 SYNTH = $(GATESYN)
 
+# The synthesis log check, and its test on damaged copies of a log
+SYNTH_LOG_CHECK = tclsh tools/check_synth_log.tcl
+SYNTH_LOG_CHECK_TEST = tclsh tools/test_check_synth_log.tcl
+
 # Place and route: one Tcl script a stage, which ends the session
 LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
