@@ -9,21 +9,23 @@ SHELL := /bin/bash
 DESIGN_NAME := ircr
 LANES ?= 4
 
-# Speed grades
-# GRADE=130 builds the 130 MHz grade into its own folder: release 1.2's RTL with the
-# grade's changes, from a patched copy, and the grade's constraints and settings.
-# Without it, the flow builds release 1.1.
+# Builds on release 1.2's RTL
+# GRADE=130 builds the 130 MHz grade and GRADE=lp the low-power build, each into its own
+# folder: release 1.2's RTL with the build's changes, from a patched copy, and the build's
+# constraints and settings, which grades/ircr_GRADE/grade.mk names. Without GRADE, the
+# flow builds release 1.1.
 GRADE ?=
 ifneq ($(GRADE),)
 GRADE_NAME = ircr_$(GRADE)
 GRADE_DIR = grades/$(GRADE_NAME)
+include $(GRADE_DIR)/grade.mk
 BUILD = build/$(GRADE_NAME)
 GRADE_SRC = $(BUILD)/src
-CONSTRAINTS_DIR = constraints/$(GRADE_NAME)
+CONSTRAINTS_DIR = $(GRADE_CONSTRAINTS)
 CORE_PERIOD_NS := $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(CONSTRAINTS_DIR)/ircr_func.sdc)
 RTL_DIR = $(GRADE_SRC)/rtl
 export GRADE_SETTINGS = $(CURDIR)/$(GRADE_DIR)/settings.tcl
-GRADE_INPUTS = $(GRADE_DIR)/settings.tcl $(GRADE_DIR)/pins.tcl
+GRADE_INPUTS = $(GRADE_DIR)/settings.tcl $(GRADE_PINS)
 # Set here, not taken from the environment, where a release build may have exported its own
 NETLIST = $(BUILD)/1_synth.v
 SDC_FILE = $(CONSTRAINTS_DIR)/ircr_func.sdc
@@ -60,7 +62,8 @@ SETTINGS = flow/settings.tcl
 LAYOUT_SETTINGS = $(SETTINGS) $(GRADE_INPUTS)
 SCAN_SCRIPTS = flow/clock_domain.tcl $(LAYOUT_SETTINGS)
 
-.PHONY: all synth floorplan pdn place cts hold finish route eco final ci-place picture check-floorplan check-floorplan-bad clean-layout FORCE \
+.PHONY: all synth check-synth-log check-synth-log-bad floorplan pdn place cts hold finish route eco final ci-place picture \
+  check-floorplan check-floorplan-bad clean-layout FORCE \
   test test-fourstate test-faults test-faults-survivors model-check model-rebuilt equivalence early signoff-function signoff ci
 all: place
 
@@ -81,13 +84,21 @@ endef
 
 # Synthesis
 $(STAMPS)/synth.sha256: tools/synth.tcl $(RTL) $(CONSTRAINTS) FORCE
-	$(call stamp, $(LANES))
+	$(call stamp, $(LANES) $(SYNTH_BUFFER_RESETS))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(LOGS)
 	$(SYNTH) tools/synth.tcl $(BUILD) $(LANES) 2>&1 | tee $(LOGS)/1_synth.log
 
 synth: $(BUILD)/1_synth.v
+
+# Synthesis aimed at the clock of the constraints, with its timing report taken at that period
+check-synth-log: $(BUILD)/1_synth.v
+	$(SYNTH_LOG_CHECK) $(LOGS)/1_synth.log
+
+# The same check on damaged copies of that log, each of which it must fail
+check-synth-log-bad: $(BUILD)/1_synth.v
+	$(SYNTH_LOG_CHECK_TEST) $(LOGS)/1_synth.log $(BUILD)/synth_log_tests
 
 # Floorplan, with the scan flops swapped in before the grid
 $(STAMPS)/floorplan.sha256: flow/floorplan.tcl $(LAYOUT_SETTINGS) $(NETLIST) $(CONSTRAINTS) FORCE
@@ -305,7 +316,7 @@ signoff-function:
 # three layouts run beside it; every part runs, and any failure fails the target
 signoff:
 	$(MAKE) --no-print-directory final fill handoff-views eco-views eco-handoff
-	$(MAKE) --no-print-directory GRADE=130 grade-views grade-handoff
+	$(MAKE) --no-print-directory -j 2 grade-130-build grade-lp-build
 	$(MAKE) --no-print-directory -j 2 signoff-commands signoff-own-checks
 
 .PHONY: signoff-commands signoff-own-checks
@@ -314,6 +325,7 @@ signoff-commands:
 	signoff run signoff/ircr.toml --out build/signoff/ircr -j $(THREADS) || status=1; \
 	signoff run signoff/ircr_drop_irq.toml --out build/signoff/ircr_drop_irq -j $(THREADS) || status=1; \
 	signoff run signoff/ircr_130.toml --out build/signoff/ircr_130 -j $(THREADS) || status=1; \
+	signoff run signoff/ircr_lp.toml --out build/signoff/ircr_lp -j $(THREADS) || status=1; \
 	exit $$status
 
 signoff-own-checks:
@@ -323,11 +335,14 @@ signoff-own-checks:
 	$(MAKE) --no-print-directory check-tm2 check-tm2-bad || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory -k GRADE=130 grade-own-checks grade-equivalence grade-dropin grade-dropin-bad || status=1; \
+	$(MAKE) --no-print-directory -k GRADE=lp grade-own-checks grade-equivalence grade-dropin grade-dropin-bad \
+	  check-synth-log check-synth-log-bad || status=1; \
 	exit $$status
 
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function grade-130-function ci-place \
+CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function grade-130-function grade-lp-function \
+  ci-place \
   check-floorplan-bad check-tm2-bad \
   equivalence early
 
@@ -547,6 +562,25 @@ $(ACTIVITY)/peak.vcd: scripts/dump_activity.sh scripts/ircr_trace_tb.sv $(wildca
 
 activity: $(ACTIVITY)/peak.vcd
 
+# Power of a final layout over the workload's peak and idle windows, by group and by unit, at the
+# typical corner. The layout tool reads the flops' clock-pin power differently from sign-off (run
+# i1), so the estimate runs in OpenROAD, as sign-off's does, on the layout's DEF.
+POWER_DIR = $(FINAL_DIR)/power
+
+.PHONY: power-estimate
+power-estimate: THREADS = 4
+power-estimate: scripts/power_estimate.tcl scripts/power_units.py scripts/dump_activity.sh $(FINAL_NETLIST) $(GDS_DEF) \
+    $(CELL_MODELS)
+	@mkdir -p $(POWER_DIR)
+	THREADS=$(THREADS) bash scripts/dump_activity.sh $(FINAL_NETLIST) $(CELL_MODELS) $(POWER_DIR)/activity peak idle 2>&1 \
+	  | tee $(POWER_DIR)/activity.log
+	for window in peak idle; do \
+	  POWER_DEF=$(GDS_DEF) POWER_VCD=$(POWER_DIR)/activity/$$window.vcd POWER_OUT=$(POWER_DIR)/$$window \
+	    $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/power_estimate.tcl > $(POWER_DIR)/$$window.log 2>&1 \
+	    || { tail -n 5 $(POWER_DIR)/$$window.log; exit 1; }; \
+	  $(PYTHON) scripts/power_units.py $(POWER_DIR)/$$window --out $(POWER_DIR)/$${window}_units.txt || exit 1; \
+	done
+
 # Static IR drop of each rail over that window
 $(HANDOFF_IR) &: flow/ir_report.tcl $(SETTINGS) $(CONSTRAINTS) $(GDS_DB) $(ACTIVITY)/peak.vcd
 	@mkdir -p $(FINAL_LOGS) $(HANDOFF)
@@ -564,6 +598,7 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 
 handoff: handoff-views eco-handoff
 	$(MAKE) --no-print-directory GRADE=130 grade-handoff
+	$(MAKE) --no-print-directory GRADE=lp grade-handoff
 
 # Fill coupling estimate
 # The GDS's metal fill is drawn into a copy of the final layout as one grounded
@@ -617,7 +652,8 @@ PROJECT_FILES := $(shell find . \( -path ./build -o -path ./.git -o -path ./runs
 ECO_COPY = $(CURDIR)/$(ECO_BUILD)
 ECO_RUN ?= a local build
 
-.PHONY: eco-sources eco-synth eco-layout eco-views eco-handoff eco-own-checks eco-signoff eco-function mask-changes
+.PHONY: eco-sources eco-synth eco-layout eco-views eco-handoff eco-own-checks eco-signoff eco-function mask-changes \
+  eco-power-estimate
 eco-views eco-handoff eco-own-checks: THREADS = 4
 
 $(STAMPS)/eco_sources.sha256: $(PROJECT_FILES) FORCE
@@ -694,23 +730,28 @@ eco-signoff: eco-views eco-handoff
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
+# Power of the ECO's layout, in the patched copy, whose testbench gives the activity
+eco-power-estimate: eco-views eco-sources
+	$(MAKE) -C $(ECO_SRC) --no-print-directory power-estimate FINAL_DIR=$(ECO_COPY) FINAL_NETLIST=$(ECO_COPY)/final.v
+
 # The ECO's bench and design in CI
 eco-function: eco-sources
 	signoff run signoff/ircr_drop_irq.toml --only lock,design,bench --out build/signoff-eco-function -j $(THREADS)
 
-# Speed grade 130: release 1.2's function at a 7.692 ns core clock, in release 1.1's outline
-# and pins. Run with GRADE=130 (the grade-130-* targets below do that). Its RTL is release
-# 1.2's, patched as the ECO patches it and then by the grade's own patch, in a copy of the
-# project under its build folder, in which its testbench, hand-off views and our own checks
-# run too; its layout runs this flow with the grade's constraints and settings.
+# Builds in release 1.1's outline and pins: the 130 MHz grade (release 1.3, GRADE=130) and the
+# low-power build (release 1.4, GRADE=lp); the grade-130-* and grade-lp-* targets below set
+# GRADE. The RTL is release 1.2's, patched as the ECO patches it and then by the build's own
+# patches, in a copy of the project under the build folder, in which its testbench, hand-off
+# views and our own checks run too; its layout runs this flow with the build's constraints
+# and settings.
 ifneq ($(GRADE),)
-GRADE_PATCHES = $(ECO_PATCHES) $(wildcard $(GRADE_DIR)/rtl.patch)
+GRADE_PATCHES = $(ECO_PATCHES) $(GRADE_RTL_PATCHES)
 GRADE_COPY = $(CURDIR)/$(BUILD)
 GRADE_RUN ?= a local build
 RELEASE_LEF = build/ircr/handoff/ircr.lef
 
-.PHONY: grade-sources grade-views grade-handoff grade-own-checks grade-equivalence grade-dropin grade-dropin-bad grade-signoff \
-  grade-function
+.PHONY: grade-sources grade-views grade-build grade-handoff grade-own-checks grade-equivalence grade-dropin grade-dropin-bad grade-signoff \
+  grade-function grade-power-estimate
 grade-views grade-handoff grade-own-checks grade-dropin: THREADS = 4
 
 $(STAMPS)/grade_sources.sha256: $(PROJECT_FILES) FORCE
@@ -730,11 +771,14 @@ grade-sources: $(GRADE_SRC)/rtl.sha256
 grade-views: final fill
 	$(MAKE) --no-print-directory check-tm2
 
+# Everything that sign-off and the hand-off read
+grade-build: grade-views grade-handoff
+
 # Hand-off views, made in the copy, whose testbench gives the activity at the grade's clock
 grade-handoff: grade-views grade-sources
 	$(MAKE) -C $(GRADE_SRC) --no-print-directory handoff-views FINAL_DIR=$(GRADE_COPY) \
 	  FINAL_NETLIST=$(GRADE_COPY)/final.v HANDOFF_COMMIT="$(HANDOFF_COMMIT)" HANDOFF_RUN="$(GRADE_RUN)" \
-	  HANDOFF_RELEASE="release 1.3, the 130 MHz grade, register map version 2" HANDOFF_CLOCK="130 MHz"
+	  HANDOFF_RELEASE="$(GRADE_RELEASE)" HANDOFF_CLOCK="$(GRADE_CLOCK)"
 
 # Equivalence of the grade's stitched netlist with its RTL, in the copy, whose rtl/ is the grade's
 grade-equivalence: $(BUILD)/3_2_scan_stitch.odb grade-sources
@@ -767,6 +811,11 @@ grade-signoff: grade-views grade-handoff
 	$(MAKE) --no-print-directory grade-dropin-bad || status=1; \
 	exit $$status
 
+# Power of the build's layout, in the copy, whose testbench gives the activity at the build's clock
+grade-power-estimate: grade-views grade-sources
+	$(MAKE) -C $(GRADE_SRC) --no-print-directory power-estimate FINAL_DIR=$(GRADE_COPY) \
+	  FINAL_NETLIST=$(GRADE_COPY)/final.v
+
 # The grade's bench and design in CI
 grade-function: grade-sources
 	signoff run signoff/$(GRADE_NAME).toml --only lock,design,bench --out build/signoff-$(GRADE_NAME)-function \
@@ -775,6 +824,9 @@ endif
 
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 grade-$*
+
+grade-lp-%:
+	$(MAKE) --no-print-directory GRADE=lp grade-$*
 
 clean-layout:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/final.* $(STAMPS)/floorplan.sha256 \

@@ -289,3 +289,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.557
      - ``v4_release.rst``
+   * - w1
+     - 675bf71
+     - release 1.2's layout: power at the peak and idle windows, by group and by unit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.554
+     - ``w1_power_release_1_2.rst``

@@ -48,7 +48,7 @@ report_checks -path_delay max -group_path_count 200000 -endpoint_path_count 1 -s
 set classes {
   "macro read"          {start {u_[a-z_0-9]+_ram[a-z_0-9]*\.u_macro/}}
   "macro input"         {end {u_macro/}}
-  "clock-gate enable"   {end {^u_cg_}}
+  "clock-gate enable"   {end {(^|\.)u_cg_}}
   "input port"          {start {\(input\)}}
   "output port"         {end {\(output\)}}
   "lanes"               {end {\.u_lane\.|lanes\[}}
