@@ -297,5 +297,5 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - n/a
      - n/a
-     - 1.554
+     - 1.550
      - ``w1_power_release_1_2.rst``
