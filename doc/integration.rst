@@ -501,7 +501,8 @@ Known weaknesses
   touched nets that ran there (run e2).
 * The hand-off's IR reports read 6 to 7% more drop than sign-off at 13% less power, because the two tools read
   the flops' clock-pin power and the cells' ties to the rails differently (run i1). The notes quote sign-off's
-  figures. For the 130 MHz grade the hand-off's report reads 7.5% less drop than sign-off on ``VDD`` (0.528%
-  against 0.571%), and that difference was not traced (run v4).
+  figures. For the 130 MHz grade the hand-off's report reads 7.4% less drop than sign-off on ``VDD`` (0.528%
+  against 0.571%), because sign-off's grid model cuts one Metal1 rail of the grade where the supply stubs of two
+  cells overlap by 5 nm. Without that cut sign-off reads 0.494% (run i2).
 * The 130 MHz grade's fill coupling is an estimate too (run f2): with every fill shape grounded, the worst of the
   100 worst setup ends reads +0.117 ns and of the 100 worst hold ends +0.038 ns.

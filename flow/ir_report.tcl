@@ -106,6 +106,25 @@ foreach tech_layer [[ord::get_db_tech] getLayers] {
 # Activity of the window on every pin
 set ::clock_tree_built 1
 read_sdc [file join $constraints_dir ircr_func.sdc]
+
+# The dump's core clock against the constraints
+# Part of the clock tree takes its rate from the constraints' period and the rest from the dump, so a dump
+# made at another clock would change the power with no more than a warning.
+set dump_log [file rootname $vcd]_dump.log
+if {![file isfile $dump_log]} {
+  fail "no log of the dump's run ($dump_log)"
+}
+set log [open $dump_log]
+set log_text [read $log]
+close $log
+if {![regexp {clk period ([0-9.]+) ns} $log_text -> dump_period]} {
+  fail "$dump_log gives no clk period"
+}
+set core_period [get_property [get_clocks clk] period]
+if {abs($core_period - $dump_period) > 0.0005} {
+  fail [format "the dump ran clk at %.3f ns and the constraints give %.3f ns" $dump_period $core_period]
+}
+
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 read_vcd -scope ircr_trace_tb/bench/dut -nets $vcd
 

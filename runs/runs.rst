@@ -299,3 +299,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - 1.550
      - ``w1_power_release_1_2.rst``
+   * - i2
+     - 675bf71
+     - 130 MHz grade: hand-off IR analysis against sign-off's, traced on the layout of v4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.557
+     - ``i2_grade_ir_trace.rst``

@@ -201,8 +201,6 @@ and a core of 1968.00 x 1515.78 um, and the limits hold the die area.
 
 Open:
 
-- The grade's hand-off IR report reads 0.528% on `VDD` where sign-off reads 0.571%, while for release 1.1 it read
-  6 to 7% more than sign-off (run i1). This difference was not traced; the notes quote sign-off's figures.
 - The grade's synthesis keeps the reset synchronizers' output net untouched, so it estimates that net's fan-out
   unbuffered, misses its own estimate by 1.74 ns and builds the rest for the period that it can reach
   (`tools/README.rst` quotes its messages). Layout buffers the net and the grade meets its target, but its netlist was not built against the
@@ -226,8 +224,10 @@ Open:
 - The fill's coupling is an estimate (runs f1 and f2, the grade's with +0.117 ns setup and +0.038 ns hold left on
   the worst 100 ends with every fill shape grounded), not part of the signed-off timing, and IR drop was not
   estimated with fill, since the fill touches neither rail.
-- The hand-off's own IR reports read 6 to 7% more drop than sign-off's, at less power. The causes are traced
-  (run i1), not removed, and the notes quote sign-off's figures.
+- The hand-off's own IR reports read 6 to 7% more drop than sign-off's for release 1.1, at less power (run i1).
+  For the grade's `VDD` the hand-off reads 0.528% where sign-off reads 0.571%, because sign-off's grid model cuts
+  one Metal1 rail where two cells' supply stubs overlap by 5 nm. Without that cut sign-off reads 0.494% (run i2).
+  The causes are traced, not removed, and the notes quote sign-off's figures.
 - Glitch power is not counted, and 1,045 of 16,644 points of the sign-off command's RTL comparison rest on
   random simulation.
 
