@@ -335,8 +335,8 @@ signoff-own-checks:
 	$(MAKE) --no-print-directory check-tm2 check-tm2-bad || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory -k GRADE=130 grade-own-checks grade-equivalence grade-dropin grade-dropin-bad || status=1; \
-	$(MAKE) --no-print-directory -k GRADE=lp grade-own-checks grade-equivalence grade-dropin grade-dropin-bad \
-	  check-synth-log check-synth-log-bad || status=1; \
+	$(MAKE) --no-print-directory -k GRADE=lp grade-own-checks grade-own-checks-bad grade-equivalence grade-dropin \
+	  grade-dropin-bad check-synth-log check-synth-log-bad || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -751,8 +751,8 @@ GRADE_RUN ?= a local build
 RELEASE_LEF = build/ircr/handoff/ircr.lef
 
 .PHONY: grade-sources grade-views grade-build grade-handoff grade-own-checks grade-equivalence grade-dropin grade-dropin-bad grade-signoff \
-  grade-function grade-power-estimate
-grade-views grade-handoff grade-own-checks grade-dropin: THREADS = 4
+  grade-function grade-power-estimate grade-own-checks-bad
+grade-views grade-handoff grade-own-checks grade-own-checks-bad grade-dropin: THREADS = 4
 
 $(STAMPS)/grade_sources.sha256: $(PROJECT_FILES) FORCE
 	$(call stamp)
@@ -800,6 +800,12 @@ grade-own-checks: grade-views grade-sources
 	  FINAL_DB=$(GRADE_COPY)/final.odb FINAL_DEF=$(GRADE_COPY)/final.def FINAL_NETLIST=$(GRADE_COPY)/final.v \
 	  STITCHED_NETLIST=$(GRADE_COPY)/3_2_scan_stitch.v \
 	  RESET_X_FILES="$(GRADE_COPY)/final.v scripts/sg13g2_slgcp_1.v"
+
+# Our own checks on damaged inputs, each of which must fail, run in the copy on the build's layout
+grade-own-checks-bad: grade-views grade-sources
+	$(MAKE) -C $(GRADE_SRC) --no-print-directory own-checks-bad OWN=$(GRADE_COPY)/own_checks \
+	  FINAL_DB=$(GRADE_COPY)/final.odb FINAL_DEF=$(GRADE_COPY)/final.def FINAL_NETLIST=$(GRADE_COPY)/final.v \
+	  STITCHED_NETLIST=$(GRADE_COPY)/3_2_scan_stitch.v
 
 # Sign-off of the grade: the sign-off command on its configuration, then our own checks
 grade-signoff: grade-views grade-handoff

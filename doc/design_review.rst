@@ -277,3 +277,74 @@ held, and every figure of the path-class table matched sign-off's. The faults fo
      - low
      - The specification quotes sign-off's figures for every macro type.
      - sign-off's timing data of the grade's layout (runs g1 and g3)
+
+The low-power build
+===================
+
+The design specification's section on the low-power build was reviewed with the locked limits, the build's
+sign-off configuration, its RTL change set and run w1, for power, timing and test faults. Every one of the 15
+banks was worked through the patched RTL against its registers' load and reset conditions, and no gate can miss
+a load in any cycle. Two invariants were tried by random co-simulation against release 1.3's units: the peak
+detector over 200,000 cycles with 9,616 captures and 487 resets in mid-run (no difference at its outputs), and a
+capture RAM wrapper with the kit's SRAM model over 15,117 reads (no difference). Every gate's test input traces to
+``test_mode`` uninverted, skew on the first layout is 0.33 ns, the root-gate enables keep 5.96 to 6.68 ns of
+slack, and idle power is 7.5% of full load by the layout estimate. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The idle target of 3.0 mW was checked by nothing: our idle check tests only the 15% share, and release
+       1.2's 3.332 mW would have passed it.
+     - medium
+     - The idle check also holds the idle standard-cell power to a build's own bound (3.0 mW for the
+       low-power build).
+     - our idle check on the build's layout, and its damage test, in which the full-load dump taken as idle
+       must fail the bound
+   * - L2
+     - The enable budget was derived from the gate's clock arrival alone, and its figures were off: the results
+       compare is 3.78 ns of logic, not about 2 ns, and the tightest enable is the settings' ``core_reset |
+       start``, at 3.10 ns of slack, not "well over 3 ns".
+     - low
+     - The specification gives the budget as the period less the source's arrival over the gate's, and quotes
+       the layout's figures.
+     - the sign-off command's clock-gating checks on the build's layout (run w2)
+   * - L3
+     - The savings disagreed: the specification said 4.9 mW in the banks, the RTL patch's rows added up to 5.93
+       mW, and the squaring bank was listed at 249 registers where the RTL has 228 and the netlist 227.
+     - low
+     - Both give 227 registers and about 1.05 mW for the squaring bank, and 5.8 mW in all.
+     - run w2's power by unit
+   * - L4
+     - The specification cited run w2 before it was recorded, so the decision not to downsize rested on no
+       record.
+     - low
+     - Run w2 is recorded with the build's power by group and unit at both windows.
+     - run w2
+   * - L5
+     - "No change in test" did not hold: with ``test_mode`` high the gates' enable pins are not observed, so
+       about 70 stuck-at faults on them and on the cells that drive only them have no scan test, and no
+       testbench watches a leaf gate close. A gate stuck open would cost about 1 mW unseen.
+     - low
+     - The specification states the bound. A gate stuck closed stops its bank, which the testbench on the
+       netlist sees; a gate stuck open shows only in power.
+     - the bench on every netlist (function) and sign-off's power at the peak window (goal)
+   * - L6
+     - The tie to release 1.3's function left out that the capture RAMs' address and data pins now differ from
+       release 1.3's whenever the macro is not enabled, so an equivalence run that reads the gates as enables
+       fails there with the macros as black boxes.
+     - low
+     - The specification lists it with the invariants, and the equivalence run says what it proved.
+     - the equivalence run of run w2
+   * - L7
+     - ``grades/ircr_lp/grade.mk`` took the build's patch through a wildcard, so a missing patch would have
+       built release 1.3's RTL as release 1.4 without an error.
+     - low
+     - The patch is named directly.
+     - make, which stops on a missing patch

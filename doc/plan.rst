@@ -680,3 +680,145 @@ Power
 Dynamic power grows with the clock, so the peak window's power is about 13% above release 1.2's, and the IR drop
 is judged at the grade's own peak window against the same 1.6%. Idle power against full load is measured with
 both windows at 130 MHz, the workload run at the grade's period giving the activity.
+
+The low-power build (release 1.4)
+=================================
+
+The low-power build is the 115 MHz block for new chips, in place of release 1.2. It has release 1.3's function,
+register map version 2 with the reset synchronizers' bypass as the kit's mux, and release 1.1's clocks, outline,
+pins, pin order, pin layers and grid feed from the chip's TopMetal2 straps, so it drops into the same place on
+the chip. It is judged by the 115 MHz limits, and releases 1.1, 1.2 and 1.3 are still built and signed off
+beside it.
+
+==============================  ==================  =====================================================
+item                            target              measured by
+==============================  ==================  =====================================================
+power at the peak window        at most 44.0 mW     sign-off's ``power_mw``, a goal of its configuration
+idle standard-cell power        at most 3.0 mW and  our idle check, typical corner
+                                15% of full load
+setup slack                     at least +0.30 ns   sign-off, ``func`` and ``bist`` at the slow corner, goals
+everything else                 as release 1.1      hold, skew, port budgets, IR at the build's own peak,
+                                                    decap, spares, decks, BIST, scan, coverage, cycles
+==============================  ==================  =====================================================
+
+Setup slack above 0.30 ns may be spent on power and the rest may not. Four modems must still resolve within
+40,000 cycles, and the residual's read address still reaches the write-back of the same bin in four cycles.
+
+Where the power goes
+--------------------
+
+Release 1.2 draws 49.10 mW at the peak window by sign-off, and run w1 shares its power out by unit. The
+sequential group (18.10 mW) is mostly the flops' internal power at the clock pin, drawn at every edge whether the
+flop changes or not. In the window, 1,448 of the 3,123 clocked registers hold their value throughout and draw
+6.45 mW. Only the eight root gates cut the clock, and each root branch serves a whole unit, so a bank that loads
+once a pass inside an open branch still takes every edge. The macros (10.39 mW) are mostly the filling capture
+buffer's writes (4.96 mW) and the residual RAM's reads (4.08 mW), one a cycle, all of them used. The three capture
+RAMs that are not written draw 0.155 mW each, because the four share the write address and data, so their pins
+toggle with every write. The lanes' logic (2.9 to 3.1 mW each) is the multiply and accumulate that the function
+needs.
+
+Measures
+--------
+
+We weighed four measures against the 5.1 mW that the target asks for.
+
+=============================  ============  ============================================================
+measure                        expected      cost
+=============================  ============  ============================================================
+clock gates on holding banks   5.8 mW in     22 gates and four registers. Each enable is timed at its gate
+                               the banks,    (below). No change in test, since each gate is transparent
+                               about 1.5 mW  in test mode. The gates that take a bank's own load condition
+                               in the tree   keep the function as it is, and the squaring pipeline's gate
+                                             relies on its stages holding the values that they would
+                                             reload (below).
+capture RAM pins held when     0.46 mW       an AND gate in front of each capture RAM's address and data
+not in use                                   pins, on write paths with over 3 ns of slack
+slack-driven downsizing        up to about   setup slack, down to the 0.30 ns margin, and a less regular
+                               1 mW of       netlist to close again at every change. Not applied, since the
+                               logic         gates reach the target with room (run w2)
+a tree with fewer buffers      small         the Liberty fanout limit of 8 fixes the leaf clusters and so
+or levels                                    the levels. The gates already stop the gated subtrees' buffers.
+                                             Not applied
+=============================  ============  ============================================================
+
+The expected savings are the registers' own power in run w1. Macro enables on reads whose data is not used give
+nothing here, since run w1 found no such read: the copy pass reads the capture buffer and not the residual, and
+the preamble table is read once for eight bins.
+
+Clock gates on holding banks
+----------------------------
+
+Every new gate is an instance of ``ircr_clock_gate``, whose test input is ``test_mode``, as the root gates are.
+``grades/ircr_lp/rtl.patch`` holds all the build's RTL changes against release 1.3, with each bank, its
+registers, its enable and its expected saving.
+
+=============================  =========  ==================================================
+bank                           registers  enable
+=============================  =========  ==================================================
+engine settings                85         ``core_reset`` or ``start``
+engine results                 152        ``core_reset`` or a compare that found a peak
+peak detector, held sums       184        ``capture``
+peak detector, squaring        227        ``running`` or a valid stage
+capture RAM read registers     4 x 32     a read in the cycle before, or BIST selected
+register block settings        85         ``bus_reset`` or a bus write (``aclk``)
+bus transfer fields            47         the two transfer states (``aclk``)
+bus read data                  32         ``bus_reset`` or a read reply (``aclk``)
+window request fields          45         a request taken in ``IDLE``
+window read word               32         ``COLLECT``
+strip capture word             32         a capture load
+strip preamble words           2 x 64     their loads, one cycle in eight
+pass context                   29         ``pass_start``
+residual write registers       41         ``core_reset`` or a copy or subtraction write
+lane increments                4 x 16     the first step of a pass
+=============================  =========  ==================================================
+
+A gate whose registers have a synchronous reset is open in reset, so that the reset still reaches them, as the
+root gates are. The capture RAM read registers now take an edge only after a read. The macro holds its output
+between reads, so the register keeps the word that it would have reloaded. BIST keeps its gate open, since the
+collar checks that register in every cycle of a read.
+
+The squaring pipeline of the peak detector is the one bank whose gate is not its own load condition. Its
+stages loaded in every cycle, and once a sequence ends its element stays at the last one, so every stage
+computes again the value that it holds. The gate is open while the sequence runs and while its last element
+passes the three stages behind it. The two agree from the first capture after reset on. Before it, the gated
+stages hold their unknown start values where the free-running ones would load values from the unloaded held
+sums, and no output reads them before a capture.
+
+The enables are timed at the gate. The gate's clock pin is ahead of its registers' by the delay of the gated
+subtree, so the enable's budget is the period less the difference between the source register's clock arrival
+and the gate's, the source's clock-to-output, the gate's setup and the setup uncertainty, and what is left is
+the enable logic's. The longest enable logic is the engine results' compare of a 32-bit magnitude with the
+threshold, 3.78 ns at the slow corner on the first layout, and the tightest enable is the engine settings'
+``core_reset | start``, whose source registers sit far from the gate, with 3.10 ns of slack. Sign-off times
+every gate's enable as a clock-gating check, and its figures are in the build's run record.
+
+How the function is tied to release 1.3's
+-----------------------------------------
+
+The locked testbench runs unchanged on the new RTL, and sign-off proves each netlist equal to the build's RTL.
+For each bank whose gate is its own load condition, the gated register loads exactly when the ungated one would
+have changed, which an equivalence run can show by reading each gate as an enable. Three changes rest on
+invariants instead: the squaring pipeline's stages hold what they would reload, the capture RAMs hold their
+output between reads, and a capture RAM ignores its address and data pins while its enable, or for the data its
+write enable, is low. The testbench covers all three, and the build's run record says what the equivalence run
+proved.
+
+Test
+----
+
+Every new gate is transparent in test mode, so scan shift and capture reach the gated registers as before, and
+our scan check shifts every chain through them. In capture the gates' enable pins are not observed, since
+``test_mode`` overrides them, so stuck-at faults on the 22 enable pins and on the few cells that drive only them
+(about 70 faults) have no scan test. A gate stuck closed stops its bank and shows in the function, which the
+testbench on the netlist covers. A gate stuck open costs only power. The locked fault-injection testbench probes
+the eight root gates and the macros' clock pins, not the new gates.
+
+Build
+-----
+
+The build runs the same flow with ``GRADE=lp`` into ``build/ircr_lp``. Its RTL is release 1.2's with the ECO's
+patches, ``grades/ircr_130/rtl.patch`` and ``grades/ircr_lp/rtl.patch``, in a copy under ``build/ircr_lp/src``. It
+uses release 1.1's constraints in ``constraints/`` and its own settings in ``grades/ircr_lp/settings.tcl``, which
+fix the core and take release 1.1's pins, as the 130 MHz grade's do. Synthesis buffers the reset synchronizers'
+outputs (``SYNTH_BUFFER_RESETS``), so that it aims at 8.695 ns and reports that clock met or missed by its true
+amount, where release 1.3's synthesis relaxed its clock for the unbuffered reset net.

@@ -129,6 +129,7 @@ set macro_clock_slew 0.12
 set macro_tap_buffer sg13g2_buf_8
 set macro_tap_inverter sg13g2_inv_8
 set bus_clock_delay_buffer sg13g2_buf_2
+set port_buffer_cell sg13g2_buf_2
 
 # Hold repair
 # Every end is padded to 0.1 ns here and again at global route. Sign-off, which

@@ -63,6 +63,14 @@ if {[dict size $standard] == 2 && [expect [expr {[dict get $standard peak] > 0}]
     [expr {1e3 * [dict get $standard idle]}] [expr {100 * $ratio}] [expr {1e3 * [dict get $standard peak]}] [expr {100 * $limit}]]
   expect [expr {$ratio <= $limit}] [format "idle standard-cell power is %.1f%% of full load, over %.0f%%" \
     [expr {100 * $ratio}] [expr {100 * $limit}]]
+
+  # A build may bound the idle power itself too
+  if {[info exists ::env(IDLE_LIMIT_MW)] && $::env(IDLE_LIMIT_MW) ne ""} {
+    set idle_mw [expr {1e3 * [dict get $standard idle]}]
+    puts [format "idle standard-cell power %.3f mW (limit %.3f mW)" $idle_mw $::env(IDLE_LIMIT_MW)]
+    expect [expr {$idle_mw <= $::env(IDLE_LIMIT_MW)}] [format "idle standard-cell power %.3f mW is over %.3f mW" \
+      $idle_mw $::env(IDLE_LIMIT_MW)]
+  }
 }
 
 finish_check power

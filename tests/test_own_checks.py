@@ -120,6 +120,8 @@ class Test:
         bad = layout("scripts/check_idle_power.tcl", dict(environment, IDLE_VCD=peak),
                      os.path.join(self.work, "power_damaged.log"))
         self.judge("power", bad, clean, r"^FAIL idle standard-cell power is .* over")
+        if os.environ.get("IDLE_LIMIT_MW"):
+            self.judge("power_limit", bad, clean, r"^FAIL idle standard-cell power [0-9.]+ mW is over")
 
     def scan(self):
         damaged = os.path.join(self.work, "swapped.v")
