@@ -22,7 +22,7 @@ LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # The layout tool's own commands that the ECO scripts need, behind neutral names
 export LAYOUT_HOOKS = $(CURDIR)/tools/layout_hooks.tcl
 
-# OpenROAD with its database in Python, for the floorplan check
+# OpenROAD with its database in Python, for the floorplan check and the pin table
 LAYOUT_PYTHON = $(OPENROAD) -python
 
 # Pictures come from OpenROAD, off screen
@@ -32,3 +32,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THRE
 SIMULATE = $(POPPY)
 EQUIVALENCE = $(EQCHECK)
 VIEWER = $(KLAYOUT)
+
+# Netlist simulations that take Verilator's options and harnesses, in two states
+export TWO_STATE_SIMULATOR = $(POPPY) verilate
+
+# Cell models for netlist simulation from the Liberty functions: $(call write_cell_models,LIBERTY,MODELS)
+write_cell_models = $(GATESYN) models --lib $(1) -o $(2)
