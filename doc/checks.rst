@@ -23,7 +23,7 @@ skew over clk and aclk         0.6 ns at each       ``scripts/check_skew.tcl``  
 idle standard-cell power       15% of full load     ``scripts/check_idle_power.sh`` and ``.tcl``       own-power
 decap                          4% of cell area      ``scripts/check_decap.tcl``                        own-decap
 spare cells                    about 1.5%, 150 um   ``scripts/check_spares.tcl``                       own-spares
-utilization and aspect         52%, about 1.3:1     ``scripts/check_utilization.py``                   own-utilization
+utilization and aspect         52%, about 1.3:1     ``scripts/check_utilization.tcl``                  own-utilization
 scan shift                     every chain          ``scripts/check_scan.sh``, ``scan_chains.py``      own-scan
 control outputs after reset    never unknown        ``scripts/check_reset_x.sh``                       own-reset
 BIST against SRAM faults,      each fault flagged   ``tb/run_faults.sh`` on the fault testbench        own-faults
@@ -32,9 +32,10 @@ clock gates idle               on its macro alone;
                                idle
 =============================  ===================  =================================================  ===============
 
-The layout checks run as Tcl in the layout tool and read its database. The utilization check runs in OpenROAD's
-Python on the DEF. The scan and power checks simulate the final netlist in Verilator with cell models that Yosys
-reads from the typical Liberty (``make`` writes them to ``build/own_checks/cells/``), the kit's SRAM models with
+The layout checks run as Tcl in the layout tool and read its database, and the utilization check reads the final
+DEF there. The scan and power checks simulate the final netlist in two states, through the simulator's
+Verilator-compatible build, with cell models that synthesis writes from the functions of the typical Liberty
+(``make`` writes them to ``build/own_checks/cells/``), the kit's SRAM models with
 ``FUNCTIONAL`` defined, and our own model of the clock gate ``sg13g2_slgcp_1`` (``scripts/sg13g2_slgcp_1.v``),
 which the Liberty describes only as a clock-gating cell. The reset check runs in the four-state simulator through
 its hook in ``tools/``.
@@ -107,8 +108,8 @@ Utilization
 ===========
 
 The floorplan check (``scripts/check_floorplan.py``) already counts utilization as the floorplan defines it:
-standard cells without fill and decap, plus macros, over the core. ``check_utilization.py`` calls that same
-function on the final DEF and holds the figure within two points of the floorplan's target of 52%
+standard cells without fill and decap, plus macros, over the core. ``check_utilization.tcl`` counts it the same
+way on the final DEF in the layout tool and holds the figure within two points of the floorplan's target of 52%
 (``target_utilization`` in ``flow/settings.tcl``), so 50% to 54%. Above that band the router runs short of room,
 and below it the core is larger than the design needs.
 
@@ -124,11 +125,13 @@ chain, and writes the chains with their order and inversions for the testbench.
 both resets released at their ports, ``clk`` and ``aclk`` together at 25 MHz). It first flushes zeros and times a
 single one through every chain, which must take exactly the chain's length. It then shifts a random pattern of
 twice the longest chain through all eight at once and compares ``scan_out`` with the pattern, delayed by the length
-and inverted where the chain inverts. When every chain is full it also reads each flop's output by name and
-compares it with the bit that its place in the chain should hold. A chain passes when all three agree.
+and inverted where the chain inverts. From the shift that fills the longest chain on, it also reads each flop's
+output by name after every shift and compares it with the bit that its place in the chain should hold. A chain
+passes when all three agree.
 
 Reading the flops is what catches two flops that have changed places, since such a chain keeps its length and
-passes a pattern through unchanged. Taking the chains from the stitched netlist means that a reordering after
+passes a pattern through unchanged. One read would miss such a pair whenever the pattern happens to put the same
+bit at both places, so the flops are read at every shift of the second half. Taking the chains from the stitched netlist means that a reordering after
 stitching fails as well, which is what we want as long as no later step reorders the chains.
 
 Control outputs after reset

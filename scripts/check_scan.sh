@@ -22,6 +22,7 @@ fail() {
 for file in "$netlist" "$reference" "$cells"; do
   [ -f "$file" ] || fail "no file $file"
 done
+[ -n "${TWO_STATE_SIMULATOR:-}" ] || fail "TWO_STATE_SIMULATOR names no simulator"
 
 # Chains as stitched
 python3 scripts/scan_chains.py "$reference" "$build/scan_chains.svh" | tee "$build/chains.log" \
@@ -29,7 +30,7 @@ python3 scripts/scan_chains.py "$reference" "$build/scan_chains.svh" | tee "$bui
 
 # The netlist with the kit's SRAM models and cells from Liberty
 rm -rf "$build/obj"
-verilator --binary --timing -sv -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL --x-assign unique --x-initial unique \
+$TWO_STATE_SIMULATOR --binary --timing -sv -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL --x-assign unique --x-initial unique \
   --top-module ircr_scan_tb -Mdir "$build/obj" -j "$threads" "+incdir+$build" \
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \

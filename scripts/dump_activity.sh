@@ -24,11 +24,12 @@ fail() {
 for file in "$netlist" "$cells"; do
   [ -f "$file" ] || fail "no file $file"
 done
+[ -n "${TWO_STATE_SIMULATOR:-}" ] || fail "TWO_STATE_SIMULATOR names no simulator"
 
 # The testbench on the netlist, under a top that can dump it. Nets whose names start with an
 # underscore are dumped too, as most of the netlist's are.
 rm -rf "$build/obj"
-verilator --binary --timing -sv -Wno-fatal --assert --timescale 1ns/1ps -DFUNCTIONAL --x-assign unique \
+$TWO_STATE_SIMULATOR --binary --timing -sv -Wno-fatal --assert --timescale 1ns/1ps -DFUNCTIONAL --x-assign unique \
   --x-initial unique --trace --trace-underscore --top-module ircr_trace_tb -Mdir "$build/obj" -j "$threads" \
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \

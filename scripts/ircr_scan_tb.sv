@@ -92,6 +92,7 @@ module ircr_scan_tb;
   int  first_bad_flop [0:CHAINS-1];
   bit  pattern [0:CHAINS-1][0:2*LONGEST-1];
   bit  state [0:CHAINS-1][0:LONGEST-1];
+  bit  wrong [0:CHAINS-1][0:LONGEST-1];
   bit  invert [0:CHAINS-1][0:LONGEST-1];
   int  passed = 0;
   int  failed = 0;
@@ -116,13 +117,17 @@ module ircr_scan_tb;
       end
     end
 
-    // A random pattern through every chain; each flop's state is read once every chain is full
+    // A random pattern through every chain. Each flop's state is read after every shift once the
+    // chains are full, because a single read misses two flops that changed places whenever the
+    // pattern holds the same bit at both.
     for (int c = 0; c < CHAINS; c++) begin
       out_errors[c] = 0;
       flop_errors[c] = 0;
       first_bad_flop[c] = -1;
       for (int t = 0; t < 2 * LONGEST; t++)
         pattern[c][t] = 1'($urandom_range(1, 0));
+      for (int p = 0; p < LONGEST; p++)
+        wrong[c][p] = 0;
     end
     for (int t = 0; t < 2 * LONGEST; t++) begin
       for (int c = 0; c < CHAINS; c++)
@@ -132,14 +137,15 @@ module ircr_scan_tb;
         if (t >= LENGTH[c] && seen[c] !== (pattern[c][t - LENGTH[c]] ^ OUT_INVERT[c]))
           out_errors[c]++;
       end
-      if (t == LONGEST - 1) begin
+      if (t >= LONGEST - 1) begin
         #1;
         sample_flops(state, invert);
         for (int c = 0; c < CHAINS; c++) begin
           for (int p = 0; p < LENGTH[c]; p++) begin
-            if (state[c][p] !== (pattern[c][LONGEST - 1 - p] ^ invert[c][p])) begin
+            if (!wrong[c][p] && state[c][p] !== (pattern[c][t - p] ^ invert[c][p])) begin
+              wrong[c][p] = 1;
               flop_errors[c]++;
-              if (first_bad_flop[c] < 0)
+              if (first_bad_flop[c] < 0 || p < first_bad_flop[c])
                 first_bad_flop[c] = p;
             end
           end

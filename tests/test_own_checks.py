@@ -1,6 +1,6 @@
 """Each of our own checks must fail on a damaged copy of its input, with a line that the input itself does not give."""
 # Run as: python3 tests/test_own_checks.py WORK [NAME...]
-# The environment gives the commands LAYOUT and LAYOUT_PYTHON, and the inputs FINAL_DB, FINAL_DEF,
+# The environment gives the command LAYOUT, and the inputs FINAL_DB, FINAL_DEF,
 # FINAL_NETLIST, STITCHED_NETLIST, CELL_MODELS and POWER_DUMPS (the folder of the power check's dumps).
 
 import os
@@ -101,9 +101,10 @@ class Test:
         count = int(re.match(r"\nCOMPONENTS (\d+)", body).group(1)) + extra.count("\n    - ")
         body = re.sub(r"^\nCOMPONENTS \d+", "\nCOMPONENTS %d" % count, body)
         open(damaged, "w").write(text[:start] + body + extra + text[end:])
-        command = shlex.split(os.environ["LAYOUT_PYTHON"]) + ["scripts/check_utilization.py"]
-        clean = run(command + [source], log=os.path.join(self.work, "utilization_clean.log"))
-        bad = run(command + [damaged], log=os.path.join(self.work, "utilization_damaged.log"))
+        clean = layout("scripts/check_utilization.tcl", {"LAYOUT_DEF": source},
+                       os.path.join(self.work, "utilization_clean.log"))
+        bad = layout("scripts/check_utilization.tcl", {"LAYOUT_DEF": damaged},
+                     os.path.join(self.work, "utilization_damaged.log"))
         self.judge("utilization", bad, clean, r"^FAIL utilization .* lies outside")
 
     def power(self):
