@@ -381,26 +381,30 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Port buffers again
 # Repair can remove a port's buffer and hang its loads on the port net. A port whose other loads
-# are buffers gets a new buffer in front of the rest.
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
+# are buffers gets a new buffer in front of the rest. Clock ports drive the root gates directly.
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet -of_objects $port]
+  if {$name in [concat $scan_clock_ports tck] || $net eq ""} {
     continue
   }
   set buffered 0
   set bare {}
-  foreach iterm [$net getITerms] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       incr buffered
     } else {
-      lappend bare [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]]
+      lappend bare $pin
     }
   }
   if {$buffered > 0 && [llength $bare] > 0} {
-    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    insert_buffer -buffer_cell $port_buffer_cell -load_pins $bare -location $location -buffer_name [$port getName]_buffer
-    puts "port [$port getName]: [llength $bare] loads behind a new buffer"
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $bare -location $location -buffer_name ${name}_buffer
+    puts "port $name: [llength $bare] loads behind a new buffer"
   }
 }
 detailed_placement
