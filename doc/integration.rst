@@ -480,6 +480,39 @@ specification gives the reason), and the scan chains are stitched anew on the gr
 counts of chains as release 1.1: seven of 667 or 668 flops on ``clk`` and one of 191 on ``aclk``. The grade's
 four dropped-zone registers are scan flops, unlike release 1.2's spares, so nothing is left out of scan.
 
+The low-power build (release 1.4)
+=================================
+
+Release 1.4 is the 115 MHz block with less power, for new chips in place of release 1.2. It has release 1.3's
+function, so software sees register map version 2 exactly as in releases 1.2 and 1.3, and release 1.1's clocks,
+port budgets, outline, pins, pin order, pin layers and supply pins, so it drops into the place that release 1.1
+takes. ``make handoff`` writes its views into ``build/ircr_lp/handoff/``, in the same form as release 1.1's.
+
+For the chip, these differ from release 1.2:
+
+=======================  ========================  ========================================================
+item                     release 1.2               low-power build
+=======================  ========================  ========================================================
+clocks and budgets       as release 1.1            unchanged
+power at the peak        49.10 mW                  40.56 mW by sign-off (run w2)
+idle standard cells      3.332 mW                  1.659 mW by our idle check, 6.1% of full load
+static IR drop           0.433% and 0.437%         0.38% by sign-off at the build's own peak window
+clock gates              eight root gates          the same eight, and 22 more inside the units
+=======================  ========================  ========================================================
+
+As for the 130 MHz grade, the LEF keeps release 1.1's outline, pins and TopMetal blockages, which our drop-in
+check compares, and the sign-off command holds the ports, pins, pin order and outline to release 1.1's database.
+The clock tree, the scan chains and the placement are the build's own, so the chip takes the insertion delay,
+the port budgets' reference registers and the spare map from this build's views, not from release 1.1's or
+1.2's. The activity of the peak window that the IR reports use is the workload's, as for the other releases.
+
+The 22 new gates are instances of the same wrapper as the root gates, with ``test_mode`` on their test input, so
+in test mode every gate passes the clock and the scan chains shift through the gated registers as before. The
+shift and capture views therefore time the same chains, with the new gates on their clock paths. The gates'
+enable pins are not observed in capture, which leaves about 70 stuck-at faults on them and on the few cells that
+drive only them without a scan test, as the design specification states. The four dropped-zone registers are
+scan flops, as in the 130 MHz grade.
+
 Known weaknesses
 ================
 
@@ -504,5 +537,12 @@ Known weaknesses
   figures. For the 130 MHz grade the hand-off's report reads 7.4% less drop than sign-off on ``VDD`` (0.528%
   against 0.571%), because sign-off's grid model cuts one Metal1 rail of the grade where the supply stubs of two
   cells overlap by 5 nm. Without that cut sign-off reads 0.494% (run i2).
+* In the low-power build, the enable pins of the 22 new clock gates are not observed in scan capture, since
+  ``test_mode`` overrides them, so about 70 stuck-at faults there have no scan test. A gate stuck closed stops its
+  bank, which the testbench on the netlist sees. A gate stuck open costs only power. The locked fault-injection
+  testbench probes the root gates and the macros' clock pins, not the new gates.
+* Three of the low-power build's changes rest on invariants rather than on the gates' own load conditions: the
+  peak detector's squaring pipeline holds what it would reload, the capture RAMs hold their output between reads,
+  and a capture RAM ignores its address and data pins while not enabled. The testbench covers them (run w2).
 * The 130 MHz grade's fill coupling is an estimate too (run f2): with every fill shape grounded, the worst of the
   100 worst setup ends reads +0.117 ns and of the 100 worst hold ends +0.038 ns.

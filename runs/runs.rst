@@ -309,3 +309,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - 1.557
      - ``i2_grade_ir_trace.rst``
+   * - w2
+     - 7b3dbb4
+     - low-power build: two layouts by the flow's power estimate, first sign-off (one port buffer), full sign-off with its record, passed
+     - +1.242
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 1.557
+     - ``w2_low_power_build.rst``

@@ -53,3 +53,21 @@ ircr_drop_irq,setup_slack_ns,1.16159
 ircr_drop_irq,synth_cells,51862
 ircr_drop_irq,timed_endpoints,48654
 ircr_drop_irq,wire_length_um,2.96182e+06
+ircr_lp,bench_idle_from_ns,1.49866e+06
+ircr_lp,bench_idle_to_ns,1.50126e+06
+ircr_lp,bench_peak_from_ns,31023
+ircr_lp,bench_peak_to_ns,35466
+ircr_lp,bench_resolve_cycles,37043
+ircr_lp,cell_area_um2,839361
+ircr_lp,core_area_um2,2.98306e+06
+ircr_lp,die_area_um2,3.0587e+06
+ircr_lp,excepted_endpoints,348
+ircr_lp,exceptions,16
+ircr_lp,hold_slack_ns,0.110281
+ircr_lp,max_delays_ns,48.695
+ircr_lp,period_ns,8.695
+ircr_lp,power_mw,40.5928
+ircr_lp,setup_slack_ns,1.24193
+ircr_lp,synth_cells,52616
+ircr_lp,timed_endpoints,48792
+ircr_lp,wire_length_um,2.94447e+06

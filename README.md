@@ -6,14 +6,38 @@ the modems whose preambles collided there one at a time: it correlates the resid
 64 delay hypotheses, keeps the strongest delay above a threshold, estimates that modem's channel, and subtracts
 the regenerated preamble in place, for up to four modems. Results and channel estimates are read over AXI4-Lite,
 with an interrupt, and BIST runs from a JTAG TAP. The block is one flat level, `ircr`, on IHP SG13G2 at 115 MHz,
-with ten SRAM macros, and release 1.3 is a 130 MHz grade of it in the same outline and pins.
+with ten SRAM macros. Release 1.3 is a 130 MHz grade of it and release 1.4 a low-power build, both in the same
+outline and pins.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
 The picture is the routed layout of release 1.1, which release 1.2 changes only in a few wires. The 130 MHz
-grade's layout is in `doc/ircr_130_routed.png`. All three releases are signed off.
+grade's layout is in `doc/ircr_130_routed.png` and the low-power build's in `doc/ircr_lp_routed.png`. All four
+releases are signed off.
 
 ## Releases
+
+Release 1.4 is the low-power build: release 1.3's function (register map version 2) at release 1.1's clocks, in
+release 1.1's outline, pins and supply pins, for new chips in place of release 1.2. It draws 40.59 mW at the peak
+window by sign-off, against release 1.2's 49.10 mW, and 1.657 mW of standard cells when idle, against 3.332 mW.
+Releases 1.1, 1.2 and 1.3 are unchanged beside it.
+
+- The same flow builds it with `GRADE=lp` into `build/ircr_lp/`: release 1.3's RTL with one more patch,
+  `grades/ircr_lp/rtl.patch`, release 1.1's constraints, and its own settings, which fix the core and take
+  release 1.1's pins. `grades/ircr_GRADE/grade.mk` now names each build's constraints, patches and pins.
+- Run w1 measured release 1.2's power by group and unit: 1,448 registers took every clock edge while holding
+  their value, for 6.45 mW. The patch adds 22 clock gates through the project's gate wrapper on the banks that
+  held, plus one on the peak detector's squaring pipeline, and keeps the idle capture RAMs' address and data pins
+  still. Each change names its registers and its expected saving. The locked testbench passes unchanged.
+- Synthesis buffers the reset synchronizers' outputs in this build, so it aims at 8.695 ns and reports it met,
+  and a check of the synthesis log, which fails on release 1.3's relaxed log, holds that (`tools/README.rst`).
+- `signoff/ircr_lp.toml` includes the 115 MHz limits, holds the boundary to release 1.1's layout in its
+  `[frozen]` table, and holds power at the peak to 44.0 mW and setup in `func` and `bist` to +0.30 ns as goals.
+  Our idle check holds idle power to 3.0 mW as well as to 15% of full load.
+- The specification's section on the build gives the power budget and the measures weighed, and a review of it
+  found seven faults (L1 to L7 in the design review), all fixed.
+- `make signoff` signs off all four configurations, `make handoff` writes the build's views into
+  `build/ircr_lp/handoff/`, and CI runs the build's lock, design and bench too.
 
 Release 1.3 is the 130 MHz grade: release 1.2's function (register map version 2) at a 7.692 ns core clock, with
 `aclk` at 15.384 ns and BIST at the new core speed, in release 1.1's outline, pins and supply pins, so that it
@@ -163,6 +187,28 @@ The 130 MHz grade against release 1.2, at the grade's own limits (run g3; run v4
 | testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 |
 | equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass; eight chains shift (7 x 667/668 on `clk`, 191 on `aclk`) |
 
+The low-power build against releases 1.2 and 1.3, at the 115 MHz limits and its own goals (run w2):
+
+| target | limit for the build | release 1.2 (s8) | release 1.3 (g3, 130 MHz) | low-power build (w2) |
+|---|---|---|---|---|
+| power at the peak window (sign-off) | at most 44.0 mW, a goal | 49.10 mW | 56.27 mW | 40.59 mW |
+| of which sequential, combinational, clock tree, macros | reported | 18.10, 13.89, 6.73, 10.39 mW | 20.41, 16.43, 7.70, 11.74 mW | 12.40, 13.64, 4.63, 9.92 mW |
+| standard cells at full load and idle (own check, typical) | idle at most 3.0 mW and 15% | 32.443 and 3.332 mW, 10.3% | 37.481 and 3.770 mW, 10.1% | 27.115 and 1.657 mW, 6.1% |
+| setup, slow corner, func and bist | at least +0.30 ns, goals | +1.162 ns | +0.308 ns at 7.692 ns | +1.242 ns |
+| setup, slow corner, shift and capture (40 ns) | above 0 | +3.620 ns | +3.686 ns | +3.738 ns |
+| hold, fast corner, every mode | above 0 | +0.062 ns | +0.064 ns | +0.110 ns |
+| skew over `clk` and `aclk` | 0.6 ns | 0.245 / 0.148 ns (own), 0.203 ns (sign-off) | 0.268 / 0.116 ns, 0.160 ns | 0.329 / 0.154 ns, 0.213 ns |
+| static IR drop, VDD and VSS, at the build's own peak | 1.6% | 0.433% and 0.437% | 0.571% and 0.500% | 0.37% and 0.38% |
+| cells (sign-off's logic cells; synthesized; placed) | 112,000 planned | 50,432; 51,862; 59,937 | 49,286; 52,842; 60,867 | 50,775; 52,616; 60,170 |
+| cell area and utilization in the same core | reported | 832,238 um2, 51.97% | 839,193 um2, 52.20% | 839,361 um2, 52.21% |
+| wire length | reported | 2,961,820 um | 2,903,386 um | 2,944,468 um |
+| decap, spares | 4%; about 1.5%, 150 um | 4.20%; 895 free, 142.8 um | 4.19%; 928, 143.2 um | 4.17%; 928 (1.54%), 142.7 um |
+| antenna, density, DRC, LVS, TM2.bR | clean, no waivers | clean | clean | clean |
+| drop-in | release 1.1's outline, pins, pin order, TopMetal layers | unchanged | unchanged | unchanged (frozen check, and our LEF check 11 of 11) |
+| testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 | pass; 98.87% and 97.18%; 26 of 30, 18 of 20 |
+| equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass | pass; eight chains shift (7 x 668/669 on `clk`, 191 on `aclk`) |
+| synthesis against the full clock | the log check | not checked | fails (clock relaxed) | met with 0.19 ns to spare by synthesis's estimate |
+
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
 RC extraction rules of the kit are nominal only, and sign-off scales them by 1.12 and 0.88 for the slow and fast
 corners. Power is from a run without cell delays, so glitch power is not counted. The fill figures are an
@@ -194,9 +240,16 @@ Done:
   hand-off views, and release 1.3 from a clean clone (run v4)
 - the four-state simulator run over release 1.2's final testbench as a whole, on release 1.2's RTL and on the
   grade's: 13 of 13 runs passed on each (run v4's record lists them)
+- the low-power build, measured first on release 1.2 (run w1), specified and reviewed, built by the same flow
+  from release 1.3's RTL with one patch of clock gates, and signed off with its own configuration, its power
+  and setup goals and our own checks including the idle bound and the drop-in check (run w2), with its hand-off
+  views; the hand-off IR difference of the 130 MHz grade traced (run i2)
+- our scan and idle power checks, the activity dumps and the cell models on the team's tools, with the steps
+  that stay on open tools and why in `tools/README.rst`
 
 The RTL in `rtl/` has been frozen since commit da1b601; release 1.2's RTL is the frozen RTL with
-`eco/drop_irq/rtl.patch`, and release 1.3's is release 1.2's with `grades/ircr_130/rtl.patch`. The outline is frozen at a die of 1988.16 x 1538.46 um
+`eco/drop_irq/rtl.patch`, release 1.3's is release 1.2's with `grades/ircr_130/rtl.patch`, and release 1.4's is
+release 1.3's with `grades/ircr_lp/rtl.patch`. The outline is frozen at a die of 1988.16 x 1538.46 um
 and a core of 1968.00 x 1515.78 um, and the limits hold the die area.
 
 Open:
@@ -204,7 +257,22 @@ Open:
 - The grade's synthesis keeps the reset synchronizers' output net untouched, so it estimates that net's fan-out
   unbuffered, misses its own estimate by 1.74 ns and builds the rest for the period that it can reach
   (`tools/README.rst` quotes its messages). Layout buffers the net and the grade meets its target, but its netlist was not built against the
-  full clock (run g3).
+  full clock (run g3). Release 1.3 stays as released, so the synthesis log check, which the low-power build
+  passes, fails on release 1.3's log.
+- In the low-power build, the 22 new gates' enable pins are not observed in scan capture (about 70 stuck-at
+  faults without a scan test), and the locked fault-injection testbench probes only the root gates and the
+  macros' clock pins, so no testbench sees a new gate that is stuck open; that would show only in power. A
+  change to the locked fault testbench would be needed to probe them.
+- Three of the low-power build's changes rest on invariants that the testbench covers but no proof does: the
+  squaring pipeline holds what it would reload, the capture RAMs hold their output between reads, and a capture
+  RAM ignores its address and data pins while not enabled.
+- Slack-driven downsizing and a lighter clock tree were weighed for the low-power build and not tried, since the
+  clock gates met the power goal with 3.4 mW to spare.
+- The testbench and the fault testbench stay in Verilator, because their scripts are locked and name it, and the
+  floorplan check and the pin table stay in OpenROAD's Python, because the layout tool has none (`tools/README.rst`
+  quotes its message). Since the activity dumps moved to the team's simulator, the low-power build's own-check
+  figures come from its dumps, while those of releases 1.2 and 1.3 above were measured with Verilator's; the
+  windows differ by a few nanoseconds, and the idle figures of releases 1.1 to 1.3 read the same in both.
 - Release 1.2 changes Metal4, Metal5, Via3 and Via4 as well as the layers that its new wires need, because the
   router routes anew the part of a touched net near its new pin, and 15 touched nets had routes on Metal4 (run e2
   lists what was tried). Our own equivalence script did not decide the ECO's routed netlist within its 1,500 s
@@ -236,8 +304,9 @@ Open:
 `make ci` is the test command, and `.ci/run` installs what it needs and calls it. It runs the model's self-check,
 checks that the generated tables and cases match the committed ones, runs the fault-injection testbench on the
 RTL, runs the sign-off command on the lock,
-design, bench, mutants and coverage, and on the lock, design and bench of release 1.2's and the 130 MHz grade's
-configurations (with the patched copies that `make eco-sources` and `make grade-130-sources` make), takes the design through synthesis, floorplan, grid, global placement and
+design, bench, mutants and coverage, and on the lock, design and bench of the configurations of release 1.2, the
+130 MHz grade and the low-power build (with the patched copies that `make eco-sources`, `make grade-130-sources` and
+`make grade-lp-sources` make), takes the design through synthesis, floorplan, grid, global placement and
 scan stitching with the placement and floorplan checks, runs the floorplan and TopMetal2 checks once on damaged
 inputs, proves the stitched netlist equal to the RTL, and runs the early sign-off on the placed layout.
 
@@ -246,12 +315,15 @@ inputs, proves the stitched netlist equal to the RTL, and runs the early sign-of
 test modes, LVS netlist, SDC and timing reports of each mode, IR reports, spare-cell map) of release 1.1 and of
 release 1.2. `make eco-layout` builds release 1.2's database from release 1.1's, and `make eco-views` its filled
 GDS with the record of changed nets and mask layers. `make signoff` rebuilds all of it and runs the sign-off
-command on the three configurations, one at a time, and our own checks on the three layouts beside it (`make
-own-checks`, `make check-tm2`, `make eco-own-checks`, `make grade-130-own-checks` with the grade's equivalence
-and drop-in checks). `make test` and `make test-fourstate` run the testbench alone,
+command on the four configurations, one at a time, and our own checks on the four layouts beside it (`make
+own-checks`, `make check-tm2`, `make eco-own-checks`, `make grade-130-own-checks` and `make grade-lp-own-checks`
+with each build's equivalence and drop-in checks, and the low-power build's damage tests and synthesis log
+check). `make test` and `make test-fourstate` run the testbench alone,
 `make test-faults` the fault-injection testbench, and `make fill-coupling` the fill estimate. The 130 MHz grade
 is built by the same targets with `GRADE=130` (for example `make GRADE=130 final`) into `build/ircr_130/`, and
-`make grade-130-signoff` signs it off alone; `tools/README.rst` lists its targets.
+`make grade-130-signoff` signs it off alone; `tools/README.rst` lists its targets. The low-power build works the
+same way with `GRADE=lp` (into `build/ircr_lp/`), and `make grade-lp-power-estimate`, `make eco-power-estimate`
+or `make power-estimate` give a layout's power at the peak and idle windows by group and by unit.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed
 off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow's platform files under `$FLOW_HOME`,
@@ -267,12 +339,12 @@ and the step each one runs are in `tools/README.rst`.
 | `model/` | the reference model, the case generator and the table generator |
 | `tests/cases/` | cases written by the model (generated, with their generator) |
 | `tests/` | tests of our own checks on damaged inputs, and the hand-applied survivors of the mutant check |
-| `constraints/` | SDC by mode, and the 130 MHz grade's in `constraints/ircr_130/` |
+| `constraints/` | SDC by mode (releases 1.1, 1.2 and the low-power build), and the 130 MHz grade's in `constraints/ircr_130/` |
 | `flow/` | layout scripts, one a stage, and their settings |
 | `scripts/` | our own checks, and the records of an ECO's changed nets and mask layers |
-| `signoff/` | the sign-off configurations of release 1.1, of the ECO and of the 130 MHz grade, and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.1, of the ECO, of the 130 MHz grade and of the low-power build, and the specification's limits |
 | `eco/` | release 1.2's patches and ECO scripts |
-| `grades/` | the 130 MHz grade's RTL patch, layout settings, pin placement and design file |
+| `grades/` | for the 130 MHz grade and the low-power build, each one's make settings, RTL patch, layout settings and design file, and release 1.1's pin placement |
 | `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tools/` | everything that names the tools |
