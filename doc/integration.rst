@@ -496,7 +496,8 @@ item                     release 1.2               low-power build
 clocks and budgets       as release 1.1            unchanged
 power at the peak        49.10 mW                  40.56 mW by sign-off (run w2)
 idle standard cells      3.332 mW                  1.659 mW by our idle check, 6.1% of full load
-static IR drop           0.433% and 0.437%         0.38% by sign-off at the build's own peak window
+static IR drop           0.433% and 0.437%         0.37% (VDD) and 0.38% (VSS) by sign-off at the build's own
+                                                   peak window, 0.416% and 0.422% in the hand-off reports
 clock gates              eight root gates          the same eight, and 22 more inside the units
 =======================  ========================  ========================================================
 

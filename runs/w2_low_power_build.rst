@@ -115,3 +115,25 @@ Their damage tests passed 10 of 10, the new idle bound among them, failing the f
 (``FAIL idle standard-cell power 27.115 mW is over 3.000 mW``). The stitched netlist is equivalent to the build's
 RTL (our equivalence check, exit 0), the drop-in check passed 11 of 11 against release 1.1's LEF and its damage
 tests 6 of 6, and the synthesis log check passed, with its seven damage tests.
+
+The power goal was seen to fail once. A copy of the configuration with its bound at 40.0 mW, below the
+measured figure (``signoff run`` on that copy with ``--only power,goals``), gave::
+
+    FAIL  goals        0 of 5 items passed
+            fail power_mw: 40.593 (at most 40)
+
+The other four goals of that run had no figure to judge, since the run measured only power, and were reported as
+errors, not passes.
+
+The flow's power estimate of the signed-off layout (``make GRADE=lp grade-power-estimate``) reads 40.473 mW at the
+peak window, 0.12 mW under sign-off's 40.593 mW, and 2.283 mW in the idle window.
+
+Hand-off IR
+===========
+
+The build's hand-off IR reports read 0.416% on ``VDD`` and 0.422% on ``VSS`` at 37.04 mW, where sign-off reads
+0.37% and 0.38% at 40.59 mW. That is 11% more drop at 9% less power, the direction that run i1 found on release
+1.1: the layout tool reads the flops' clock-pin power without the kit's unconditioned group (sequential 8.79
+against 12.40 mW here, a smaller gap than release 1.2's, since fewer flops take every edge) and ties each cell's
+supply pin to one rail node. We did not trace this build further: no equal-power run into both grids and no
+search for rail cuts like the one of run i2 was made on it.
