@@ -832,6 +832,20 @@ grade-130-%:
 grade-lp-%:
 	$(MAKE) --no-print-directory GRADE=lp grade-$*
 
+# The low-power build's netlist against release 1.3's RTL, with every clock gate read as an enable,
+# and module proofs in open tools of the gates that the equivalence check leaves undecided (run w3)
+.PHONY: lp-gate-equivalence lp-gate-proofs
+lp-gate-equivalence:
+	$(MAKE) --no-print-directory grade-130-sources
+	$(MAKE) --no-print-directory GRADE=lp synth
+	THREADS=4 bash tools/equivalence_gates.sh build/ircr_130/src/rtl build/ircr_lp/1_synth.v \
+	  build/ircr_lp/gates_equivalence 2>&1 | tee build/ircr_lp/logs/gates_equivalence.log
+
+lp-gate-proofs:
+	$(MAKE) --no-print-directory grade-130-sources grade-lp-sources
+	bash formal/gates/run.sh build/ircr_130/src/rtl build/ircr_lp/src/rtl build/ircr_lp/gates_formal 2>&1 \
+	  | tee build/ircr_lp/logs/gates_formal.log
+
 clean-layout:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/final.* $(STAMPS)/floorplan.sha256 \
 	  $(STAMPS)/scan_swap.sha256 $(STAMPS)/pdn.sha256 $(STAMPS)/global_place.sha256 $(STAMPS)/scan_stitch.sha256 \

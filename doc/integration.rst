@@ -544,6 +544,7 @@ Known weaknesses
   testbench probes the root gates and the macros' clock pins, not the new gates.
 * Three of the low-power build's changes rest on invariants rather than on the gates' own load conditions: the
   peak detector's squaring pipeline holds what it would reload, the capture RAMs hold their output between reads,
-  and a capture RAM ignores its address and data pins while not enabled. The testbench covers them (run w2).
+  and a capture RAM ignores its address and data pins while not enabled. The testbench covers them, and module
+  proofs cover the first two under a model of the macro (run w3).
 * The 130 MHz grade's fill coupling is an estimate too (run f2): with every fill shape grounded, the worst of the
   100 worst setup ends reads +0.117 ns and of the 100 worst hold ends +0.038 ns.

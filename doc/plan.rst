@@ -800,8 +800,9 @@ For each bank whose gate is its own load condition, the gated register loads exa
 have changed, which an equivalence run can show by reading each gate as an enable. Three changes rest on
 invariants instead: the squaring pipeline's stages hold what they would reload, the capture RAMs hold their
 output between reads, and a capture RAM ignores its address and data pins while its enable, or for the data its
-write enable, is low. The testbench covers all three, and the build's run record says what the equivalence run
-proved.
+write enable, is low. The testbench covers all three. Run w3 reads the gates as enables: the equivalence
+check proves 17 of the 22 gates against release 1.3 and leaves the squaring pipeline's and the four read gates
+undecided, and module proofs cover those five under a macro model whose output changes only at a read.
 
 Test
 ----

@@ -319,3 +319,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.557
      - ``w2_low_power_build.rst``
+   * - w3
+     - 3ba27e4
+     - low-power build against release 1.3: 17 of 22 gates proved as enables, five by module proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``w3_gate_equivalence.rst``

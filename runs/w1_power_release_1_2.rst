@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 w1: where release 1.2's power goes at the peak window
-====================================================
+=====================================================
 
 Before any change for the low-power build, we measured release 1.2's final layout over the workload's peak
 window (four lanes correlating while another buffer fills, 31,023 to 35,466 ns of the workload run) and its idle
@@ -33,29 +33,29 @@ reads the flops' clock-pin power without the kit's unconditioned group (run i1).
 Units
 =====
 
-======================  =========  ========  =====  =====  =====  =====  =======
-unit (mW)               registers  internal  logic  clock  macro  total  holding
-======================  =========  ========  =====  =====  =====  =====  =======
-clock tree                                          6.732         6.732
-capture RAM 1 (filling)                      0.104         4.957  5.060
-lane 1                  1.868      1.637     3.114                4.982  21
-lane 3                  1.862      1.646     3.095                4.957  21
-lane 2                  1.832      1.630     3.024                4.856  22
-lane 0                  1.790      1.617     2.900                4.691  30
-residual RAM                                 0.013         4.076  4.089
-strip                   2.353      2.137     1.023                3.376  107
-peak detector           2.253      2.252     0.010                2.263  278
-engine                  1.578      1.571     0.007                1.585  300
-capture                 1.165      1.063     0.082                1.247  29
-datapath control        1.094      1.082     0.130                1.224  149
-read registers          1.067      0.992                          1.067  144
-register block          0.942      0.942     0.029                0.972  284
-preamble RAM                                 0.011         0.876  0.888
-capture RAMs 0, 2, 3                         0.288         0.465  0.753
-BIST and TAP            0.102      0.102     0.028                0.130  63
-all others                                                        0.068
-total                                                             48.940 1,448
-======================  =========  ========  =====  =====  =====  =====  =======
+=======================  =========  ========  =====  =====  =====  ======  =======
+unit (mW)                registers  internal  logic  clock  macro  total   holding
+=======================  =========  ========  =====  =====  =====  ======  =======
+clock tree                                           6.732         6.732
+capture RAM 1 (filling)                       0.104         4.957  5.060
+lane 1                   1.868      1.637     3.114                4.982   21
+lane 3                   1.862      1.646     3.095                4.957   21
+lane 2                   1.832      1.630     3.024                4.856   22
+lane 0                   1.790      1.617     2.900                4.691   30
+residual RAM                                  0.013         4.076  4.089
+strip                    2.353      2.137     1.023                3.376   107
+peak detector            2.253      2.252     0.010                2.263   278
+engine                   1.578      1.571     0.007                1.585   300
+capture                  1.165      1.063     0.082                1.247   29
+datapath control         1.094      1.082     0.130                1.224   149
+read registers           1.067      0.992                          1.067   144
+register block           0.942      0.942     0.029                0.972   284
+preamble RAM                                  0.011         0.876  0.888
+capture RAMs 0, 2, 3                          0.288         0.465  0.753
+BIST and TAP             0.102      0.102     0.028                0.130   63
+all others                                                         0.068
+total                                                              48.940  1,448
+=======================  =========  ========  =====  =====  =====  ======  =======
 
 "Internal" is the registers' internal power, and "holding" counts the registers that held. The read registers
 are those of the four capture RAMs (0.581 mW, all 128 holding), the preamble RAM (0.250 mW) and the residual RAM

@@ -263,9 +263,12 @@ Open:
   faults without a scan test), and the locked fault-injection testbench probes only the root gates and the
   macros' clock pins, so no testbench sees a new gate that is stuck open; that would show only in power. A
   change to the locked fault testbench would be needed to probe them.
-- Three of the low-power build's changes rest on invariants that the testbench covers but no proof does: the
-  squaring pipeline holds what it would reload, the capture RAMs hold their output between reads, and a capture
-  RAM ignores its address and data pins while not enabled.
+- The low-power build's function is tied to release 1.3's by a chain, not by one proof (run w3): the
+  equivalence check reads 17 of the 22 new gates as enables and proves them, and leaves the squaring pipeline's
+  gate and the four read gates undecided; module proofs in open tools cover those five, with the multipliers cut
+  and under a model of the capture RAM whose output changes only at a read and which ignores its address and data
+  while not enabled, as the kit's functional model has it. Before a capture RAM's first read its read register
+  differs from release 1.3's, and that nothing reads it then is covered by the testbench only.
 - Slack-driven downsizing and a lighter clock tree were weighed for the low-power build and not tried, since the
   clock gates met the power goal with 3.4 mW to spare.
 - The testbench and the fault testbench stay in Verilator, because their scripts are locked and name it, and the
