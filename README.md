@@ -347,6 +347,7 @@ and the step each one runs are in `tools/README.rst`.
 | `scripts/` | our own checks, and the records of an ECO's changed nets and mask layers |
 | `signoff/` | the sign-off configurations of release 1.1, of the ECO, of the 130 MHz grade and of the low-power build, and the specification's limits |
 | `eco/` | release 1.2's patches and ECO scripts |
+| `formal/` | module proofs of the low-power build's gates against release 1.3 |
 | `grades/` | for the 130 MHz grade and the low-power build, each one's make settings, RTL patch, layout settings and design file, and release 1.1's pin placement |
 | `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | run table, records and the recorded sign-off figures |
