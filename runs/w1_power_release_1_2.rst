@@ -33,33 +33,54 @@ reads the flops' clock-pin power without the kit's unconditioned group (run i1).
 Units
 =====
 
-=======================  =========  ========  =====  =====  =====  ======  =======
-unit (mW)                registers  internal  logic  clock  macro  total   holding
-=======================  =========  ========  =====  =====  =====  ======  =======
-clock tree                                           6.732         6.732
-capture RAM 1 (filling)                       0.104         4.957  5.060
-lane 1                   1.868      1.637     3.114                4.982   21
-lane 3                   1.862      1.646     3.095                4.957   21
-lane 2                   1.832      1.630     3.024                4.856   22
-lane 0                   1.790      1.617     2.900                4.691   30
-residual RAM                                  0.013         4.076  4.089
-strip                    2.353      2.137     1.023                3.376   107
-peak detector            2.253      2.252     0.010                2.263   278
-engine                   1.578      1.571     0.007                1.585   300
-capture                  1.165      1.063     0.082                1.247   29
-datapath control         1.094      1.082     0.130                1.224   149
-read registers           1.067      0.992                          1.067   144
-register block           0.942      0.942     0.029                0.972   284
-preamble RAM                                  0.011         0.876  0.888
-capture RAMs 0, 2, 3                          0.288         0.465  0.753
-BIST and TAP             0.102      0.102     0.028                0.130   63
-all others                                                         0.068
-total                                                              48.940  1,448
-=======================  =========  ========  =====  =====  =====  ======  =======
+============================  =========  ========  =====  =====  =====  ======  =======  =======
+unit (mW)                     registers  internal  logic  clock  macro  total   holding  held mW
+============================  =========  ========  =====  =====  =====  ======  =======  =======
+clock tree                                                6.732         6.732
+capture                       1.165      1.063     0.082                1.247   29       0.144
+strip                         2.353      2.137     1.023                3.376   107      0.557
+lane 0                        1.790      1.617     2.900                4.691   30       0.152
+lane 1                        1.868      1.637     3.114                4.982   21       0.105
+lane 2                        1.832      1.630     3.024                4.856   22       0.110
+lane 3                        1.862      1.646     3.095                4.957   21       0.106
+peak detector                 2.253      2.252     0.010                2.263   278      1.403
+rotator                       0.003      0.002     0.001                0.003
+estimator                                          0.001                0.001
+regenerator                   0.017      0.017     0.004                0.021
+datapath control              1.094      1.082     0.130                1.224   149      0.755
+engine                        1.578      1.571     0.007                1.585   300      1.482
+register block                0.942      0.942     0.029                0.972   284      0.942
+BIST and TAP                  0.102      0.102     0.028                0.130   63       0.075
+capture RAM 0 macro                                0.104         0.155  0.259
+capture RAM 1 macro                                0.104         4.957  5.060
+capture RAM 2 macro                                0.091         0.155  0.246
+capture RAM 3 macro                                0.093         0.155  0.248
+residual RAM macro                                 0.013         4.076  4.089
+preamble RAM macro                                 0.011         0.876  0.888
+estimate RAM 0 macro                                                    0.000
+estimate RAM 1 macro                                                    0.000
+estimate RAM 2 macro                                                    0.000
+estimate RAM 3 macro                                                    0.000
+capture RAM 0 read register   0.109      0.109                          0.109   32       0.109
+capture RAM 1 read register   0.158      0.158                          0.158   32       0.158
+capture RAM 2 read register   0.157      0.157                          0.157   32       0.157
+capture RAM 3 read register   0.157      0.157                          0.157   32       0.157
+residual RAM read register    0.236      0.160                          0.236
+preamble RAM read register    0.250      0.228                          0.250   16       0.042
+estimate RAM 0 read register                                            0.000
+estimate RAM 1 read register                                            0.000
+estimate RAM 2 read register                                            0.000
+estimate RAM 3 read register                                            0.000
+spares                        0.018      0.018                          0.018
+outputs                                            0.022                0.022
+physical                                           0.002                0.002
+total                                                                   48.939  1,448    6.454
+============================  =========  ========  =====  =====  =====  ======  =======  =======
 
-"Internal" is the registers' internal power, and "holding" counts the registers that held. The read registers
-are those of the four capture RAMs (0.581 mW, all 128 holding), the preamble RAM (0.250 mW) and the residual RAM
-(0.236 mW).
+"Internal" is the registers' internal power, "holding" counts the registers that held and "held mW" is their
+power. "Logic" of a unit is the logic and repair cells whose outputs reach its registers or its macro, "outputs"
+the cells that reach only ports, and "physical" the decap, antenna and fill cells. The units add up to 48.939 mW,
+against 48.940 mW by group, since every figure is rounded.
 
 Of 3,123 registers whose clock toggled in the window, 1,448 held their value from start to end and drew 6.45 mW,
 nearly all of it at the clock pin. The rotator, estimator, regenerator and estimate RAMs are behind closed root
