@@ -70,7 +70,8 @@ underscore are dumped too, as most of the netlist's are. ``check_idle_power.tcl`
 layout (``read_vcd -nets`` under the scope ``ircr_trace_tb/bench/dut``), so that each net's activity reaches every
 pin on it, and takes the power at the typical corner (1.20 V, 25 C) with the clocks propagated and the same
 parasitics as the skew check. Standard-cell power is the total without the macros and pads. The idle figure must
-be at most 15% of the full-load figure, and each dump must annotate at least 95% of the pins.
+be at most 15% of the full-load figure, and each dump must annotate at least 95% of the pins. A build may bound
+the idle figure itself as well (``IDLE_LIMIT_MW``), which the low-power build sets to 3.0 mW.
 
 Only the standard cells are compared, as the target asks. The SRAMs draw almost nothing while idle, so the
 comparison with the macros included would read lower. Glitches are not counted, because the simulation has no
@@ -161,7 +162,8 @@ spares, reach     the spares in the west half of the core removed
 spares, tie-offs  one spare input cut from its tie cell
 spares, used      a spare made to drive a new buffer, with one of its inputs left on no net
 utilization       every standard cell listed twice in the DEF
-power             the idle dump replaced by the full-load dump (reads the dumps that ``own-power`` leaves)
+power             the idle dump replaced by the full-load dump (reads the dumps that ``own-power`` leaves),
+                  which must fail the share and, where a build sets one, the idle bound
 scan              flops 10 and 20 of chain 0 change places, with the chain's length kept
                   (``tests/damage_netlist.py``)
 reset             the reset of ``s_axil_bvalid`` taken out of a copy of ``rtl/ircr_axil.v``
@@ -212,3 +214,13 @@ unchanged copy, which must pass, and copies with ``irq`` moved by one track (0.4
 Metal4, the outline one site wider, one TopMetal2 blockage taken out, and no macro at all, each of which must
 fail on the item it damages. ``make grade-130-own-checks`` runs the checks above on the grade's layout, in its
 patched copy, with the idle and full-load windows at 130 MHz.
+
+The low-power build
+===================
+
+``make grade-lp-own-checks``, ``grade-lp-own-checks-bad``, ``grade-lp-dropin`` and ``grade-lp-dropin-bad`` run the
+same checks on the low-power build's layout, with its idle bound of 3.0 mW. Its synthesis log is checked too
+(``make GRADE=lp check-synth-log``): synthesis must have aimed at the constraints' clock without relaxing it,
+which the tools notes describe with the seven damaged logs of ``check-synth-log-bad``. ``make
+lp-gate-equivalence`` and ``make lp-gate-proofs`` compare the build with release 1.3 (run w3); they are records,
+not part of ``make signoff``.
