@@ -329,3 +329,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - n/a
      - ``w3_gate_equivalence.rst``
+   * - v5
+     - 9dfef44
+     - release 1.4: make signoff of releases 1.1 to 1.3 and the low-power build, release run of the low-power build and make handoff from a clean clone, passed
+     - +1.242
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 1.557
+     - ``v5_release.rst``

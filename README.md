@@ -39,6 +39,16 @@ Releases 1.1, 1.2 and 1.3 are unchanged beside it.
 - `make signoff` signs off all four configurations, `make handoff` writes the build's views into
   `build/ircr_lp/handoff/`, and CI runs the build's lock, design and bench too.
 
+Release 1.4 is commit 9dfef44. From a clean clone of it with an empty build folder, `make signoff` gave `SIGNOFF
+PASS` for all four configurations (`ircr`, `ircr_drop_irq`, `ircr_130` and `ircr_lp`), with every one of our own
+checks passing on all four layouts, the low-power build's damage tests, equivalence, drop-in and synthesis log
+checks among them, in 136 minutes; the sign-off command's release run of the low-power build (`signoff run
+signoff/ircr_lp.toml --release`) gave `SIGNOFF PASS` with nothing pending, and `make handoff` had all four sets of
+views (run v5). Releases 1.1, 1.2 and 1.3 are byte for byte the layouts of runs s7, s8 and g3, and the low-power
+build's is run w2's. CI passed on a clean clone of it (12 steps, 6.9 minutes). Later commits add the comparison with
+release 1.3 (run w3, with `make lp-gate-equivalence` and `make lp-gate-proofs`, which `make signoff` does not run),
+records and documents, and correct a comment row of the RTL patch; none changes a layout.
+
 Release 1.3 is the 130 MHz grade: release 1.2's function (register map version 2) at a 7.692 ns core clock, with
 `aclk` at 15.384 ns and BIST at the new core speed, in release 1.1's outline, pins and supply pins, so that it
 drops into the same place on the chip. Releases 1.1 and 1.2 are unchanged beside it.
