@@ -47,7 +47,8 @@ signoff/ircr_lp.toml --release`) gave `SIGNOFF PASS` with nothing pending, and `
 views (run v5). Releases 1.1, 1.2 and 1.3 are byte for byte the layouts of runs s7, s8 and g3, and the low-power
 build's is run w2's. CI passed on a clean clone of it (12 steps, 6.9 minutes). Later commits add the comparison with
 release 1.3 (run w3, with `make lp-gate-equivalence` and `make lp-gate-proofs`, which `make signoff` does not run),
-records and documents, and correct a comment row of the RTL patch; none changes a layout.
+records and documents, and correct a comment row of the RTL patch; none changes a layout. CI passed on a clean clone of
+4bf61d1 as well (12 steps, 5.4 minutes).
 
 Release 1.3 is the 130 MHz grade: release 1.2's function (register map version 2) at a 7.692 ns core clock, with
 `aclk` at 15.384 ns and BIST at the new core speed, in release 1.1's outline, pins and supply pins, so that it
