@@ -48,6 +48,8 @@ parser.add_argument("--corridor-width", type=float, required=True)
 parser.add_argument("--corridor-clearance", type=float, required=True)
 parser.add_argument("--tile", type=float, default=200.0)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--narrow-metal-fill", action="store_true",
+                    help="also fill narrow gaps on Metal2 to Metal5, for a densely routed core")
 args = parser.parse_args()
 
 # Fill shapes by layer
@@ -73,6 +75,16 @@ LAYERS = [
     metal("TopMetal1", TOPMETAL1, [(5.0, 10.0), (5.0, 5.0)], 3.1, 3.1, 4.9),
     metal("TopMetal2", TOPMETAL2, [(5.0, 10.0), (5.0, 5.0)], 3.1, 3.1, 4.9, corridors=True),
 ]
+
+# A densely routed core leaves Metal2 and Metal3 gaps too narrow for the squares. Strips 1 um
+# wide along each layer's routing direction, and 1 um squares, fill them, 0.45 um from the
+# wires and from each other, still over the kit's 0.42.
+if args.narrow_metal_fill:
+    vertical = {"Metal2": True, "Metal3": False}
+    for index, layer in enumerate(LAYERS):
+        if layer.name in vertical:
+            strip = (1.0, 2.6) if vertical[layer.name] else (2.6, 1.0)
+            LAYERS[index] = metal(layer.name, layer.number, [(2.6, 2.6), strip, (1.2, 1.2), (1.0, 1.0)], 0.45, 0.45)
 
 # Layout, die and macros
 started = time.time()

@@ -68,9 +68,9 @@ lassign [master_size $preamble_master] preamble_width preamble_height
 # The columns and the north and south rows set a least outline
 set capture_column [expr {4 * $capture_height + 2 * $channel + $pair_gap}]
 set estimate_column [expr {4 * $estimate_height + 2 * $channel + $pair_gap}]
-set least_height [expr {max($capture_column, $estimate_column) + 2 * $edge_strip}]
-set least_width [expr {2 * $edge_strip + $capture_width + $estimate_width \
-  + max($residual_width, $preamble_width) + 4 * $halo}]
+set least_height [expr {max($capture_column, $estimate_column) + 2 * $column_edge_strip}]
+set least_width [expr {2 * $column_edge_strip + $capture_width + $estimate_width \
+  + max($residual_width, $preamble_width) + 4 * $side_halo}]
 set core_width [expr {max($derived_width, $least_width)}]
 set core_height [expr {max($derived_height, $least_height)}]
 if {$core_width > $derived_width || $core_height > $derived_height} {
@@ -151,13 +151,13 @@ proc place_block {inst x y orient} {
 # Residual alone on the south edge, mirrored so its pins face north
 set residual [find_macro $residual_master $residual_pattern]
 set residual_x [snap [expr {$core_xc - $residual_width / 2}] $core_x0 $site_width round]
-set residual_y [snap [expr {$core_y0 + $edge_strip}] $core_y0 $row_height ceil]
+set residual_y [snap [expr {$core_y0 + $residual_edge_strip}] $core_y0 $row_height ceil]
 place_block $residual $residual_x $residual_y MX
 
 # Preamble table on the north edge, pins facing south
 set preamble [find_macro $preamble_master $preamble_pattern]
 set preamble_x [snap [expr {$core_xc - $preamble_width / 2}] $core_x0 $site_width round]
-set preamble_y [snap [expr {$core_y1 - $edge_strip - $preamble_height}] $core_y0 $row_height floor]
+set preamble_y [snap [expr {$core_y1 - $preamble_edge_strip - $preamble_height}] $core_y0 $row_height floor]
 place_block $preamble $preamble_x $preamble_y R0
 
 # Columns of two facing pairs, index 0 on top, so each pair faces its own channel
@@ -181,11 +181,76 @@ proc place_column {master pattern x width height} {
 }
 
 # West column holds the capture RAMs, east column the estimate RAMs
-set capture_x [snap [expr {$core_x0 + $edge_strip}] $core_x0 $site_width ceil]
-set estimate_x [snap [expr {$core_x1 - $edge_strip - $estimate_width}] $core_x0 $site_width floor]
+set capture_x [snap [expr {$core_x0 + $column_edge_strip}] $core_x0 $site_width ceil]
+set estimate_x [snap [expr {$core_x1 - $column_edge_strip - $estimate_width}] $core_x0 $site_width floor]
 set placed [expr {[llength $residual] + [llength $preamble]}]
 incr placed [place_column $capture_master $capture_pattern $capture_x $capture_width $capture_height]
 incr placed [place_column $estimate_master $estimate_pattern $estimate_x $estimate_width $estimate_height]
+
+proc box_um {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Rows cut with a full halo at each macro's pin edge and a narrower one at its other edges.
+# Signal pins lie on the south edge in R0 and MY, and on the north edge in MX and R180.
+proc keep_out {inst pin_halo side_halo} {
+  lassign [box_um $inst] x0 y0 x1 y1
+  if {[$inst getOrient] in {MX R180}} {
+    return [list [expr {$x0 - $side_halo}] [expr {$y0 - $side_halo}] [expr {$x1 + $side_halo}] [expr {$y1 + $pin_halo}]]
+  }
+  return [list [expr {$x0 - $side_halo}] [expr {$y0 - $pin_halo}] [expr {$x1 + $side_halo}] [expr {$y1 + $side_halo}]]
+}
+
+proc cut_rows_by_edge {pin_halo side_halo min_width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set keep_outs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend keep_outs [keep_out $inst $pin_halo $side_halo]
+    }
+  }
+  set pieces 0
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set site_width [expr {double([$site getWidth]) / $dbu}]
+    set box [$row getBBox]
+    set rx0 [expr {double([$box xMin]) / $dbu}]
+    set ry0 [expr {double([$box yMin]) / $dbu}]
+    set rx1 [expr {double([$box xMax]) / $dbu}]
+    set ry1 [expr {double([$box yMax]) / $dbu}]
+    set cuts {}
+    foreach keep_out $keep_outs {
+      lassign $keep_out kx0 ky0 kx1 ky1
+      if {$ky0 < $ry1 - 1e-3 && $ky1 > $ry0 + 1e-3 && $kx0 < $rx1 && $kx1 > $rx0} {
+        lappend cuts [list $kx0 $kx1]
+      }
+    }
+    if {[llength $cuts] == 0} {
+      continue
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    set start $rx0
+    foreach cut [concat [lsort -real -index 0 $cuts] [list [list $rx1 $rx1]]] {
+      lassign $cut cx0 cx1
+      set first [expr {$rx0 + ceil(($start - $rx0) / $site_width - 1e-6) * $site_width}]
+      set sites [expr {int(floor(($cx0 - $first) / $site_width + 1e-6))}]
+      if {$sites * $site_width >= $min_width} {
+        odb::dbRow_create $block ${name}_$pieces $site [expr {round($first * $dbu)}] [expr {round($ry0 * $dbu)}] \
+          $orient $direction $sites [$site getWidth]
+        incr pieces
+      }
+      set start [expr {max($start, $cx1)}]
+    }
+  }
+  puts "rows cut around the macros: $pieces pieces"
+}
 
 set block_count 0
 foreach inst [$block getInsts] {
@@ -199,17 +264,15 @@ if {$placed != 10 || $block_count != 10} {
 
 # Rows around the macros, kept off each halo
 # The kit has no tap or end cap cells, so the rows are only cut.
-cut_rows -halo_width_x $halo -halo_width_y $halo
+if {$side_halo == $halo} {
+  cut_rows -halo_width_x $halo -halo_width_y $halo
+} else {
+  cut_rows_by_edge $halo $side_halo $row_min_width
+}
 
 # Channel mouths
 # Soft blockages keep global placement from packing the open end of each channel,
 # where the macro pin wires fan out and global routing overflows first.
-proc box_um {inst} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-}
 proc channel_mouths {master pattern open_side} {
   upvar mouth_depth mouth_depth halo halo
   set boxes {}
@@ -247,6 +310,15 @@ proc port_list {patterns} {
   return $ports
 }
 
+# Each interface's region on its edge, for the pin placer and for pins in a reference order
+set pin_regions {}
+proc pin_region {patterns edge low high} {
+  global pin_regions
+  set ports [port_list $patterns]
+  set_io_pin_constraint -pin_names $ports -region [format "%s:%.2f-%.2f" $edge $low $high]
+  lappend pin_regions [list $ports $edge $low $high]
+}
+
 # Bin stream on the west edge, in the gap between the capture pairs
 set gap_bottom 0.0
 set gap_top 0.0
@@ -259,23 +331,69 @@ foreach inst [find_macro $capture_master $capture_pattern] {
     set gap_bottom $y1
   }
 }
-set_io_pin_constraint -pin_names [port_list $bin_stream_ports] \
-  -region [format "left:%.2f-%.2f" [expr {$gap_bottom + 10}] [expr {$gap_top - 10}]]
+pin_region $bin_stream_ports left [expr {$gap_bottom + 10}] [expr {$gap_top - 10}]
 
 # Bus clock, then the register bus and interrupt, east of the preamble table
 lassign [box_um $preamble] px0 py0 px1 py1
 set bus_start [expr {$px1 + $halo}]
-set_io_pin_constraint -pin_names [port_list $bus_clock_ports] \
-  -region [format "top:%.2f-%.2f" $bus_start [expr {$bus_start + $clock_pin_spread}]]
-set_io_pin_constraint -pin_names [port_list $bus_ports] \
-  -region [format "top:%.2f-%.2f" [expr {$bus_start + $clock_pin_spread}] [expr {$die_width - $corner_keepout}]]
+pin_region $bus_clock_ports top $bus_start [expr {$bus_start + $clock_pin_spread}]
+pin_region $bus_ports top [expr {$bus_start + $clock_pin_spread}] [expr {$die_width - $corner_keepout}]
 
 # Core clock and reset west of the residual, test ports east of it
 lassign [box_um $residual] rx0 ry0 rx1 ry1
-set_io_pin_constraint -pin_names [port_list $core_clock_ports] \
-  -region [format "bottom:%.2f-%.2f" [expr {$rx0 - $halo - $clock_pin_spread}] [expr {$rx0 - $halo}]]
-set_io_pin_constraint -pin_names [port_list $test_ports] \
-  -region [format "bottom:%.2f-%.2f" [expr {$rx1 + $halo}] [expr {$rx1 + $halo + 200}]]
+pin_region $core_clock_ports bottom [expr {$rx0 - $halo - $clock_pin_spread}] [expr {$rx0 - $halo}]
+pin_region $test_ports bottom [expr {$rx1 + $halo}] [expr {$rx1 + $halo + 200}]
+
+# Pins in a reference layout's order
+# Each interface's pins keep the order that they have along their edge in the reference, and
+# are spread at up to pin_pitch over the interface's region, centred, on the routing tracks.
+proc place_pins_in_order {reference_file} {
+  upvar pin_regions pin_regions die_width die_width die_height die_height
+  upvar track_pitch_x track_pitch_x track_pitch_y track_pitch_y pin_pitch pin_pitch
+  set reference [dict create]
+  set file [open $reference_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}} \
+        $line -> name layer x y width height]} {
+      dict set reference $name [list $layer $x $y $width $height]
+    }
+  }
+  close $file
+  foreach region $pin_regions {
+    lassign $region ports edge low high
+    set horizontal [expr {$edge in {top bottom}}]
+    set ordered {}
+    foreach port $ports {
+      if {![dict exists $reference $port]} {
+        error "port $port is not in $reference_file"
+      }
+      lassign [dict get $reference $port] layer x y
+      lappend ordered [list $port [expr {$horizontal ? $x : $y}]]
+    }
+    set ordered [lsort -real -index 1 $ordered]
+    set count [llength $ordered]
+    set step [expr {$horizontal ? $track_pitch_x : $track_pitch_y}]
+    set pitch [expr {floor(min($pin_pitch, ($high - $low) / $count) / $step) * $step}]
+    if {$pitch < $step} {
+      error "$count pins do not fit between $low and $high um on the $edge edge"
+    }
+    set first [expr {round((($low + $high) / 2 - ($count - 1) * $pitch / 2) / $step) * $step}]
+    foreach entry $ordered {
+      lassign [dict get $reference [lindex $entry 0]] layer x y width height
+      set along $first
+      switch $edge {
+        bottom {set location [list $along [expr {$height / 2}]]}
+        top {set location [list $along [expr {$die_height - $height / 2}]]}
+        left {set location [list [expr {$width / 2}] $along]}
+        right {set location [list [expr {$die_width - $width / 2}] $along]}
+      }
+      place_pin -pin_name [lindex $entry 0] -layer $layer -location $location -pin_size [list $width $height]
+      set first [expr {$first + $pitch}]
+    }
+    puts [format "%3d pins on the %-6s edge from %.2f um at a pitch of %.2f um" $count $edge \
+      [expr {$first - $count * $pitch}] $pitch]
+  }
+}
 
 # Every port belongs to one interface
 set grouped [concat [port_list $bin_stream_ports] [port_list $bus_ports] [port_list $bus_clock_ports] \
@@ -286,9 +404,12 @@ foreach port [get_ports *] {
   }
 }
 
-# A speed grade that drops into an earlier release's place takes that release's pins
+# A speed grade that drops into an earlier release's place takes that release's pins, and a
+# derivative with an outline of its own keeps that release's order along each edge
 if {[info exists fixed_pins_file]} {
   source $fixed_pins_file
+} elseif {[info exists ordered_pins_file]} {
+  place_pins_in_order $ordered_pins_file
 } else {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -corner_avoidance $corner_keepout -min_distance $pin_spacing

@@ -57,10 +57,16 @@ set estimate_pattern {^u_estimate_ram_([0-3])[./]}
 # Macros stand about 34 um from the core edge, so that three rows remain beyond
 # the 20 um halo: row cutting drops a strip of two rows along a macro.
 set edge_strip 34.0
+set column_edge_strip $edge_strip
+set residual_edge_strip $edge_strip
+set preamble_edge_strip $edge_strip
 set channel 140.0
 set pair_gap 100.0
 set halo 20.0
 set mouth_depth 40.0
+# Halo at a macro's edges without pins, and the least row piece that cutting leaves
+set side_halo 20.0
+set row_min_width 0.0
 
 # Floorplan: tracks, Metal1 to Metal5 on the cells' grid
 set track_pitch_x 0.48
@@ -77,6 +83,7 @@ set core_clock_ports {clk rst_n}
 set test_ports {tck tms tdi tdo trst_n scan_en test_mode scan_in[*] scan_out[*]}
 set corner_keepout 40.0
 set pin_spacing 2.0
+set pin_pitch 4.8
 set clock_pin_spread 40.0
 
 # Power grid
