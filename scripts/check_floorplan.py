@@ -37,10 +37,10 @@ def tcl_words(text):
     return words
 
 
-def read_settings(path):
-    """Reads the plain 'set name value' lines of the flow's settings."""
+def read_settings(paths):
+    """Reads the plain 'set name value' lines of the flow's settings, later files overriding."""
     settings = {}
-    text = open(path).read()
+    text = "\n".join(open(path).read() for path in paths)
     for match in re.finditer(r"^set (\w+) (\{.*?\}|\S+)\s*$", text, re.M | re.S):
         name, value = match.group(1), match.group(2)
         if value.startswith("{"):
@@ -51,6 +51,10 @@ def read_settings(path):
                 settings[name] = float(value)
             except ValueError:
                 settings[name] = value
+    # Settings that follow others unless a build sets them
+    for name in ("column_edge_strip", "residual_edge_strip", "preamble_edge_strip"):
+        settings.setdefault(name, settings["edge_strip"])
+    settings.setdefault("side_halo", settings["halo"])
     return settings
 
 
@@ -226,7 +230,7 @@ def check_macros(block, settings, macros, check):
     centre_x = (core[0] + core[2]) / 2
     row = block.getRows()[0].getSite().getHeight() / dbu
     site = block.getRows()[0].getSite().getWidth() / dbu
-    strip, channel, gap = settings["edge_strip"], settings["channel"], settings["pair_gap"]
+    channel, gap = settings["channel"], settings["pair_gap"]
     check.expect(len(macros) == 10, "%d macros found by name and master, not 10" % len(macros))
 
     def near(value, target, step):
@@ -236,13 +240,15 @@ def check_macros(block, settings, macros, check):
         inst = macros[("residual", 0)]
         x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
         check.expect(inst.getOrient() == "MX", "residual is %s, not MX" % inst.getOrient())
-        check.expect(near(y0, core[1] + strip, row), "residual is %.2f um above the core edge" % (y0 - core[1]))
+        check.expect(near(y0, core[1] + settings["residual_edge_strip"], row),
+                     "residual is %.2f um above the core edge" % (y0 - core[1]))
         check.expect(abs((x0 + x1) / 2 - centre_x) <= site, "residual is not centred")
     if ("preamble", 0) in macros:
         inst = macros[("preamble", 0)]
         x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
         check.expect(inst.getOrient() == "R0", "preamble table is %s, not R0" % inst.getOrient())
-        check.expect(near(core[3] - y1, strip, row), "preamble table is %.2f um below the core edge" % (core[3] - y1))
+        check.expect(near(core[3] - y1, settings["preamble_edge_strip"], row),
+                     "preamble table is %.2f um below the core edge" % (core[3] - y1))
         check.expect(abs((x0 + x1) / 2 - centre_x) <= site, "preamble table is not centred")
 
     for role, side in (("capture", "west"), ("estimate", "east")):
@@ -256,7 +262,8 @@ def check_macros(block, settings, macros, check):
             check.expect(inst.getOrient() == want, "%s %d is %s, not %s" % (role, index, inst.getOrient(), want))
             x0, _, x1, _ = boxes[index]
             offset = x0 - core[0] if side == "west" else core[2] - x1
-            check.expect(near(offset, strip, site), "%s %d is %.2f um from the %s core edge" % (role, index, offset, side))
+            check.expect(near(offset, settings["column_edge_strip"], site),
+                         "%s %d is %.2f um from the %s core edge" % (role, index, offset, side))
         for upper, lower, space, what in ((0, 1, channel, "channel"), (1, 2, gap, "gap"), (2, 3, channel, "channel")):
             distance = boxes[upper][1] - boxes[lower][3]
             check.expect(near(distance, space, row), "%s %s between %d and %d is %.2f um, not %.0f"
@@ -269,7 +276,7 @@ def check_macros(block, settings, macros, check):
         for second in insts[i + 1:]:
             b = box_um(second.getBBox(), dbu)
             apart = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
-            check.expect(apart >= 2 * settings["halo"] - 1e-3, "%s and %s are %.2f um apart"
+            check.expect(apart >= 2 * settings["side_halo"] - 1e-3, "%s and %s are %.2f um apart"
                          % (first.getName(), second.getName(), apart))
 
 
@@ -325,17 +332,39 @@ def check_pin_edges(block, settings, macros, check):
             check.expect(distance > behind, "pins of %s face the die edge %.0f um away" % (name, distance))
 
 
+def edge_halo(pin_edge, side, halo, side_halo):
+    return halo if side == pin_edge else side_halo
+
+
+def widen(strip, side, amount):
+    """Moves a strip's inner edge toward the macro by the halo that a side edge does not keep."""
+    x0, y0, x1, y1 = strip
+    if side == "north":
+        return (x0, y0 - amount, x1, y1)
+    if side == "south":
+        return (x0, y0, x1, y1 + amount)
+    if side == "east":
+        return (x0 - amount, y0, x1, y1)
+    return (x0, y0, x1 + amount, y1)
+
+
 def check_rows(block, settings, macros, check):
     """Keep-outs around each macro, and rows in each strip that faces the die edge or a back."""
     dbu = block.getDbUnitsPerMicron()
     die = box_um(block.getDieArea(), dbu)
     core = box_um(block.getCoreArea(), dbu)
-    halo = settings["halo"]
+    halo, side_halo = settings["halo"], settings["side_halo"]
     rows = [box_um(row.getBBox(), dbu) for row in block.getRows()]
     boxes = {inst.getName(): box_um(inst.getBBox(), dbu) for inst in macros.values()}
     sides = {inst.getName(): pin_side(inst, dbu) for inst in macros.values()}
+    residual_names = [inst.getName() for (role, _), inst in macros.items() if role == "residual"]
+    keep_outs = {}
     for name, (x0, y0, x1, y1) in boxes.items():
-        keep_out = (x0 - halo, y0 - halo, x1 + halo, y1 + halo)
+        # The full halo at the pin edge, the side halo at the others
+        edge = {side: (halo if side == sides[name] else side_halo) for side in OPPOSITE}
+        keep_outs[name] = (x0 - edge["west"], y0 - edge["south"], x1 + edge["east"], y1 + edge["north"])
+    for name, (x0, y0, x1, y1) in boxes.items():
+        keep_out = keep_outs[name]
         inside = [row for row in rows if row[0] < keep_out[2] - 1e-3 and row[2] > keep_out[0] + 1e-3
                   and row[1] < keep_out[3] - 1e-3 and row[3] > keep_out[1] + 1e-3]
         check.expect(not inside, "%d rows reach into the halo of %s" % (len(inside), name))
@@ -344,6 +373,12 @@ def check_rows(block, settings, macros, check):
             ahead, distance = facing((x0, y0, x1, y1), side, others, die)
             if ahead is not None and (side == sides[name] or OPPOSITE[side] == sides[ahead]):
                 continue
+            # A side that stands closer to the core edge than a full halo has no strip to hold rows
+            to_core = {"north": core[3] - y1, "south": y0 - core[1], "east": core[2] - x1, "west": x0 - core[0]}[side]
+            if ahead is None and to_core < halo:
+                if check.expect(side != "south" or name not in residual_names,
+                                "the residual's back stands against the core edge"):
+                    continue
             if side == "north":
                 strip = (x0, y1 + halo, x1, min(y1 + halo + distance, core[3]))
             elif side == "south":
@@ -352,6 +387,7 @@ def check_rows(block, settings, macros, check):
                 strip = (x1 + halo, y0, min(x1 + halo + distance, core[2]), y1)
             else:
                 strip = (max(x0 - halo - distance, core[0]), y0, x0 - halo, y1)
+            strip = widen(strip, side, halo - edge_halo(sides[name], side, halo, side_halo))
             covered = [row for row in rows if row[0] < strip[2] and row[2] > strip[0]
                        and row[1] < strip[3] and row[3] > strip[1]]
             check.expect(covered, "no rows along the %s edge of %s" % (side, name))
@@ -366,8 +402,8 @@ def check_rows(block, settings, macros, check):
     cells_in_halo = 0
     for inst in cells if legal else []:
         x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
-        for u0, v0, u1, v1 in boxes.values():
-            if u0 - halo < x1 - 1e-3 and x0 + 1e-3 < u1 + halo and v0 - halo < y1 - 1e-3 and y0 + 1e-3 < v1 + halo:
+        for u0, v0, u1, v1 in keep_outs.values():
+            if u0 < x1 - 1e-3 and x0 + 1e-3 < u1 and v0 < y1 - 1e-3 and y0 + 1e-3 < v1:
                 cells_in_halo += 1
                 break
     check.expect(cells_in_halo == 0, "%d cells stand inside macro halos" % cells_in_halo)
@@ -438,6 +474,49 @@ def check_pins(block, settings, macros, check):
             for fraction, place in zip(sorted(float(f) for f in settings["feed_fractions"]), sorted(places)):
                 check.expect(abs(place - fraction) < 0.02, "%s feed on the %s edge at %.3f of the width, not %.3f"
                              % (net, edge, place, fraction))
+
+
+def pin_sides(die, pins, dbu):
+    """Signal pins by die edge, in order along it, as (name, position) pairs."""
+    sides = {"west": [], "east": [], "south": [], "north": []}
+    for name, (x0, y0, x1, y1) in pins.items():
+        if x0 <= die[0] + 1e-3:
+            sides["west"].append((name, (y0 + y1) / 2))
+        elif y0 <= die[1] + 1e-3:
+            sides["south"].append((name, (x0 + x1) / 2))
+        elif y1 >= die[3] - 1e-3:
+            sides["north"].append((name, (x0 + x1) / 2))
+        else:
+            sides["east"].append((name, (y0 + y1) / 2))
+    return {side: [name for name, _ in sorted(entries, key=lambda entry: entry[1])] for side, entries in sides.items()}
+
+
+def check_pin_order(block, reference_path, check):
+    """Each edge holds its pins in the order of a reference layout's place_pin file."""
+    dbu = block.getDbUnitsPerMicron()
+    die = box_um(block.getDieArea(), dbu)
+    placed = {}
+    for port in block.getBTerms():
+        if port.getSigType() in ("POWER", "GROUND") or not port.getBPins():
+            continue
+        placed[port.getName()] = box_um(port.getBPins()[0].getBoxes()[0], dbu)
+    reference = {}
+    pattern = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}")
+    for line in open(reference_path):
+        match = pattern.match(line)
+        if match:
+            x, y, width, height = (float(value) for value in match.groups()[1:])
+            reference[match.group(1)] = (x - width / 2, y - height / 2, x + width / 2, y + height / 2)
+    if not check.expect(reference, "no place_pin line in %s" % reference_path):
+        return
+    reference_die = (0.0, 0.0, max(box[2] for box in reference.values()), max(box[3] for box in reference.values()))
+    check.expect(sorted(placed) == sorted(reference), "the ports differ from those of %s" % reference_path)
+    ours, theirs = pin_sides(die, placed, dbu), pin_sides(reference_die, reference, dbu)
+    for side in ("west", "north", "south", "east"):
+        same = ours[side] == theirs[side]
+        check.expect(same, "the %s edge holds %d pins, not in the reference's order of %d" % (side, len(ours[side]), len(theirs[side])))
+        if same:
+            print("%s edge: %d pins in the reference's order" % (side, len(ours[side])))
 
 
 def check_layers(block, settings, check):
@@ -529,13 +608,22 @@ def check_chains(block, settings, check):
 
 
 def main():
-    if len(sys.argv) < 2:
-        print("usage: openroad -python scripts/check_floorplan.py DEF [SETTINGS]")
+    arguments = sys.argv[1:]
+    pin_order = None
+    if "--pin-order" in arguments:
+        index = arguments.index("--pin-order")
+        pin_order = arguments[index + 1] if index + 1 < len(arguments) else None
+        arguments = arguments[:index] + arguments[index + 2:]
+        if pin_order is None:
+            print("--pin-order needs a place_pin file")
+            return 2
+    if not arguments:
+        print("usage: openroad -python scripts/check_floorplan.py DEF [SETTINGS ...] [--pin-order PINS.tcl]")
         return 2
-    settings_path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl")
-    settings = read_settings(settings_path)
+    settings_paths = arguments[1:] or [os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl")]
+    settings = read_settings(settings_paths)
     # The block lives only as long as its design and technology
-    tech, design = load(sys.argv[1], settings)
+    tech, design = load(arguments[0], settings)
     block = design.getBlock()
     check = Check()
     macros = find_macros(block, settings)
@@ -544,6 +632,8 @@ def main():
     for step in (check_macros, check_pin_edges, check_rows, check_pins):
         step(block, settings, macros, check)
     check_chains(block, settings, check)
+    if pin_order:
+        check_pin_order(block, pin_order, check)
     print("floorplan check: %d passed, %d failed" % (check.passes, len(check.failures)))
     return 1 if check.failures else 0
 

@@ -206,6 +206,7 @@ set y1 [expr {double([$core yMax]) / $dbu}]
 set worst -1.0
 set worst_at {}
 set beyond 0
+set near_limit {}
 set total 0
 set columns [expr {int(ceil(($x1 - $x0) / $grid_step))}]
 set rows [expr {int(ceil(($y1 - $y0) / $grid_step))}]
@@ -229,10 +230,45 @@ for {set column 0} {$column <= $columns} {incr column} {
       set worst $nearest
       set worst_at [list $x $y]
     }
+    if {$nearest > $reach_limit - $grid_step / sqrt(2)} {
+      lappend near_limit [list $x $y]
+    }
   }
 }
 puts [format "reach: %d core points on a %.0f um grid, farthest %.1f um from a cluster at (%.1f, %.1f), %d beyond %.0f um" \
   $total $grid_step $worst {*}$worst_at $beyond $reach_limit]
+
+# A point between grid points can lie up to half a grid diagonal farther from every cluster,
+# so the square around each grid point that comes that close to the limit is sampled again
+# at fine_step, which leaves an error under fine_step / sqrt(2).
+set fine_step 0.5
+set steps [expr {int(round($grid_step / $fine_step))}]
+foreach point $near_limit {
+  lassign $point px py
+  for {set i 0} {$i <= $steps} {incr i} {
+    set x [expr {min(max($px - $grid_step / 2 + $i * $fine_step, $x0), $x1)}]
+    for {set j 0} {$j <= $steps} {incr j} {
+      set y [expr {min(max($py - $grid_step / 2 + $j * $fine_step, $y0), $y1)}]
+      set nearest 1e9
+      foreach cluster $clusters {
+        lassign $cluster cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $reach_limit} {
+        incr beyond
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_at [list $x $y]
+      }
+    }
+  }
+}
+puts [format "reach: %d squares near the limit sampled at %.1f um, farthest %.1f um from a cluster at (%.1f, %.1f)" \
+  [llength $near_limit] $fine_step $worst {*}$worst_at]
 expect [expr {$worst <= $reach_limit}] [format "%d core points lie beyond %.0f um of a cluster, the farthest %.1f um at (%.1f, %.1f)" \
   $beyond $reach_limit $worst {*}$worst_at]
 

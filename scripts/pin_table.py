@@ -103,8 +103,9 @@ def um(value, dbu):
 def write_table(path, block, pins, source):
     dbu = block.getDbUnitsPerMicron()
     die, core = block.getDieArea(), block.getCoreArea()
-    title = "%s pins" % block.getName()
-    text = [".. Written by scripts/pin_table.py from the final layout (%s) by make doc-pins." % source,
+    title = os.environ.get("PIN_TABLE_TITLE") or "%s pins" % block.getName()
+    command = os.environ.get("PIN_TABLE_COMMAND") or "make doc-pins"
+    text = [".. Written by scripts/pin_table.py from the final layout (%s) by %s." % (source, command),
             "   Change the script or the layout, not this file.",
             "",
             "=" * len(title), title, "=" * len(title), ""]
