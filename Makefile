@@ -10,10 +10,10 @@ DESIGN_NAME := ircr
 LANES ?= 4
 
 # Builds on release 1.2's RTL
-# GRADE=130 builds the 130 MHz grade and GRADE=lp the low-power build, each into its own
-# folder: release 1.2's RTL with the build's changes, from a patched copy, and the build's
-# constraints and settings, which grades/ircr_GRADE/grade.mk names. Without GRADE, the
-# flow builds release 1.1.
+# GRADE=130 builds the 130 MHz grade, GRADE=lp the low-power build and GRADE=compact the compact
+# derivative, each into its own folder: release 1.2's RTL with the build's changes, from a
+# patched copy, and the build's constraints and settings, which grades/ircr_GRADE/grade.mk
+# names. Without GRADE, the flow builds release 1.1.
 GRADE ?=
 ifneq ($(GRADE),)
 GRADE_NAME = ircr_$(GRADE)
@@ -220,10 +220,14 @@ doc-picture: $(BUILD)/final.def
 	DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$(DOC_PICTURE) IMAGE_WIDTH=640 $(PICTURE) flow/picture.tcl 2>&1 \
 	  | tee $(LOGS)/doc_picture.log
 
-# The pin table of the final layout, committed with this as its generator
+# The pin table of the final layout, committed with this as its generator; make GRADE=compact
+# doc-pins writes the compact derivative's
+DOC_PINS = doc/$(if $(GRADE),pins_$(GRADE),pins).rst
 .PHONY: doc-pins
 doc-pins: $(BUILD)/final.def
-	$(LAYOUT_PYTHON) scripts/pin_table.py $(BUILD)/final.def doc/pins.rst < /dev/null 2>&1 | tee $(LOGS)/doc_pins.log
+	PIN_TABLE_TITLE="$(if $(GRADE),Pins of the $(GRADE_PIN_TABLE),ircr pins)" \
+	  PIN_TABLE_COMMAND="make $(if $(GRADE),GRADE=$(GRADE) )doc-pins" \
+	  $(LAYOUT_PYTHON) scripts/pin_table.py $(BUILD)/final.def $(DOC_PINS) < /dev/null 2>&1 | tee $(LOGS)/doc_pins.log
 
 # The 130 MHz grade's pins, as release 1.1's final layout places them, committed with this as
 # their generator
@@ -232,6 +236,9 @@ grade-pins: $(BUILD)/final.def
 	$(PYTHON) scripts/pin_placement.py $(BUILD)/final.def grades/ircr_130/pins.tcl
 
 # CI: the flow through global placement and stitching, then its checks
+# A build with its own outline is held to its own settings too, and to a reference pin order.
+FLOORPLAN_CHECK_ARGS = $(SETTINGS) $(if $(GRADE),$(GRADE_DIR)/settings.tcl) $(if $(GRADE_PIN_ORDER),--pin-order $(GRADE_PIN_ORDER))
+
 $(STAMPS)/check_place.sha256: flow/check_place.tcl scripts/check_floorplan.py $(LAYOUT_SETTINGS) $(CONSTRAINTS) \
     $(BUILD)/3_2_scan_stitch.odb FORCE
 	$(call stamp, $(SDC_FILE))
@@ -239,7 +246,7 @@ $(STAMPS)/check_place.sha256: flow/check_place.tcl scripts/check_floorplan.py $(
 $(REPORTS_DIR)/check_place.txt: $(STAMPS)/check_place.sha256
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
 	$(LAYOUT) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place.log
-	$(LAYOUT_PYTHON) scripts/check_floorplan.py $(BUILD)/3_2_scan_stitch.def $(SETTINGS) < /dev/null 2>&1 \
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py $(BUILD)/3_2_scan_stitch.def $(FLOORPLAN_CHECK_ARGS) < /dev/null 2>&1 \
 	  | tee $(LOGS)/check_floorplan.log
 	grep -h -E "^(placement|floorplan) check:" $(LOGS)/check_place.log $(LOGS)/check_floorplan.log > $@
 
@@ -247,10 +254,11 @@ ci-place: $(REPORTS_DIR)/check_place.txt
 
 # Floorplan check on the placed layout, and once on a damaged copy
 check-floorplan: $(BUILD)/3_3_place.odb
-	$(LAYOUT_PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def $(SETTINGS) < /dev/null
+	$(LAYOUT_PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def $(FLOORPLAN_CHECK_ARGS) < /dev/null
 
 check-floorplan-bad: $(BUILD)/3_2_scan_stitch.odb
-	LAYOUT_PYTHON="$(LAYOUT_PYTHON)" $(PYTHON) tests/test_check_floorplan.py $(BUILD)/3_2_scan_stitch.def $(SETTINGS)
+	LAYOUT_PYTHON="$(LAYOUT_PYTHON)" $(PYTHON) tests/test_check_floorplan.py $(BUILD)/3_2_scan_stitch.def $(SETTINGS) \
+	  grades/ircr_130/pins.tcl
 
 # Picture of the placed layout
 $(BUILD)/3_place.png: flow/picture.tcl $(BUILD)/3_3_place.odb
@@ -316,7 +324,7 @@ signoff-function:
 # three layouts run beside it; every part runs, and any failure fails the target
 signoff:
 	$(MAKE) --no-print-directory final fill handoff-views eco-views eco-handoff
-	$(MAKE) --no-print-directory -j 2 grade-130-build grade-lp-build
+	$(MAKE) --no-print-directory -j 3 grade-130-build grade-lp-build grade-compact-build
 	$(MAKE) --no-print-directory -j 2 signoff-commands signoff-own-checks
 
 .PHONY: signoff-commands signoff-own-checks
@@ -326,6 +334,7 @@ signoff-commands:
 	signoff run signoff/ircr_drop_irq.toml --out build/signoff/ircr_drop_irq -j $(THREADS) || status=1; \
 	signoff run signoff/ircr_130.toml --out build/signoff/ircr_130 -j $(THREADS) || status=1; \
 	signoff run signoff/ircr_lp.toml --out build/signoff/ircr_lp -j $(THREADS) || status=1; \
+	signoff run signoff/ircr_compact.toml --out build/signoff/ircr_compact -j $(THREADS) || status=1; \
 	exit $$status
 
 signoff-own-checks:
@@ -337,12 +346,14 @@ signoff-own-checks:
 	$(MAKE) --no-print-directory -k GRADE=130 grade-own-checks grade-equivalence grade-dropin grade-dropin-bad || status=1; \
 	$(MAKE) --no-print-directory -k GRADE=lp grade-own-checks grade-own-checks-bad grade-equivalence grade-dropin \
 	  grade-dropin-bad check-synth-log check-synth-log-bad || status=1; \
+	$(MAKE) --no-print-directory -k GRADE=compact grade-own-checks grade-own-checks-bad grade-equivalence \
+	  check-floorplan check-synth-log compact-equivalence || status=1; \
 	exit $$status
 
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function grade-130-function grade-lp-function \
-  ci-place \
+  grade-compact-function ci-place grade-compact-ci-place \
   check-floorplan-bad check-tm2-bad \
   equivalence early
 
@@ -489,7 +500,7 @@ gds: $(FINAL_DIR)/unfilled.gds
 
 $(FINAL_DIR)/final.gds: flow/fill.py $(FINAL_DIR)/unfilled.gds
 	$(GDS_PYTHON) flow/fill.py --gds $(FINAL_DIR)/unfilled.gds --out $@ --macro-dir $(SRAM_DIR) $(CORRIDORS) \
-	  --corridor-clearance $(TM2_CORRIDOR_CLEARANCE) --threads $(THREADS) 2>&1 | tee $(FINAL_LOGS)/fill.log
+	  --corridor-clearance $(TM2_CORRIDOR_CLEARANCE) --threads $(THREADS) $(FILL_OPTIONS) 2>&1 | tee $(FINAL_LOGS)/fill.log
 
 # Density by the kit's deck, every layer's figure and the rules it flags
 $(FINAL_DIR)/reports/density.txt: $(FINAL_DIR)/final.gds
@@ -597,6 +608,7 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 handoff: handoff-views eco-handoff
 	$(MAKE) --no-print-directory GRADE=130 grade-handoff
 	$(MAKE) --no-print-directory GRADE=lp grade-handoff
+	$(MAKE) --no-print-directory GRADE=compact grade-handoff
 
 # Fill coupling estimate
 # The GDS's metal fill is drawn into a copy of the final layout as one grounded
@@ -749,7 +761,7 @@ GRADE_RUN ?= a local build
 RELEASE_LEF = build/ircr/handoff/ircr.lef
 
 .PHONY: grade-sources grade-views grade-build grade-handoff grade-own-checks grade-equivalence grade-dropin grade-dropin-bad grade-signoff \
-  grade-function grade-power-estimate grade-own-checks-bad
+  grade-function grade-power-estimate grade-own-checks-bad grade-ci-place
 grade-views grade-handoff grade-own-checks grade-own-checks-bad grade-dropin: THREADS = 4
 
 $(STAMPS)/grade_sources.sha256: $(PROJECT_FILES) FORCE
@@ -774,7 +786,7 @@ grade-build: grade-views grade-handoff
 
 # Hand-off views, made in the copy, whose testbench gives the activity at the grade's clock
 grade-handoff: grade-views grade-sources
-	$(MAKE) -C $(GRADE_SRC) --no-print-directory handoff-views FINAL_DIR=$(GRADE_COPY) \
+	$(MAKE) -C $(GRADE_SRC) --no-print-directory handoff-views FINAL_DIR=$(GRADE_COPY) FILL_OPTIONS="$(FILL_OPTIONS)" \
 	  FINAL_NETLIST=$(GRADE_COPY)/final.v HANDOFF_COMMIT="$(HANDOFF_COMMIT)" HANDOFF_RUN="$(GRADE_RUN)" \
 	  HANDOFF_RELEASE="$(GRADE_RELEASE)" HANDOFF_CLOCK="$(GRADE_CLOCK)"
 
@@ -820,6 +832,10 @@ grade-power-estimate: grade-views grade-sources
 	$(MAKE) -C $(GRADE_SRC) --no-print-directory power-estimate FINAL_DIR=$(GRADE_COPY) \
 	  FINAL_NETLIST=$(GRADE_COPY)/final.v
 
+# The flow through global placement and its checks, in CI, for a build with an outline of its own
+grade-ci-place: grade-sources
+	$(MAKE) --no-print-directory ci-place
+
 # The grade's bench and design in CI
 grade-function: grade-sources
 	signoff run signoff/$(GRADE_NAME).toml --only lock,design,bench --out build/signoff-$(GRADE_NAME)-function \
@@ -831,6 +847,9 @@ grade-130-%:
 
 grade-lp-%:
 	$(MAKE) --no-print-directory GRADE=lp grade-$*
+
+grade-compact-%:
+	$(MAKE) --no-print-directory GRADE=compact grade-$*
 
 # The low-power build's netlist against release 1.3's RTL, with every clock gate read as an enable,
 # and module proofs in open tools of the gates that the equivalence check leaves undecided (run w3)
@@ -845,6 +864,16 @@ lp-gate-proofs:
 	$(MAKE) --no-print-directory grade-130-sources grade-lp-sources
 	bash formal/gates/run.sh build/ircr_130/src/rtl build/ircr_lp/src/rtl build/ircr_lp/gates_formal 2>&1 \
 	  | tee build/ircr_lp/logs/gates_formal.log
+
+# The compact derivative's stitched netlist against release 1.4's RTL, with the scan enable and
+# test mode held low, in release 1.4's patched copy
+.PHONY: compact-equivalence
+compact-equivalence:
+	$(MAKE) --no-print-directory grade-lp-sources
+	$(MAKE) --no-print-directory GRADE=compact build/ircr_compact/3_2_scan_stitch.odb
+	cd build/ircr_lp/src && bash tools/equivalence.sh $(CURDIR)/build/ircr_compact/3_2_scan_stitch.v \
+	  $(CURDIR)/build/ircr_compact/stages $(CURDIR)/build/ircr_compact/equivalence_release_1_4 2>&1 \
+	  | tee $(CURDIR)/build/ircr_compact/logs/equivalence_release_1_4.log
 
 clean-layout:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/final.* $(STAMPS)/floorplan.sha256 \
