@@ -823,3 +823,188 @@ uses release 1.1's constraints in ``constraints/`` and its own settings in ``gra
 fix the core and take release 1.1's pins, as the 130 MHz grade's do. Synthesis buffers the reset synchronizers'
 outputs (``SYNTH_BUFFER_RESETS``), so that it aims at 8.695 ns and reports that clock met or missed by its true
 amount, where release 1.3's synthesis relaxed its clock for the unbuffered reset net.
+
+The compact derivative (release 1.5)
+====================================
+
+The compact derivative is the 115 MHz block for a new, smaller chip that places it anew. It has release 1.4's
+function and power design (register map version 2, the reset bypass as the kit's mux, and the 22 gates on holding
+banks) and release 1.1's clocks, but an outline, pin positions and supply feed points of its own, in a die about a
+quarter smaller. It is judged by the 115 MHz limits, and releases 1.1 to 1.4 are still built and signed off
+beside it.
+
+==============================  ==================  =====================================================
+item                            target              measured by
+==============================  ==================  =====================================================
+die area                        at most             sign-off's ``die_area_um2``, a goal of its
+                                2,290,000 um2       configuration
+core aspect                     1.25 to 1.35        our floorplan check
+utilization                     near 70%            our utilization check, as for release 1.1
+power at the peak window        at most 44.0 mW     sign-off's ``power_mw``, a goal
+idle standard-cell power        at most 3.0 mW and  our idle check, typical corner
+                                15% of full load
+setup slack                     at least +0.30 ns   sign-off, ``func`` and ``bist`` at the slow corner, goals
+static IR drop                  1.6% per rail       sign-off, at the build's own peak window
+everything else                 as release 1.1      hold, skew, port budgets, decap, spares, decks, BIST,
+                                                    scan, coverage, equivalence, cycles, cell count
+==============================  ==================  =====================================================
+
+Size
+----
+
+The outline is derived from the synthesized area as release 1.1's was, with the same growth of 1.10 for the
+tree, repair, hold cells and spares, but for 70% utilization. The first pass gave 0.692 mm2 of cells and
+0.071 mm2 more for the scan flops, so the final cell area is about 0.839 mm2, and with the macros' 0.718 mm2 the
+core is 2.224 mm2, or 1700 x 1308 um at 1.30:1. We froze it on the site and row grid at 1699.20 x 1307.88 um
+(2,222,350 um2), which with the same margins as release 1.1 gives a die of 1719.36 x 1330.56 um, 2,287,713 um2,
+2,287 um2 (0.1%) under the target and 25.2% under release 1.1's 3,058,705 um2. One more row would add 6,499 um2
+and miss the target, so the outline has no room left on the row grid. The first routed pass read 70.0%.
+
+Of that core, the macros and their keep-outs take 0.876 mm2, which leaves 1.346 mm2 of rows for 0.873 mm2 of
+cells and decap, 64.8% on average. That is dense, and the denser parts are the datapath's.
+
+Macro placement
+---------------
+
+The data flow is release 1.1's, so the arrangement is too: capture RAMs in the west column by the bin stream,
+estimate RAMs in the east column by the estimator and regenerator, the residual alone on the south edge with the
+strip at its pin edge and the lanes above it, and the preamble table on the north edge, pins facing south. The
+columns keep two facing pairs each, with 140 um channels for the read-data registers and hold cells and a 100 um
+gap between the capture pairs for the bin stream's ports and input stage. What changes is the margins.
+
+* Only a macro's pin edge keeps the 20 um halo. Its other edges face a back, a side or the core edge and keep
+  5 um, which gives the rows about 0.06 mm2 more than a 20 um halo all round.
+* The columns and the preamble table stand 5 um from the core edge. A strip of rows there would be only 10 to
+  15 um wide, and in the first attempt it filled with cells far from their logic. The 15 um between a column
+  and the die edge (5 um of core and the 10 um margin) holds no rows and carries wires.
+* The residual keeps 20 um to the south core edge, a strip of rows along its back, because spare cells must
+  reach the core edge behind a macro 220 um tall (R12).
+* Row pieces shorter than 25 um are left out. The preamble table leaves 35.5 um between its ends and the
+  columns, and the row pieces between the keep-outs there come to 24.96 um on each side, so neither stays. In the first attempt, with the columns 20 um in, those pieces were 10 um long, and cells placed
+  there stood apart from their logic and slowed a lane's multiplier by 1.2 ns. The pocket north of the capture
+  column (about 0.03 mm2 of rows, x 10 to 462 um, y above 1247 um) reaches the rest of the core only through the
+  neck west of the preamble table. It holds about 780 cells, some of lane 1 among them, whose worst setup slack
+  on the first layout was +1.36 ns.
+
+================================  ======  =========================  =====================================
+macro                             orient  x (um)                     y (um)
+================================  ======  =========================  =====================================
+residual                          MX      516.96 to 1202.45          34.02 to 253.79, pins north
+preamble table                    R0      467.52 to 1252.00          1247.40 to 1311.76, pins south
+capture RAMs 0 to 3               R0, MX  15.36 to 432.00            1050.84, 718.20, 423.36 and 90.72 up
+estimate RAMs 0 to 3              R0, MX  1287.36 to 1704.00         979.02, 718.20, 498.96 and 238.14 up
+================================  ======  =========================  =====================================
+
+The datapath fills the area between the columns, 845 um wide and about 950 um tall between the residual's halo
+and the preamble table's. The residual's 32-bit bins fan out to the four lanes from its pin edge there, as in
+release 1.1, and the lanes, peak detector, rotator and estimator take most of it. The capture channels open
+only to the east and the estimate channels only to the west for cells, since their other ends stand against the
+core edge, and each mouth keeps its soft blockage. Wires between a column's channels also run past the macros in
+the 15 um lane along the die edge, which the global router fills: on the first layout its most crowded gcells
+were there (east edge, y 230 to 806 um, with the estimator's mean and the estimate RAMs' BIST data), and 74 nets
+ran there on the east and 70 on the west. The estimator's registers sit in the pocket under the east column. The
+gaps between the residual's ends and the columns are only 85 um wide and carry the south edge's ports and the
+test logic north, and the router's tightest area is in the east one (118% of what detailed routing can fill over
+29 x 29 um). Global routing ends over its adjusted capacity on about 370 gcell edges, all with free tracks, and
+detailed routing finishes with no marker.
+
+Setup slack on this core moves with small changes. With the same floorplan, a core 1.4 um wider and 3.8 um
+taller (derived from a netlist 0.4% larger) read -0.44 ns before the post-route ECO and +0.01 ns after it, where
+the frozen core reads +0.75 ns with nothing to repair. The runs record the attempts.
+
+Timing across the channels is release 1.1's. Read data is registered at every macro's pin edge, so a channel
+carries registered signals only. The preamble table's words run about 970 um to the strip through its two
+pipeline stages, against 1.1 mm in release 1.1. The estimate RAMs' read data runs to the regenerator beside the
+east column, and the capture RAMs' to the strip through the capture mouths, about 500 um, with a full cycle.
+
+Pins
+----
+
+Each edge keeps release 1.1's pin order and layers (Metal3 on the west edge, Metal2 on the north and south), and
+each interface is placed in the region that the floorplan derives for it from the macros, centred, at the
+largest pitch up to 4.8 um that fits.
+
+===========================  =====  ====  =====================================  ==========
+interface                    edge   pins  region (um along the edge)             pitch (um)
+===========================  =====  ====  =====================================  ==========
+bin stream                   west   35    gap between the capture pairs,         2.10
+                                          624.7 to 708.2
+bus clock and reset          north  2     east of the preamble table,            4.80
+                                          1272.0 to 1312.0
+register bus and interrupt   north  109   1312.0 to 1679.4                       3.36
+core clock and reset         south  2     west of the residual, 456.9 to 497.0   4.80
+test ports                   south  23    east of the residual,                  4.80
+                                          1222.5 to 1422.5
+===========================  =====  ====  =====================================  ==========
+
+The integration notes list every pin's position.
+
+Spare cells
+-----------
+
+The core is a quarter smaller than release 1.1's with about as many instances, so the spare grid's pitch is
+150 um instead of 190 um, for about 1.5% of the instances. The clusters sit on the nearest rows to the grid
+points, and the flow adds one wherever a point of the core, macros included, lies beyond 145 um from a cluster.
+Behind the columns a point at the core edge in the middle of a capture RAM is about 116 um from the rows of the
+nearest channel. The farthest point on the first layout lay over the middle of the residual, 146.1 um from a
+cluster, since the residual is 220 um tall and its clusters sit in the strip along its back and at its pin edge.
+Our spare check samples the core every 10 um and then every 0.5 um around each sample that comes within half a
+grid diagonal of the limit, so a point between samples cannot hide a miss.
+
+Power grid
+----------
+
+The grid is release 1.1's, placed from the new outline: Metal1 rails, Metal5 stripes every six rows, TopMetal1
+strap pairs at 1/36 of the die width (47.8 um), and the six feed points of each rail at one sixth, one half and
+five sixths of the width (x of about 287, 860 and 1433 um), on the north and south edges. The block draws
+nothing on TopMetal2, and the TopMetal2 corridors for the chip's straps follow the feed points. The straps are
+13% shorter from the edges to the middle and stand 13% closer, but the same power is drawn from a die of 75% of
+the area, so the current density is a third higher. The drop scales with the current density and the square of
+the distance from the feeds, so we expect about release 1.4's 0.37%, far under the 1.6% limit.
+
+Clock gates and test
+--------------------
+
+In release 1.4 every gate took ``test_mode`` on its test input, so in stuck-at capture the 22 bank gates were
+held open, and their enables, with the cells that drive only them, had no scan test (L5). In this build each
+bank gate's test input takes the scan enable (``scan_en``) instead, through a new port ``gate_test`` on the units
+that hold the gates. In shift the gate is open, as before, and in capture it follows its enable, so a bank whose
+enable is low holds its shifted-in value through the capture pulse and one whose enable is high loads. With
+``scan_en`` and ``test_mode`` low, every gate sees release 1.4's inputs.
+
+=======================================  =============  =================================================
+gates                                    test input     why
+=======================================  =============  =================================================
+22 bank gates                            ``scan_en``    their enables are logic of scan flops, which
+                                                        capture now tests
+root gates of capture, lanes, rotator    ``test_mode``  they stay open in capture, so that every capture
+and BIST                                                pulse reaches their branches and the bank gates
+                                                        behind them decide alone. A root enable shifted
+                                                        in low would hide its whole branch, bank gates
+                                                        included
+root gates of the four macro groups      ``test_mode``  for the same reason: their branches hold the
+                                                        read-data registers, and the capture RAMs'
+                                                        branch holds four bank gates. The macros are on
+                                                        no chain, so their reads in capture are not
+                                                        observed either way
+=======================================  =============  =================================================
+
+The root enables are single registers on the always-on branch, and the locked fault-injection testbench probes
+the eight root gates idle and running. In capture, ``scan_en`` is an input of the tester's clock with half the
+period as its budget, and its paths to the 22 gates' test pins are timed there with those to the scan flops. The
+three bank gates on ``aclk`` (the bus transfer fields, bus read data and register settings) take it across to
+``aclk``, which runs at the same 40 ns from the tester in capture. Our scan check gains a capture case on the
+final netlist, which checks both behaviours at every bank gate and fails on a netlist with one bank gate's test
+input tied high. The equivalence check ties this build's stitched netlist to release 1.4's RTL with ``scan_en``
+and ``test_mode`` held low.
+
+Build
+-----
+
+The build runs the same flow with ``GRADE=compact`` into ``build/ircr_compact``. Its RTL is release 1.4's with one
+more patch, ``grades/ircr_compact/rtl.patch``, in a copy under ``build/ircr_compact/src``. It uses release 1.1's
+constraints and its own settings in ``grades/ircr_compact/settings.tcl``: the frozen core, the margins above, pins
+in release 1.1's order, placement at a density of 0.72, the spare pitch and the ECO's hold margin. Fill adds
+strips and small squares in the narrow gaps of Metal2 and Metal3, which the denser wiring leaves short of the
+kit's 35% minimum density with release 1.1's fill alone (32.3% and 34.9% on the first layout). Its sign-off
+configuration has no frozen table, since its outline and pins are new.
