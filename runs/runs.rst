@@ -339,3 +339,33 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.557
      - ``v5_release.rst``
+   * - k1
+     - before ac113cd
+     - compact derivative, floorplan 1: columns and preamble table 20 um in; routed, not signed off
+     - -0.512 (+0.077 after the ECO)
+     - -1.39
+     - +0.042
+     - 783 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.555
+     - ``k1_compact_floorplans.rst``
+   * - k2
+     - before ac113cd
+     - compact derivative, floorplan 2: columns and preamble table against the core edge; routed, chosen
+     - +0.745
+     - 0
+     - +0.068
+     - 830 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.556
+     - ``k1_compact_floorplans.rst``
+   * - k3
+     - before ac113cd
+     - compact derivative, floorplan 3: columns 20 um in with a lane of no rows; routed, not signed off
+     - -1.653 (+0.119 after the ECO)
+     - -19.85
+     - +0.060
+     - 1,672 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.559
+     - ``k1_compact_floorplans.rst``

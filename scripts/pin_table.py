@@ -157,7 +157,7 @@ def main():
     if not os.path.isfile(sys.argv[1]):
         print("FAIL no layout %s" % sys.argv[1])
         return 1
-    settings = read_settings(settings_path)
+    settings = read_settings([settings_path])
     # The block lives only as long as its design and technology
     tech, design = load(sys.argv[1], settings)
     block = design.getBlock()
