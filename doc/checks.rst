@@ -135,6 +135,33 @@ passes a pattern through unchanged. One read would miss such a pair whenever the
 bit at both places, so the flops are read at every shift of the second half. Taking the chains from the stitched netlist means that a reordering after
 stitching fails as well, which is what we want as long as no later step reorders the chains.
 
+Scan capture of the bank gates
+==============================
+
+In the compact derivative the bank gates (every clock gate outside the root pattern, ``root_gate_pattern`` in
+``flow/settings.tcl``) take ``scan_en`` on their test input and the root gates keep ``test_mode``, so in stuck-at
+capture a bank loads only when its own enable is high. That build's make sets ``SCAN_CAPTURE_CASE=1``, and the
+scan check then adds a capture case after the shift. Other builds run the shift alone, as before.
+
+``scan_chains.py`` lists the bank gates in the stitched netlist, each with the scan flops whose clock it reaches
+through buffers and inverters, and fails unless it finds exactly 22 gates with at least one flop each.
+``scripts/ircr_capture_tb.sv`` then loads 5,000 patterns through the chains: all zeros, all ones, and random
+patterns whose share of ones steps through 1/2, 1/4, 3/4, 1/8 and 7/8, with the data inputs set the same way.
+After each load it drops ``scan_en`` and gives ``clk`` and ``aclk`` one pulse, as the capture mode has them. Before
+the pulse it reads every gate's ``GATE`` pin and every flop's ``D`` and ``Q``, halfway through the pulse each
+flop's clock pin, and after the pulse ``Q`` again. A flop behind a low enable must see no clock and keep its
+``Q``, and a flop behind a high enable must see the clock and take its ``D``.
+
+A gate passes when none of its flops breaks this, and when it was seen at least once with its enable low and at
+least once with its enable high and some flop whose ``D`` differs from its ``Q``. A gate never seen in one of
+these fails, because the case cannot judge it. Synthesis keeps the enable's multiplexer in front of most banks,
+so their ``D`` equals ``Q`` whenever the enable is low, and a kept ``Q`` alone would show nothing. This is why
+the clock pins are read, and why a hold counts without a differing ``D``. For the same reason a capture RAM's read
+gate is judged whatever its macro's read data is. Each gate's line gives how often its enable was seen low and
+high, and in how many of those patterns some ``D`` differed from ``Q``. Some enables are decoded from many
+register bits and are seldom high: on the first compact layout the register block's settings gate loaded a
+differing ``D`` in one pattern of the 5,000. The case takes about 2.5 minutes on four threads.
+
 Control outputs after reset
 ===========================
 
@@ -166,6 +193,8 @@ power             the idle dump replaced by the full-load dump (reads the dumps 
                   which must fail the share and, where a build sets one, the idle bound
 scan              flops 10 and 20 of chain 0 change places, with the chain's length kept
                   (``tests/damage_netlist.py``)
+scan capture      one bank gate's test input tied to 1, in two copies: the first bank gate, and the first
+                  capture RAM's read gate (only where ``SCAN_CAPTURE_CASE=1``)
 reset             the reset of ``s_axil_bvalid`` taken out of a copy of ``rtl/ircr_axil.v``
 ================  ===========================================================================================
 
@@ -176,7 +205,8 @@ Limits of these checks
 * Power is taken without glitches and from a zero-delay simulation of the netlist. Both windows come from one
   workload run, and the figures hold for that run's traffic alone.
 * The spare reach is a straight-line distance to a cluster's centre, not a routed one.
-* The scan check shifts only. Capture is left to a fault simulator, which the project does not have.
+* Apart from the compact derivative's capture case, which judges the bank gates alone, the scan check shifts
+  only. Capture of the logic is left to a fault simulator, which the project does not have.
 * The reset check of release 1.1 runs on the RTL, so X pessimism or optimism of the netlist's cells is not
   covered there. For release 1.2 and the 130 MHz grade it runs on the final netlist with the kit's cell models.
 * The drop-in check compares abstracts, not layouts: a change that the LEF does not show (a TopMetal1 strap

@@ -348,3 +348,72 @@ slack, and idle power is 7.5% of full load by the layout estimate. The faults fo
      - low
      - The patch is named directly.
      - make, which stops on a missing patch
+
+The compact derivative
+======================
+
+The design specification's section on the compact derivative was reviewed with the locked limits, the build's
+sign-off configuration and settings, and its first routed layout, for area and pin counts, congestion, timing
+across the macro channels, the grid and IR, and test. The pin counts, regions and pitches match the layout, the
+timing classes kept at least +0.94 ns on the first layout (macro reads +1.18 ns, preamble to strip +6.63 ns,
+gate enables +3.01 ns), ``scan_en`` reached all 22 bank gates' test pins with +13.74 ns of setup at the slow corner
+and +1.55 ns of hold at the fast corner, the three ``aclk`` gates included, and the feed pins and strap pitch
+follow the outline. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The specification said every wire into a channel passes its mouth. With the columns 5 um from the core
+       edge, 15 um of die margin beside each column holds no rows, and the router runs wires there: the most
+       crowded gcells were on the east edge (usage 45 against 34 at y 230 to 806 um, the estimator's mean and
+       the estimate RAMs' BIST data), with 74 nets along the east edge and 70 along the west.
+     - medium
+     - The specification now says that wires between a column's channels run in that lane and that the router
+       fills it. No blockage was added, since detailed routing finishes with no marker and the lane is inside
+       the die; run k3 gave the lane 20 um of core instead and lost 1.65 ns of setup in the narrower datapath.
+     - the runs k1 to k3 with their overflow, and the routed layout's router markers and DRC at sign-off
+   * - C2
+     - The area figures were off: the rows are 1.346 mm2, not 1.39, so cells and decap fill 64.8% of them, not
+       63%, and the die is 2,287 um2 (0.1%) under the target, not 0.2%, with one more row over it.
+     - low
+     - The specification gives the figures from the layout and says that the outline has no room left.
+     - the die-area goal at sign-off and our utilization check
+   * - C3
+     - The farthest point from a spare cluster was placed behind the columns, but lies over the middle of the
+       residual (146.1 um on a 2 um grid), and our spare check, which sampled every 10 um, could miss a point by
+       up to 7.1 um, more than the 5 um between the flow's aim and the limit.
+     - low
+     - Our spare check samples again at 0.5 um around every sample within half a grid diagonal of the limit, and
+       the specification names the residual's middle.
+     - our spare check on every layout (146.1 um here), and its damage test with clusters removed
+   * - C4
+     - The IR argument left out that the same power over 75% of the area raises the current density by a third,
+       which cancels the shorter straps, so the drop should be about release 1.4's, not below it.
+     - low
+     - The specification says so.
+     - sign-off's IR check at the build's own peak window (run k4)
+   * - C5
+     - The specification put 15 um between the preamble table and the columns. It is 35.5 um, and the row
+       pieces there are 24.96 um, left out only because they are 0.04 um under the 25 um minimum. The pocket
+       north of the capture column reaches the core through that neck and holds about 780 cells, some of
+       lane 1 among them.
+     - low
+     - The specification gives the figures and the pocket. Lane 1 kept +1.36 ns of setup on the first layout.
+     - the path classes of run k2 and sign-off's setup in ``func``
+   * - C6
+     - A capture RAM's read gate loads the macro's read data in capture, and the kit's model leaves that data
+       unknown until the macro is accessed, so the planned capture case could not see a read gate whose test
+       input is tied high.
+     - low
+     - The capture case reads every flop's clock pin halfway through the capture pulse, so a gate that passes a
+       clock while its enable is low fails whatever the read data. The simulator is two-state, so the read data
+       start defined, and the read gates were also seen loading read data that differed from the register.
+     - our scan check's capture case on the final netlist, and its damage test, in which the first capture
+       RAM's read gate has its test input tied high and must fail

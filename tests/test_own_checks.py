@@ -2,6 +2,7 @@
 # Run as: python3 tests/test_own_checks.py WORK [NAME...]
 # The environment gives the command LAYOUT, and the inputs FINAL_DB, FINAL_DEF,
 # FINAL_NETLIST, STITCHED_NETLIST, CELL_MODELS and POWER_DUMPS (the folder of the power check's dumps).
+# SCAN_CAPTURE_CASE=1 adds the scan check's capture case.
 
 import os
 import re
@@ -139,6 +140,39 @@ class Test:
                   log=os.path.join(self.work, "scan_damaged.log"))
         self.judge("scan", bad, clean, r"^FAIL  chain 0: .* flops wrong")
 
+    def scan_capture(self):
+        # A bank gate's test input tied high, so that its bank is clocked in capture whatever its enable: the
+        # first bank gate, and the first capture RAM's read gate, which loads the macro's read data
+        settings = open(os.path.join(ROOT, "flow", "settings.tcl")).read()
+        root = re.compile(re.search(r"^set root_gate_pattern \{(.*)\}$", settings, re.M).group(1))
+        text = open(os.environ["FINAL_NETLIST"]).read()
+        gates = [match for match in re.finditer(r"sg13g2_slgcp_1 \\(\S+)\s+\([^;]*?\.SCE\(([^)]+)\)", text)
+                 if not root.search(match.group(1))]
+        if not gates:
+            print("FAIL  scan_capture: no bank gate in %s" % os.environ["FINAL_NETLIST"])
+            self.failed += 1
+            return
+        read_gates = [gate for gate in gates if "u_capture_ram_" in gate.group(1)]
+        if not read_gates:
+            print("FAIL  scan_capture: no capture RAM read gate in %s" % os.environ["FINAL_NETLIST"])
+            self.failed += 1
+            return
+        arguments = [os.environ["STITCHED_NETLIST"], os.environ["CELL_MODELS"]]
+        clean = run(["bash", "scripts/check_scan.sh", os.environ["FINAL_NETLIST"]] + arguments
+                    + [os.path.join(self.work, "capture_clean")], log=os.path.join(self.work, "capture_clean.log"))
+        if clean[0] != 0:
+            print("FAIL  scan_capture: the undamaged netlist fails the scan check (capture_clean.log)")
+            self.failed += 1
+            return
+        for index, gate in enumerate([gates[0], read_gates[0]]):
+            damaged = os.path.join(self.work, "gate_on_one_%d.v" % index)
+            open(damaged, "w").write(text[:gate.start(2)] + "1'b1" + text[gate.end(2):])
+            print("%s: SCE of %s tied to 1'b1 in place of %s" % (damaged, gate.group(1), gate.group(2)))
+            bad = run(["bash", "scripts/check_scan.sh", damaged] + arguments
+                      + [os.path.join(self.work, "capture_damaged_%d" % index)],
+                      log=os.path.join(self.work, "capture_damaged_%d.log" % index))
+            self.judge("scan_capture", bad, clean, r"^FAIL  %s: .* wrong, first at " % re.escape(gate.group(1)))
+
     def reset(self):
         # The AXI4-Lite slave's write response loses its reset
         files = [line for line in run(["python3", "-c", "import json; print('\\n'.join(json.load("
@@ -161,6 +195,10 @@ class Test:
 
 
 TESTS = ["skew", "decap", "spares_reach", "spares_tied", "spares_floating", "utilization", "power", "scan", "reset"]
+
+# Builds whose bank gates take the scan enable also run the scan check's capture case
+if os.environ.get("SCAN_CAPTURE_CASE") == "1":
+    TESTS.insert(TESTS.index("scan") + 1, "scan_capture")
 
 
 def main():
