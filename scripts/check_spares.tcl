@@ -240,9 +240,13 @@ puts [format "reach: %d core points on a %.0f um grid, farthest %.1f um from a c
 
 # A point between grid points can lie up to half a grid diagonal farther from every cluster,
 # so the square around each grid point that comes that close to the limit is sampled again
-# at fine_step, which leaves an error under fine_step / sqrt(2).
+# at fine_step, which leaves an error under fine_step / sqrt(2). Where the grid already has
+# points beyond the limit, the check fails without it.
 set fine_step 0.5
 set steps [expr {int(round($grid_step / $fine_step))}]
+if {$beyond > 0} {
+  set near_limit {}
+}
 foreach point $near_limit {
   lassign $point px py
   for {set i 0} {$i <= $steps} {incr i} {
