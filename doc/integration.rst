@@ -514,6 +514,51 @@ enable pins are not observed in capture, which leaves about 70 stuck-at faults o
 drive only them without a scan test, as the design specification states. The four dropped-zone registers are
 scan flops, as in the 130 MHz grade.
 
+The compact derivative (release 1.5)
+====================================
+
+Release 1.5 is the 115 MHz block for a new, smaller chip that places it anew. Software sees register map version 2
+exactly as in releases 1.2 to 1.4, and the clocks, port budgets, pin layers and supply scheme are release 1.1's.
+The outline, the pin positions and the supply feed points are the derivative's own, so the chip takes every view
+from ``build/ircr_compact/handoff/``, which ``make handoff`` writes in the same form as release 1.1's.
+
+=======================  ==============================  ==================================================
+item                     release 1.4                     compact derivative
+=======================  ==============================  ==================================================
+die                      1988.16 x 1538.46 um,           1719.36 x 1330.56 um, 2,287,712 um2 (25.2% less)
+                         3,058,705 um2
+core                     1968.00 x 1515.78 um            1699.20 x 1307.88 um, 10.08 um in from the west and
+                                                         east die edges and 11.34 um from the south and north
+pins                     release 1.1's positions         release 1.1's order on each edge, new positions
+                                                         (`Pins of the compact derivative <pins_compact.rst>`_)
+supply feed points       1/6, 1/2 and 5/6 of 1988.16 um  x 277.56 and 289.56, 850.68 and 862.68, 1423.80 and
+                                                         1435.80 um (VDD and VSS), each 6 x 10 um on TopMetal1
+                                                         at the north and south edges
+TopMetal2 corridors      60 um at 1/6, 1/2, 5/6          60 um centred at 286.6, 859.7 and 1432.8 um
+power at the peak        40.59 mW                        40.83 mW by sign-off (run k4)
+static IR drop           0.37% and 0.38%                 0.361% (VDD) and 0.368% (VSS) by sign-off at the
+                                                         build's own peak window, 0.431% and 0.441% in the
+                                                         hand-off reports
+clock insertion, slow    the build's own                 1.567 ns (``clk``) and 1.507 ns (``aclk``) mean
+                                                         arrival by sign-off
+=======================  ==============================  ==================================================
+
+The chip's three TopMetal2 straps for each rail must drop their via stacks onto the six pins of that rail, at one
+sixth, one half and five sixths of the die width, on both the north and the south edge. The block draws no
+TopMetal2 but fill, which stays out of the three 60 um corridors and keeps 5 um from each, and the LEF blocks
+TopMetal2 everywhere else. The columns of macros stand 15 um from the west and east die edges and the preamble
+table 19 um from the north edge, and some of the block's own signal wires run in that margin, on the east edge
+up to 0.48 um from the die edge. The LEF closes Metal1 to TopMetal1 over the whole die, so the chip's router
+keeps out, but the chip should keep its own wires at the kit's spacing from the block's edge.
+
+The activity of the peak window that the IR reports use is the workload's, as for the other releases.
+
+In test, the 22 bank gates take ``scan_en`` on their test input, so they are open in shift and follow their
+enables in capture, where release 1.4 held them open with ``test_mode``. The eight root gates keep ``test_mode``.
+The tester's capture pattern therefore sees the bank gates' enables, and a pattern generator must model the gates
+as clock gates whose test input is ``scan_en``. The capture views time ``scan_en`` to the gates' test pins with
+the scan flops' enables, against the tester's clocks at 40 ns.
+
 Known weaknesses
 ================
 

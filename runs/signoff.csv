@@ -35,6 +35,24 @@ ircr_130,setup_slack_ns,0.307929
 ircr_130,synth_cells,52842
 ircr_130,timed_endpoints,48672
 ircr_130,wire_length_um,2.90339e+06
+ircr_compact,bench_idle_from_ns,1.49866e+06
+ircr_compact,bench_idle_to_ns,1.50126e+06
+ircr_compact,bench_peak_from_ns,31023
+ircr_compact,bench_peak_to_ns,35466
+ircr_compact,bench_resolve_cycles,37043
+ircr_compact,cell_area_um2,845852
+ircr_compact,core_area_um2,2.22235e+06
+ircr_compact,die_area_um2,2.28771e+06
+ircr_compact,excepted_endpoints,348
+ircr_compact,exceptions,16
+ircr_compact,hold_slack_ns,0.095962
+ircr_compact,max_delays_ns,48.695
+ircr_compact,period_ns,8.695
+ircr_compact,power_mw,40.8269
+ircr_compact,setup_slack_ns,0.846283
+ircr_compact,synth_cells,52892
+ircr_compact,timed_endpoints,48814
+ircr_compact,wire_length_um,2.69959e+06
 ircr_drop_irq,bench_idle_from_ns,1.49866e+06
 ircr_drop_irq,bench_idle_to_ns,1.50126e+06
 ircr_drop_irq,bench_peak_from_ns,31023
