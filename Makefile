@@ -836,6 +836,15 @@ grade-power-estimate: grade-views grade-sources
 grade-ci-place: grade-sources
 	$(MAKE) --no-print-directory ci-place
 
+# The scan enable's paths to the bank gates' test pins in capture, at the slow and fast corners, on the
+# hand-off's extracted parasitics
+.PHONY: grade-gate-test-paths
+grade-gate-test-paths: grade-handoff
+	@for corner in slow fast; do \
+	  CORNER=$$corner LAYOUT_DB=$(BUILD)/final.odb SPEF=$(BUILD)/handoff/ircr_$$corner.spef \
+	    $(LAYOUT) scripts/gate_test_paths.tcl 2>&1 | tee $(LOGS)/gate_test_paths_$$corner.log || exit 1; \
+	done
+
 # The grade's bench and design in CI
 grade-function: grade-sources
 	signoff run signoff/$(GRADE_NAME).toml --only lock,design,bench --out build/signoff-$(GRADE_NAME)-function \
