@@ -155,6 +155,12 @@ release 1.4's RTL with ``scan_en`` and ``test_mode`` held at 0 (``make compact-e
 
 Sign-off's ``equiv`` and ``rtl`` checks tie the final netlist to the build's RTL.
 
+The scan enable's paths to the 22 bank gates' test pins are timed in capture (``make GRADE=compact
+grade-gate-test-paths``, ``scripts/gate_test_paths.tcl`` on the hand-off's parasitics): the worst setup slack is
++13.312 ns at the slow corner (``u_peak.u_cg_held``) and the worst hold slack +1.442 ns at the fast corner
+(``u_cg_residual_write``), with none untimed. On release 1.4's layout the same script finds all 22 untimed and
+fails, since those gates take ``test_mode``. This ran after the record run, on the same layout.
+
 The TopMetal2 check on the filled GDS passed, and the floorplan check on the placed layout passed with the
 build's settings and release 1.1's pin order (``west edge: 35 pins in the reference's order``, north 111, south
 25, east none).

@@ -369,3 +369,23 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.559
      - ``k1_compact_floorplans.rst``
+   * - k4
+     - 2435c2f
+     - compact derivative: k2 with narrow Metal2 and Metal3 fill and a hold margin of 0.08 ns, full sign-off and its record, passed
+     - +0.846
+     - 0
+     - +0.096
+     - 830 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.564
+     - ``k4_compact_signoff.rst``
+   * - f3
+     - ea0a1bf
+     - compact derivative: fill coupling estimate on the layout of k4
+     - +0.682 with fill
+     - n/a
+     - +0.082 with fill
+     - n/a
+     - n/a
+     - 1.564
+     - ``f3_compact_fill_coupling.rst``
