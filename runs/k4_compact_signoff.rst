@@ -85,9 +85,15 @@ coverage, lines and branches           98.87% and 97.18%           98.87% and 95
 mutants, all and control               26 of 30, 18 of 20          26 of 30, 18 of 20
 =====================================  ==========================  ==========================
 
-The two builds' power agrees within 0.6% by sign-off, with 0.24 m less wire and the same logic. Branch coverage
-reads 1.4 points under release 1.4's on the same testbench and RTL but for the test input's port; we did not
-trace which branches, and sign-off's bar is 90%. The skew is larger than release 1.4's and within 0.6 ns.
+The two builds' power agrees within 0.6% by sign-off, with 0.24 m less wire and the same logic. The skew is
+larger than release 1.4's and within 0.6 ns.
+
+Branch coverage reads 1.4 points under release 1.4's on the same testbench. Sign-off's lists of uncovered
+branches differ by 14, all in the derivative: the implicit hold branch of a gated bank's load condition (for
+example ``ircr_peak.v:42``, ``if (capture)``, and ``ircr_strip.v:63``, ``if (|capture_load)``). Such a branch
+runs only when the bank's clock ticks without its load condition. The testbench holds ``test_mode`` high through
+one core reset, which in release 1.4 opened every bank gate and ran those branches; here the bank gates take
+``scan_en``, which the testbench never raises. The branches run in scan shift, and sign-off's bar is 90%.
 
 By unit, from our estimate (``make GRADE=compact grade-power-estimate``), which reads 0.17 mW below sign-off at
 the peak window; release 1.4's columns are run v5's:
