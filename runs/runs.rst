@@ -389,3 +389,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - 1.564
      - ``f3_compact_fill_coupling.rst``
+   * - v6
+     - ea0a1bf
+     - release 1.5: make signoff of releases 1.1 to 1.4 and the compact derivative, release run of the derivative and make handoff from a clean clone, passed
+     - +0.846
+     - 0
+     - +0.096
+     - 830 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.564
+     - ``v6_release.rst``

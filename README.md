@@ -7,15 +7,52 @@ the modems whose preambles collided there one at a time: it correlates the resid
 the regenerated preamble in place, for up to four modems. Results and channel estimates are read over AXI4-Lite,
 with an interrupt, and BIST runs from a JTAG TAP. The block is one flat level, `ircr`, on IHP SG13G2 at 115 MHz,
 with ten SRAM macros. Release 1.3 is a 130 MHz grade of it and release 1.4 a low-power build, both in the same
-outline and pins.
+outline and pins, and release 1.5 a compact derivative of release 1.4 in a die a quarter smaller.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
 The picture is the routed layout of release 1.1, which release 1.2 changes only in a few wires. The 130 MHz
-grade's layout is in `doc/ircr_130_routed.png` and the low-power build's in `doc/ircr_lp_routed.png`. All four
-releases are signed off.
+grade's layout is in `doc/ircr_130_routed.png`, the low-power build's in `doc/ircr_lp_routed.png` and the compact
+derivative's in `doc/ircr_compact_routed.png`. All five releases are signed off.
 
 ## Releases
+
+Release 1.5 is the compact derivative: release 1.4's function and power design (register map version 2) at
+release 1.1's clocks, for a new, smaller chip that places it anew, in a die of 1719.36 x 1330.56 um
+(2,287,712 um2, 25.2% under the other releases') at 70.4% utilization, with its own pin positions and supply feed
+points. Releases 1.1 to 1.4 are unchanged beside it.
+
+- The same flow builds it with `GRADE=compact` into `build/ircr_compact/`: release 1.4's RTL with one more patch,
+  `grades/ircr_compact/rtl.patch`, release 1.1's constraints, and its own settings, which freeze the core at
+  1699.20 x 1307.88 um, keep the full halo at the macros' pin edges only, stand the columns and the preamble table
+  against the core edge, place each edge's pins in release 1.1's order, and set the spare grid and the ECO's
+  hold margin. Its fill also fills narrow Metal2 and Metal3 gaps, which the denser wiring needs for the density
+  rules. The new floorplan settings default to release 1.1's, and releases 1.1, 1.3 and 1.4 rebuild byte for
+  byte.
+- The specification's section on the derivative derives the outline and places the macros from the data flow.
+  A review of it found six faults (C1 to C6 in the design review), all answered. Three floorplans were judged
+  on global routes and routed layouts (runs k1 to k3), and the one with the columns against the core edge went
+  on.
+- The 22 bank gates' test input is now the scan enable, so that stuck-at capture tests their enables; the root
+  gates keep `test_mode`. Our scan check gains a capture case through every bank gate, which fails on release
+  1.4's netlist and on a netlist with one bank gate's test input tied high.
+- `signoff/ircr_compact.toml` includes the 115 MHz limits, has no frozen table, and holds the die to
+  2,290,000 um2, power at the peak to 44.0 mW and setup in `func` and `bist` to +0.30 ns as goals. It signed off
+  with setup +0.846 ns, hold +0.096 ns, 40.83 mW, and IR 0.361% and 0.368% (run k4).
+- `make signoff` signs off all five configurations, `make handoff` writes the derivative's views into
+  `build/ircr_compact/handoff/`, and CI runs its lock, design and bench and its flow through placement with the
+  floorplan check.
+
+Release 1.5 is commit ea0a1bf. From a clean clone of it with an empty build folder, `make signoff` gave `SIGNOFF
+PASS` for all five configurations (`ircr`, `ircr_drop_irq`, `ircr_130`, `ircr_lp` and `ircr_compact`), with every
+one of our own checks passing on all five layouts, the derivative's damage tests (12 of 12, the capture case's
+among them), its equivalence with its own RTL and with release 1.4's, its floorplan check and its synthesis log
+check among them, in 160 minutes; the sign-off command's release run of the derivative (`signoff run
+signoff/ircr_compact.toml --release`) gave `SIGNOFF PASS` with nothing pending, and `make handoff` had all five
+sets of views (run v6). Releases 1.1 to 1.4 are byte for byte the layouts of runs s7, s8, g3 and w2, and the
+derivative's is run k4's. CI passed on a clean clone of it (14 steps, 6.8 minutes). Later commits add the timing
+of the scan enable to the bank gates' test pins (`make GRADE=compact grade-gate-test-paths`, which `make signoff`
+does not run), records and documents; none changes a layout. The README's figures come from runs k4 and v6.
 
 Release 1.4 is the low-power build: release 1.3's function (register map version 2) at release 1.1's clocks, in
 release 1.1's outline, pins and supply pins, for new chips in place of release 1.2. It draws 40.59 mW at the peak
@@ -198,27 +235,29 @@ The 130 MHz grade against release 1.2, at the grade's own limits (run g3; run v4
 | testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 |
 | equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass; eight chains shift (7 x 667/668 on `clk`, 191 on `aclk`) |
 
-The low-power build against releases 1.2 and 1.3, at the 115 MHz limits and its own goals (run w2):
+The low-power build (run w2) and the compact derivative (run k4) against releases 1.2 and 1.3, at the 115 MHz
+limits and their own goals:
 
-| target | limit for the build | release 1.2 (s8) | release 1.3 (g3, 130 MHz) | low-power build (w2) |
-|---|---|---|---|---|
-| power at the peak window (sign-off) | at most 44.0 mW, a goal | 49.10 mW | 56.27 mW | 40.59 mW |
-| of which sequential, combinational, clock tree, macros | reported | 18.10, 13.89, 6.73, 10.39 mW | 20.41, 16.43, 7.70, 11.74 mW | 12.40, 13.64, 4.63, 9.92 mW |
-| standard cells at full load and idle (own check, typical) | idle at most 3.0 mW and 15% | 32.443 and 3.332 mW, 10.3% | 37.481 and 3.770 mW, 10.1% | 27.115 and 1.657 mW, 6.1% |
-| setup, slow corner, func and bist | at least +0.30 ns, goals | +1.162 ns | +0.308 ns at 7.692 ns | +1.242 ns |
-| setup, slow corner, shift and capture (40 ns) | above 0 | +3.620 ns | +3.686 ns | +3.738 ns |
-| hold, fast corner, every mode | above 0 | +0.062 ns | +0.064 ns | +0.110 ns |
-| skew over `clk` and `aclk` | 0.6 ns | 0.245 / 0.148 ns (own), 0.203 ns (sign-off) | 0.268 / 0.116 ns, 0.160 ns | 0.329 / 0.154 ns, 0.213 ns |
-| static IR drop, VDD and VSS, at the build's own peak | 1.6% | 0.433% and 0.437% | 0.571% and 0.500% | 0.37% and 0.38% |
-| cells (sign-off's logic cells; synthesized; placed) | 112,000 planned | 50,432; 51,862; 59,937 | 49,286; 52,842; 60,867 | 50,775; 52,616; 60,170 |
-| cell area and utilization in the same core | reported | 832,238 um2, 51.97% | 839,193 um2, 52.20% | 839,361 um2, 52.21% |
-| wire length | reported | 2,961,820 um | 2,903,386 um | 2,944,468 um |
-| decap, spares | 4%; about 1.5%, 150 um | 4.20%; 895 free, 142.8 um | 4.19%; 928, 143.2 um | 4.17%; 928 (1.54%), 142.7 um |
-| antenna, density, DRC, LVS, TM2.bR | clean, no waivers | clean | clean | clean |
-| drop-in | release 1.1's outline, pins, pin order, TopMetal layers | unchanged | unchanged | unchanged (frozen check, and our LEF check 11 of 11) |
-| testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 | pass; 98.87% and 97.18%; 26 of 30, 18 of 20 |
-| equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass | pass; eight chains shift (7 x 668/669 on `clk`, 191 on `aclk`) |
-| synthesis against the full clock | the log check | not checked | fails (clock relaxed) | met with 0.19 ns to spare by synthesis's estimate |
+| target | limit for the build | release 1.2 (s8) | release 1.3 (g3, 130 MHz) | low-power build (w2) | compact derivative (k4) |
+|---|---|---|---|---|---|
+| power at the peak window (sign-off) | at most 44.0 mW, a goal | 49.10 mW | 56.27 mW | 40.59 mW | 40.83 mW |
+| of which sequential, combinational, clock tree, macros | reported | 18.10, 13.89, 6.73, 10.39 mW | 20.41, 16.43, 7.70, 11.74 mW | 12.40, 13.64, 4.63, 9.92 mW | 12.29, 14.06, 4.55, 9.93 mW |
+| standard cells at full load and idle (own check, typical) | idle at most 3.0 mW and 15% | 32.443 and 3.332 mW, 10.3% | 37.481 and 3.770 mW, 10.1% | 27.115 and 1.657 mW, 6.1% | 27.386 and 1.657 mW, 6.1% |
+| setup, slow corner, func and bist | at least +0.30 ns, goals | +1.162 ns | +0.308 ns at 7.692 ns | +1.242 ns | +0.846 ns |
+| setup, slow corner, shift and capture (40 ns) | above 0 | +3.620 ns | +3.686 ns | +3.738 ns | +3.404 ns |
+| hold, fast corner, every mode | above 0 | +0.062 ns | +0.064 ns | +0.110 ns | +0.096 ns |
+| skew over `clk` and `aclk` | 0.6 ns | 0.245 / 0.148 ns (own), 0.203 ns (sign-off) | 0.268 / 0.116 ns, 0.160 ns | 0.329 / 0.154 ns, 0.213 ns | 0.431 / 0.216 ns, 0.276 ns |
+| static IR drop, VDD and VSS, at the build's own peak | 1.6% | 0.433% and 0.437% | 0.571% and 0.500% | 0.37% and 0.38% | 0.361% and 0.368% |
+| cells (sign-off's logic cells; synthesized; placed) | 112,000 planned | 50,432; 51,862; 59,937 | 49,286; 52,842; 60,867 | 50,775; 52,616; 60,170 | 50,845; 52,892; 60,626 |
+| die, core | at most 2,290,000 um2 for the derivative, a goal; core about 1.3:1 | 3,058,705 um2; 1968.00 x 1515.78 um | the same | the same | 2,287,712 um2; 1699.20 x 1307.88 um (1.30:1) |
+| cell area and utilization in the same core | reported | 832,238 um2, 51.97% | 839,193 um2, 52.20% | 839,361 um2, 52.21% | 845,852 um2, 70.4% in its own core |
+| wire length | reported | 2,961,820 um | 2,903,386 um | 2,944,468 um | 2,699,593 um |
+| decap, spares | 4%; about 1.5%, 150 um | 4.20%; 895 free, 142.8 um | 4.19%; 928, 143.2 um | 4.17%; 928 (1.54%), 142.7 um | 4.15%; 864 (1.44%), 146.1 um |
+| antenna, density, DRC, LVS, TM2.bR | clean, no waivers | clean | clean | clean | clean |
+| drop-in | release 1.1's outline, pins, pin order, TopMetal layers | unchanged | unchanged | unchanged (frozen check, and our LEF check 11 of 11) | not asked: its own outline and pins, in release 1.1's pin order (floorplan check) |
+| testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 | pass; 98.87% and 97.18%; 26 of 30, 18 of 20 | pass; 98.87% and 95.77%; 26 of 30, 18 of 20 |
+| equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass | pass; eight chains shift (7 x 668/669 on `clk`, 191 on `aclk`) | pass, and equal to release 1.4's RTL in functional mode; eight chains shift, and the capture case passes all 22 bank gates |
+| synthesis against the full clock | the log check | not checked | fails (clock relaxed) | met with 0.19 ns to spare by synthesis's estimate | met (log check) |
 
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
 RC extraction rules of the kit are nominal only, and sign-off scales them by 1.12 and 0.88 for the slow and fast
@@ -257,11 +296,18 @@ Done:
   views; the hand-off IR difference of the 130 MHz grade traced (run i2)
 - our scan and idle power checks, the activity dumps and the cell models on the team's tools, with the steps
   that stay on open tools and why in `tools/README.rst`
+- the compact derivative, specified and reviewed (C1 to C6), three floorplans judged on the build's RTL (runs
+  k1 to k3), built by the same flow with its own settings and one RTL patch that puts the bank gates' test input
+  on the scan enable, signed off with its die, power and setup goals and our own checks including the new
+  capture case (run k4), its fill coupling estimated (run f3), with its hand-off views, pin table
+  (`doc/pins_compact.rst`) and integration notes
 
 The RTL in `rtl/` has been frozen since commit da1b601; release 1.2's RTL is the frozen RTL with
 `eco/drop_irq/rtl.patch`, release 1.3's is release 1.2's with `grades/ircr_130/rtl.patch`, and release 1.4's is
-release 1.3's with `grades/ircr_lp/rtl.patch`. The outline is frozen at a die of 1988.16 x 1538.46 um
-and a core of 1968.00 x 1515.78 um, and the limits hold the die area.
+release 1.3's with `grades/ircr_lp/rtl.patch`, and release 1.5's is release 1.4's with
+`grades/ircr_compact/rtl.patch`. The outline of releases 1.1 to 1.4 is frozen at a die of 1988.16 x 1538.46 um
+and a core of 1968.00 x 1515.78 um, and the limits hold the die area. The compact derivative's core is frozen at
+1699.20 x 1307.88 um (a die of 1719.36 x 1330.56 um) in its settings, and its configuration's goal holds the die.
 
 Open:
 
@@ -273,7 +319,22 @@ Open:
 - In the low-power build, the 22 new gates' enable pins are not observed in scan capture (about 70 stuck-at
   faults without a scan test), and the locked fault-injection testbench probes only the root gates and the
   macros' clock pins, so no testbench sees a new gate that is stuck open; that would show only in power. A
-  change to the locked fault testbench would be needed to probe them.
+  change to the locked fault testbench would be needed to probe them. Release 1.4 stays as released; the
+  compact derivative moves the gates' test input to the scan enable, and our capture case sees each gate hold
+  and load, but no fault simulator measured the scan coverage that this adds.
+- In the compact derivative, the capture case saw the register block's settings gate load a differing value
+  in one pattern of 5,000 and the engine's settings gate in four, so a netlist change could leave those two
+  unjudged (the case then fails; it does not pass them). The root gates' enables still have no scan test, by
+  design (the specification gives the reasons).
+- The compact derivative's global routing ends over the capacity that the layer adjustments leave (830 tracks
+  on 390 gcell edges), with free tracks on every one, and detailed routing finishes with no marker. Some of its
+  wires run in the 15 um between the columns and the west and east die edges, on the east up to 0.48 um from the
+  edge (C1). Its setup slack moved from +0.85 to -0.44 ns before the ECO on a core 0.2% larger (run k1), so its
+  margin depends on the frozen outline. Metal2 density is 35.46% against the kit's 35% minimum, with the narrow
+  fill. Its branch coverage reads 1.4 points under release 1.4's (95.77%): the 14 branches that differ are the
+  hold branches of gated banks, which ran in release 1.4 only while the testbench held `test_mode` high through a
+  reset, and which the locked testbench cannot reach here, since it never raises `scan_en` (run k4). Its hand-off IR reports
+  read 0.431% and 0.441% against sign-off's 0.361% and 0.368%, as for the other releases (run i1).
 - The low-power build's function is tied to release 1.3's by a chain, not by one proof (run w3): the
   equivalence check reads 17 of the 22 new gates as enables and proves them, and leaves the squaring pipeline's
   gate and the four read gates undecided; module proofs in open tools cover those five, with the multipliers cut
@@ -319,25 +380,30 @@ Open:
 checks that the generated tables and cases match the committed ones, runs the fault-injection testbench on the
 RTL, runs the sign-off command on the lock,
 design, bench, mutants and coverage, and on the lock, design and bench of the configurations of release 1.2, the
-130 MHz grade and the low-power build (with the patched copies that `make eco-sources`, `make grade-130-sources` and
-`make grade-lp-sources` make), takes the design through synthesis, floorplan, grid, global placement and
-scan stitching with the placement and floorplan checks, runs the floorplan and TopMetal2 checks once on damaged
-inputs, proves the stitched netlist equal to the RTL, and runs the early sign-off on the placed layout.
+130 MHz grade, the low-power build and the compact derivative (with the patched copies that `make eco-sources` and
+`make grade-130-sources`, `grade-lp-sources` and `grade-compact-sources` make), takes release 1.1 and the compact
+derivative through synthesis, floorplan, grid, global placement and scan stitching with the placement and
+floorplan checks, runs the floorplan and TopMetal2 checks once on damaged inputs, proves the stitched netlist equal
+to the RTL, and runs the early sign-off on the placed layout.
 
 `make final` continues through routing and the post-route ECO stage to the final database, `make fill` and
 `make handoff` to the filled GDS and the hand-off views (LEF, Liberty and SPEF for each corner, Liberty of the
 test modes, LVS netlist, SDC and timing reports of each mode, IR reports, spare-cell map) of release 1.1 and of
 release 1.2. `make eco-layout` builds release 1.2's database from release 1.1's, and `make eco-views` its filled
 GDS with the record of changed nets and mask layers. `make signoff` rebuilds all of it and runs the sign-off
-command on the four configurations, one at a time, and our own checks on the four layouts beside it (`make
-own-checks`, `make check-tm2`, `make eco-own-checks`, `make grade-130-own-checks` and `make grade-lp-own-checks`
-with each build's equivalence and drop-in checks, and the low-power build's damage tests and synthesis log
-check). `make test` and `make test-fourstate` run the testbench alone,
+command on the five configurations, one at a time, and our own checks on the five layouts beside it (`make
+own-checks`, `make check-tm2`, `make eco-own-checks`, and `make grade-130-own-checks`, `grade-lp-own-checks` and
+`grade-compact-own-checks` with each build's equivalence and drop-in checks, the low-power build's and the
+compact derivative's damage tests and synthesis log checks, and the compact derivative's floorplan check and its
+equivalence with release 1.4's RTL, `make compact-equivalence`). `make test` and `make test-fourstate` run the testbench alone,
 `make test-faults` the fault-injection testbench, and `make fill-coupling` the fill estimate. The 130 MHz grade
 is built by the same targets with `GRADE=130` (for example `make GRADE=130 final`) into `build/ircr_130/`, and
 `make grade-130-signoff` signs it off alone; `tools/README.rst` lists its targets. The low-power build works the
-same way with `GRADE=lp` (into `build/ircr_lp/`), and `make grade-lp-power-estimate`, `make eco-power-estimate`
-or `make power-estimate` give a layout's power at the peak and idle windows by group and by unit.
+same way with `GRADE=lp` (into `build/ircr_lp/`) and the compact derivative with `GRADE=compact` (into
+`build/ircr_compact/`), and `make grade-lp-power-estimate`, `make grade-compact-power-estimate`, `make
+eco-power-estimate` or `make power-estimate` give a layout's power at the peak and idle windows by group and by
+unit. `make GRADE=compact fill-coupling` estimates the derivative's fill coupling, and `make GRADE=compact
+doc-pins` writes its pin table.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed
 off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow's platform files under `$FLOW_HOME`,
