@@ -52,7 +52,9 @@ signoff/ircr_compact.toml --release`) gave `SIGNOFF PASS` with nothing pending, 
 sets of views (run v6). Releases 1.1 to 1.4 are byte for byte the layouts of runs s7, s8, g3 and w2, and the
 derivative's is run k4's. CI passed on a clean clone of it (14 steps, 6.8 minutes). Later commits add the timing
 of the scan enable to the bank gates' test pins (`make GRADE=compact grade-gate-test-paths`, which `make signoff`
-does not run), records and documents; none changes a layout. The README's figures come from runs k4 and v6.
+does not run), records and documents; none changes a layout. CI passed on a clean clone of 6e6dc67 as well
+(14 steps, 7.3 minutes), which differs from the head only in this README. The README's figures come from runs
+k4 and v6.
 
 Release 1.4 is the low-power build: release 1.3's function (register map version 2) at release 1.1's clocks, in
 release 1.1's outline, pins and supply pins, for new chips in place of release 1.2. It draws 40.59 mW at the peak
