@@ -347,7 +347,7 @@ signoff-own-checks:
 	$(MAKE) --no-print-directory -k GRADE=lp grade-own-checks grade-own-checks-bad grade-equivalence grade-dropin \
 	  grade-dropin-bad check-synth-log check-synth-log-bad || status=1; \
 	$(MAKE) --no-print-directory -k GRADE=compact grade-own-checks grade-own-checks-bad grade-equivalence \
-	  check-floorplan check-synth-log compact-equivalence || status=1; \
+	  check-floorplan check-synth-log compact-equivalence grade-gate-test-paths || status=1; \
 	exit $$status
 
 # Continuous integration
