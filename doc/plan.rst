@@ -908,9 +908,18 @@ test logic north, and the router's tightest area is in the east one (118% of wha
 29 x 29 um). Global routing ends over its adjusted capacity on about 370 gcell edges, all with free tracks, and
 detailed routing finishes with no marker.
 
-Setup slack on this core moves with small changes. With the same floorplan, a core 1.4 um wider and 3.8 um
-taller (derived from a netlist 0.4% larger) read -0.44 ns before the post-route ECO and +0.01 ns after it, where
-the frozen core reads +0.75 ns with nothing to repair. The runs record the attempts.
+Setup slack on this floorplan rests on the south-east corner. The estimate column blocks Metal2 to Metal4 and
+stands against the core edge, so a net between the pocket under it and the rest of the core either leaves through
+the gap between the residual's east end and the column, the router's tightest area (118% of what detailed routing
+can fill), or goes round the column on Metal5 and through the 15 um lane at the east die edge, at up to eight times
+the length of its pin box. The frozen layout's worst path, from the estimator's mean register in the pocket to the
+registers between the estimate pairs, already goes round and sets its +0.75 ns before the ECO. A core 1.4 um wider
+and 3.8 um taller, built with release 1.1's 190 um spare pitch, read -0.44 ns because the route stage's hold round
+sent two of the rotator's nets round the column with none of their pins moved, while either change alone left at
+least +0.65 ns (run k5). An ECO on this build must therefore keep the wires of the nets it does not change and
+place its new cells, hold cells included, outside the gap and the pocket, using the spare clusters there first. A
+net of that corner that must be routed again gets a driver strong enough for the long way round, and the rotator
+and the estimator are timed again with extraction after every change of wire there.
 
 Timing across the channels is release 1.1's. Read data is registered at every macro's pin edge, so a channel
 carries registered signals only. The preamble table's words run about 970 um to the strip through its two

@@ -77,7 +77,8 @@ TopVia1     no
 TopMetal1   no
 TopVia2     no
 TopMetal2   no
-base        no (Activ, GatPoly, Cont, implants, wells)
+base        no (Activ, GatPoly, Cont,
+            implants, wells)
 ==========  ===============================  ==========================================
 
 Every difference lies within x 1281 to 1759 um, y 1101 to 1522 um. The sign-off command's frozen check, which

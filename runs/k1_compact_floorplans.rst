@@ -1,6 +1,6 @@
-=============================================
+==============================================
 k1 to k3: floorplans of the compact derivative
-=============================================
+==============================================
 
 The compact derivative asks for a die of at most 2,290,000 um2, about 70% utilization, where every build so far
 sits at 52% in 3,058,705 um2. We kept release 1.1's arrangement of the macros, which follows the data flow, and
@@ -34,7 +34,8 @@ The build's RTL, derived core and noise
 
 With the build's RTL the netlist grew by 0.4%, and the derived core by 1.44 x 3.78 um, to a die of
 2,296,175 um2, over the target. That layout also read -0.436 ns before the ECO (+0.011 ns after), against the
-+0.848 ns of the same floorplan on a 0.2% smaller core. We froze the core at 1699.20 x 1307.88 um and ran the
++0.848 ns of the same floorplan on a 0.2% smaller core. Run k5 later found that this layout also took the flow's default spare pitch of 190 um, so it
+differed from the frozen core in its spare grid too, and traced the loss to two of the rotator's nets. We froze the core at 1699.20 x 1307.88 um and ran the
 three floorplans again on the build's RTL, with every other setting equal (spare pitch 150 um), as runs k1 to
 k3. The margins of each:
 

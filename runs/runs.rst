@@ -399,3 +399,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.564
      - ``v6_release.rst``
+   * - k5
+     - 5bd63d8
+     - compact derivative: the -0.44 ns of the core 0.2% larger traced to two rotator nets that the route stage's hold round sent around the estimate column, on release 1.1's spare pitch (four layouts to the ECO stage, not signed off)
+     - -0.436 (frozen core +0.745)
+     - -1.67
+     - +0.058
+     - 529 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.553
+     - ``k5_compact_core_trace.rst``

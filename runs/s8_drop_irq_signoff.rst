@@ -11,22 +11,22 @@ full run, not a release, so the kit's extra DRC rules ran too. It took 28 minute
 
 Its figures against release 1.1's (run s7):
 
-===========================  ============  ============
-figure                       s7            s8
-===========================  ============  ============
-setup slack, slow            +1.162 ns     +1.162 ns
-hold slack, fast             +0.0617 ns    +0.0617 ns
-register clock skew          0.203 ns      0.203 ns
-port-register skew           0.108 ns      0.108 ns
-power, workload              49.08 mW      49.10 mW
-IR drop, worst rail          0.437%        0.437%
-wire length                  2.954 m       2.962 m
-timed endpoints              48,638        48,654
-synthesized cells            52,241        51,862
-placed cells                 59,937        59,937
-mutants, all and control     86.7%, 90%    86.7%, 90%
+===========================  ==============  ==============
+figure                       s7              s8
+===========================  ==============  ==============
+setup slack, slow            +1.162 ns       +1.162 ns
+hold slack, fast             +0.0617 ns      +0.0617 ns
+register clock skew          0.203 ns        0.203 ns
+port-register skew           0.108 ns        0.108 ns
+power, workload              49.08 mW        49.10 mW
+IR drop, worst rail          0.437%          0.437%
+wire length                  2.954 m         2.962 m
+timed endpoints              48,638          48,654
+synthesized cells            52,241          51,862
+placed cells                 59,937          59,937
+mutants, all and control     86.7%, 90%      86.7%, 90%
 lines and branches covered   98.85%, 97.48%  98.86%, 97.49%
-===========================  ============  ============
+===========================  ==============  ==============
 
 The timed endpoints grew by the four new flops' pins. The synthesized count is the patched RTL synthesized
 afresh, which is only the equivalence reference; the layout keeps release 1.1's cells. The frozen check found

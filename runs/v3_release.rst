@@ -76,24 +76,24 @@ Via3 and Via4 change although the new wires lie on Metal2 and Metal3.
 Figures against release 1.1
 ===========================
 
-=====================================  ===================  ===================
-figure                                 v2 (release 1.1)     v3 (release 1.2)
-=====================================  ===================  ===================
-setup slack, slow, func                +1.162 ns            +1.162 ns
-hold slack, fast                       +0.062 ns            +0.062 ns
-register clock skew (sign-off)         0.203 ns             0.203 ns
-skew, own check, slow and fast         0.245 and 0.148 ns   0.245 and 0.148 ns
-power, workload                        49.08 mW             49.10 mW
-idle standard-cell power               10.2%                10.3%
-IR drop, sign-off, worst rail          0.437%               0.437%
-IR drop, hand-off, VDD and VSS         0.456% and 0.460%    0.456% and 0.460%
-wire length                            2.954 m              2.962 m
-placed cells                           59,937               59,937
-spares                                 928, 1.55%, 143.0 um 895 free, 1.49%, 142.8 um
-bench runs                             nine                 twelve
-coverage, lines and branches           98.85%, 97.48%       98.86%, 97.49%
-mutants, all and control               26 of 30, 18 of 20   26 of 30, 18 of 20
-=====================================  ===================  ===================
+=====================================  ====================  ====================
+figure                                 v2 (release 1.1)      v3 (release 1.2)
+=====================================  ====================  ====================
+setup slack, slow, func                +1.162 ns             +1.162 ns
+hold slack, fast                       +0.062 ns             +0.062 ns
+register clock skew (sign-off)         0.203 ns              0.203 ns
+skew, own check, slow and fast         0.245 and 0.148 ns    0.245 and 0.148 ns
+power, workload                        49.08 mW              49.10 mW
+idle standard-cell power               10.2%                 10.3%
+IR drop, sign-off, worst rail          0.437%                0.437%
+IR drop, hand-off, VDD and VSS         0.456% and 0.460%     0.456% and 0.460%
+wire length                            2.954 m               2.962 m
+placed cells                           59,937                59,937
+spares                                 928, 1.55%, 143.0 um  895 free, 1.49%, 142.8 um
+bench runs                             nine                  twelve
+coverage, lines and branches           98.85%, 97.48%        98.86%, 97.49%
+mutants, all and control               26 of 30, 18 of 20    26 of 30, 18 of 20
+=====================================  ====================  ====================
 
 Not run: the four-state simulator on the final version of the patched bench as a whole (it passed every run of
 the version before the page reads were added to ``drop_irq``, and ``drop_irq`` of the final one), and a fault

@@ -331,8 +331,11 @@ Open:
 - The compact derivative's global routing ends over the capacity that the layer adjustments leave (830 tracks
   on 390 gcell edges), with free tracks on every one, and detailed routing finishes with no marker. Some of its
   wires run in the 15 um between the columns and the west and east die edges, on the east up to 0.48 um from the
-  edge (C1). Its setup slack moved from +0.85 to -0.44 ns before the ECO on a core 0.2% larger (run k1), so its
-  margin depends on the frozen outline. Metal2 density is 35.46% against the kit's 35% minimum, with the narrow
+  edge (C1). Its setup slack rests on the south-east corner, where nets between the pocket under the estimate column
+  and the rest of the core either pass the router's tightest gap or go round the column: the -0.44 ns once seen
+  before the ECO came from the route stage's hold round sending two of the rotator's nets round it, on a core
+  0.2% larger that also had release 1.1's 190 um spare pitch, while either change alone left +0.65 ns or more
+  (run k5). The specification says what a later ECO on this build must keep. Metal2 density is 35.46% against the kit's 35% minimum, with the narrow
   fill. Its branch coverage reads 1.4 points under release 1.4's (95.77%): the 14 branches that differ are the
   hold branches of gated banks, which ran in release 1.4 only while the testbench held `test_mode` high through a
   reset, and which the locked testbench cannot reach here, since it never raises `scan_en` (run k4). Its hand-off IR reports
