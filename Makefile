@@ -354,7 +354,7 @@ signoff-own-checks:
 # Every step runs even after one fails, and the last line counts them.
 CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function grade-130-function grade-lp-function \
   grade-compact-function ci-place grade-compact-ci-place \
-  check-floorplan-bad check-tm2-bad \
+  check-floorplan-bad check-tm2-bad atpg-test dft-harness-test \
   equivalence early
 
 ci:
@@ -601,7 +601,8 @@ $(HANDOFF)/README.rst: flow/handoff_readme.rst $(HANDOFF_VIEWS)
 	sed -e 's/@COMMIT@/$(HANDOFF_COMMIT)/' -e 's/@RUN@/$(HANDOFF_RUN)/' -e 's/@RELEASE@/$(HANDOFF_RELEASE)/' \
 	  -e 's/@CLOCK@/$(HANDOFF_CLOCK)/' $< > $@
 
-# The views of one layout, then those of release 1.1 and of the ECO
+# The views of one layout; make handoff writes those of every build, with each build's manufacturing test
+# patterns, fault list and coverage report
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 	ls -l $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 
@@ -609,6 +610,7 @@ handoff: handoff-views eco-handoff
 	$(MAKE) --no-print-directory GRADE=130 grade-handoff
 	$(MAKE) --no-print-directory GRADE=lp grade-handoff
 	$(MAKE) --no-print-directory GRADE=compact grade-handoff
+	$(MAKE) --no-print-directory scan-handoff
 
 # Fill coupling estimate
 # The GDS's metal fill is drawn into a copy of the final layout as one grounded
@@ -891,3 +893,140 @@ clean-layout:
 	  $(STAMPS)/decap_spares.sha256 $(STAMPS)/route.sha256
 
 FORCE:
+
+# Stuck-at pattern generator and fault simulator
+ATPG_SOURCES = $(sort $(wildcard dft/atpg/*.cpp))
+ATPG_HEADERS = $(sort $(wildcard dft/atpg/*.h))
+ATPG_FLAGS = -std=c++17 -O2 -pthread -Wall -Wextra
+# The cross-check's seen-to-fail build complements this cell's function
+ATPG_DAMAGED_CELL ?= sg13g2_nand2_1
+
+build/dft/atpg: $(ATPG_SOURCES) $(ATPG_HEADERS)
+	@mkdir -p $(@D)
+	g++ $(ATPG_FLAGS) -o $@ $(ATPG_SOURCES)
+
+build/dft/atpg_damaged: $(ATPG_SOURCES) $(ATPG_HEADERS)
+	@mkdir -p $(@D)
+	g++ $(ATPG_FLAGS) -DDAMAGED_CELL='"$(ATPG_DAMAGED_CELL)"' -o $@ $(ATPG_SOURCES)
+
+.PHONY: atpg atpg-damaged atpg-test
+atpg: build/dft/atpg
+atpg-damaged: build/dft/atpg_damaged
+
+atpg-test: build/dft/atpg
+	$(PYTHON) tests/test_atpg.py build/dft/atpg build/dft/atpg_test
+
+# Manufacturing test of the five builds
+# Each build's final netlist gives its patterns, fault list and coverage report in build/<build>/dft, with the
+# test protocol of the design specification (Manufacturing test): test_mode, trst_n, tck, tms and tdi held, the
+# resets high while the chains shift, inputs at 2 ns and strobes at 39 ns of a 40 ns cycle.
+DFT_BUILDS = ircr drop_irq ircr_130 ircr_lp ircr_compact
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_MODELS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+ATPG_THREADS ?= 4
+ATPG_OPTIONS = --top ircr --liberty $(TYPICAL_LIB) \
+  $(foreach model,$(SRAM_MODELS),--macro-liberty $(SRAM_LIB_DIR)/$(model)_typ_1p20V_25C.lib) \
+  --clock clk --clock aclk --scan-enable scan_en --scan-in scan_in --scan-out scan_out \
+  --hold test_mode=1 --hold trst_n=0 --hold tck=0 --hold tms=0 --hold tdi=0 \
+  --shift-hold rst_n=1 --shift-hold aresetn=1 \
+  --period 40 --clock-rise 0 --clock-fall 20 --input-time 2 --strobe-time 39 \
+  --seed 1 --backtracks 1000 --threads $(ATPG_THREADS)
+# The compact derivative's two bank gates that the capture case saw loading least often
+ATPG_CONES_ircr_compact = --cone 'u_regs.u_cg_settings.u_cell/GATE' \
+  --cone 'u_resolver.u_engine.u_cg_settings.u_cell/GATE'
+DFT_PATTERN_FILES = $(foreach build,$(DFT_BUILDS),build/$(build)/dft/patterns.stil)
+
+# Redone when the netlist, the generator or its options change. These targets build no layout: a build whose
+# final netlist is missing fails here.
+$(foreach build,$(DFT_BUILDS),build/$(build)/dft/inputs.sha256): build/%/dft/inputs.sha256: build/dft/atpg FORCE
+	@test -f build/$*/final.v || { echo "FAIL no final netlist build/$*/final.v: build the layouts first"; exit 1; }
+	@mkdir -p $(@D)
+	@{ sha256sum build/$*/final.v build/dft/atpg; echo "--build $* $(strip $(ATPG_OPTIONS) $(ATPG_CONES_$*))"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DFT_PATTERN_FILES): build/%/dft/patterns.stil: build/%/dft/inputs.sha256
+	rm -f $(@D)/patterns.stil $(@D)/faults.txt $(@D)/coverage.rpt $(@D)/summary.json
+	build/dft/atpg --netlist build/$*/final.v --build $* $(ATPG_OPTIONS) $(ATPG_CONES_$*) --out $(@D) > $(@D)/atpg.log 2>&1 \
+	  || { tail -n 20 $(@D)/atpg.log; exit 1; }
+	tail -n 4 $(@D)/atpg.log
+
+.PHONY: scan-patterns
+scan-patterns: $(DFT_PATTERN_FILES)
+
+# Each build's patterns in the four-state simulator: every pattern played on its final netlist through the chains
+# and ports, and a seeded sample of at least 200 detected and 200 undetected faults injected one at a time
+DFT_JOBS ?= 3
+DFT_SEED ?= 1
+SCAN_TESTS = $(addprefix scan-test-,$(DFT_BUILDS))
+
+.PHONY: scan-test $(SCAN_TESTS)
+$(SCAN_TESTS): scan-test-%: build/%/dft/patterns.stil
+	@mkdir -p build/$*/dft_check
+	@status=0; \
+	bash dft/run_patterns.sh build/$*/dft/patterns.stil build/$*/final.v build/$*/dft_check/patterns 2>&1 \
+	  | tee build/$*/dft_check/patterns.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(PYTHON) dft/cross_check.py --netlist build/$*/final.v --stil build/$*/dft/patterns.stil \
+	  --faults build/$*/dft/faults.txt --liberty $(DFT_LIBERTY) --out build/$*/dft_check/cross_check \
+	  --seed $(DFT_SEED) --jobs $(DFT_JOBS) 2>&1 | tee build/$*/dft_check/cross_check.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
+
+# Every build runs even after one fails, and the last line counts them
+scan-test: scan-patterns
+	@passed=0; failed=0; \
+	for test in $(SCAN_TESTS); do \
+	  if $(MAKE) --no-print-directory $$test; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL $$test"; fi; \
+	done; \
+	echo "scan-test: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The patterns, fault list and coverage report join each build's hand-off views
+.PHONY: scan-handoff
+scan-handoff: scan-patterns
+	@for build in $(DFT_BUILDS); do \
+	  test -d build/$$build/handoff || { echo "FAIL no hand-off views in build/$$build/handoff"; exit 1; }; \
+	  cp build/$$build/dft/patterns.stil build/$$build/handoff/ircr_patterns.stil; \
+	  cp build/$$build/dft/faults.txt build/$$build/handoff/ircr_faults.txt; \
+	  cp build/$$build/dft/coverage.rpt build/$$build/handoff/ircr_coverage.rpt; \
+	  ls -l build/$$build/handoff/ircr_patterns.stil build/$$build/handoff/ircr_faults.txt \
+	    build/$$build/handoff/ircr_coverage.rpt; \
+	done
+
+# Manufacturing test patterns in the four-state simulator
+# DFT_NETLIST is a build's final netlist and DFT_PATTERNS the pattern generator's folder for it
+# (patterns.stil and faults.txt). DFT_PATTERN_LIST (such as 0,17,40-42) runs those patterns alone.
+DFT_NETLIST ?= $(FINAL_NETLIST)
+DFT_PATTERNS ?= $(BUILD)/dft
+DFT_CHECK ?= $(BUILD)/dft_check
+DFT_PATTERN_LIST ?=
+DFT_LIBERTY = $(TYPICAL_LIB)
+
+.PHONY: dft-patterns dft-subset dft-cross-check dft-harness-test
+
+dft-patterns:
+	@mkdir -p $(DFT_CHECK)
+	bash dft/run_patterns.sh $(DFT_PATTERNS)/patterns.stil $(DFT_NETLIST) $(DFT_CHECK)/patterns 2>&1 \
+	  | tee $(DFT_CHECK)/patterns.log
+
+dft-subset:
+	@test -n "$(DFT_PATTERN_LIST)" || { echo "dft-subset needs DFT_PATTERN_LIST"; exit 1; }
+	@mkdir -p $(DFT_CHECK)
+	bash dft/run_patterns.sh $(DFT_PATTERNS)/patterns.stil $(DFT_NETLIST) $(DFT_CHECK)/subset "$(DFT_PATTERN_LIST)" 2>&1 \
+	  | tee $(DFT_CHECK)/subset.log
+
+dft-cross-check:
+	@mkdir -p $(DFT_CHECK)
+	$(PYTHON) dft/cross_check.py --netlist $(DFT_NETLIST) --stil $(DFT_PATTERNS)/patterns.stil \
+	  --faults $(DFT_PATTERNS)/faults.txt --liberty $(DFT_LIBERTY) --out $(DFT_CHECK)/cross_check \
+	  --seed $(DFT_SEED) --jobs $(DFT_JOBS) 2>&1 | tee $(DFT_CHECK)/cross_check.log
+
+# The pattern run and the cross-check on the generator's small test netlist, each on good input and
+# on damaged input: a copy of the STIL file with one expected bit flipped, and the patterns and fault
+# list of the generator built with one cell's function complemented. The generator runs with the
+# options of its own unit test.
+dft-harness-test: build/dft/atpg build/dft/atpg_damaged
+	$(PYTHON) tests/test_dft_harness.py --engine build/dft/atpg --damaged-engine build/dft/atpg_damaged \
+	  --liberty $(DFT_LIBERTY) --out build/dft/harness_test --jobs $(DFT_JOBS)
+
