@@ -417,3 +417,79 @@ follow the outline. The faults found:
        start defined, and the read gates were also seen loading read data that differed from the register.
      - our scan check's capture case on the final netlist, and its damage test, in which the first capture
        RAM's read gate has its test input tied high and must fail
+
+Manufacturing test
+==================
+
+The design specification's section on manufacturing test was reviewed with the five final netlists' test
+structure (chains, clock gates and their test inputs, resets in test mode, the macros and their BIST collars, the
+flops outside the chains and the TAP), the capture and shift constraints and the kit's cell models. The chains,
+the count of flops outside them, the bank gates' test inputs, the macros' read-data registers, the X rules
+against the kit's models and the tester-time formula held. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A fault that stops a scan flop's clock leaves that flop at its power-up state, which the X rules keep
+       unknown. In release 1.1 a stuck-at-0 on the clock pin of chain 0's last flop
+       (``u_resolver.u_datapath.lanes[1].u_lane.product_qs[16]``) leaves ``scan_out[0]`` unknown through the
+       whole chain test, so the fault would count as possibly detected, where a chip fails the chain test at
+       once. The clock network holds about 11,300 collapsed faults (4% of the testable ones), so the 95%
+       target could not be met.
+     - high
+     - The chain test is also simulated with every flop starting at 0 and at 1. A fault seen in both counts as
+       detected by the chain test (``chain-implied`` in the fault list), since a stopped flop holds one of
+       the two.
+     - the unit test's clock faults; the cross-check runs each sampled chain-test fault twice in the
+       four-state simulator, with every flop starting at 0 and at 1, and must see it in both
+   * - T2
+     - The second search that separates redundant faults from untestable ones freed the macros' outputs but
+       did not observe their inputs, so a hold cell that drives only a macro pin (``hold12590`` to
+       ``u_capture_ram_0.u_macro/A_ADDR[0]`` in the compact derivative) would count as redundant. About 3,600
+       to 4,100 collapsed faults would have left the denominator, about the whole margin to the target.
+     - medium
+     - The second search frees every macro output and every flop outside the chains, releases the held
+       inputs, and observes every macro input and every input of those flops.
+     - the unit test, whose buffer that drives only a macro pin must come out AU
+   * - T3
+     - The 95% target was set without a budget for what the protocol cannot test. The structural ceiling is
+       96.3% to 96.6% of the collapsed faults on the five builds, and holding ``rst_n`` and ``aresetn`` high in
+       every capture alone costs 577 to 716 collapsed faults.
+     - low
+     - The specification gives the untestable share by cause from the coverage reports. The resets are free
+       inputs of every capture, within the 20 ns that the capture constraints give them, since the registers
+       reset synchronously and test mode takes the reset ports past the synchronizers.
+     - each build's coverage report, by class and reason
+   * - T4
+     - The timing table counted the port budgets from the tester's clock edge, but the constraints count them
+       from the mean clock arrival, about 1.5 ns later at the slow corner. Outputs are then required by
+       37.76 ns (``scan_out[4]`` in the compact derivative's slow capture report), so a strobe at 38 ns kept only
+       0.24 ns.
+     - low
+     - The strobe moves to 39 ns, and the specification counts the budgets from the mean arrival.
+     - the capture mode's hand-off timing reports, and the pattern run of every build at 39 ns
+   * - T5
+     - The load was written as L - 1 load bits after a first cycle that only strobes, so the L-th bit, which
+       ends in a chain's deepest flop, would be whatever ``scan_in`` was left at.
+     - low
+     - The first cycle of the load drives the first load bit.
+     - the pattern run of every build, whose loads fill every flop
+   * - T6
+     - Release 1.2's flops outside the chains were counted as 116 spare flops plus the four that its ECO
+       uses, but those four are spares, so it has 112 plus 4.
+     - low
+     - The specification gives each release's count.
+     - the generator's count of flops outside the chains in each build's report
+   * - T7
+     - The integration notes said that the tester runs ``tck`` in shift and capture and changes ``scan_in``
+       while the clocks are low, where the manufacturing test holds ``tck`` low and changes inputs at 2 ns.
+     - low
+     - The integration notes describe the manufacturing test's protocol and keep the testbench's timing apart.
+     - the integration notes against the pattern files' waveform table

@@ -1017,3 +1017,133 @@ in release 1.1's order, placement at a density of 0.72, the spare pitch and the 
 strips and small squares in the narrow gaps of Metal2 and Metal3, which the denser wiring leaves short of the
 kit's 35% minimum density with release 1.1's fill alone (32.3% and 34.9% on the first layout). Its sign-off
 configuration has no frozen table, since its outline and pins are new.
+
+Manufacturing test (release 1.6)
+================================
+
+Every build is tested for stuck-at faults through its eight chains, with patterns that our own pattern
+generator makes and our own fault simulator grades (``dft/atpg``), since no tool on the machine grades stuck-at
+faults at this size. The layouts do not change for it. Each build's patterns, its fault list with classes and its
+coverage report join its hand-off views, and the four-state simulator plays every pattern on the build's final
+netlist before they are handed off.
+
+Protocol
+--------
+
+A test session holds ``test_mode`` high from before the first shift to the end, so every root gate is
+transparent and the resets come straight from their ports. The chip also holds ``trst_n`` low, which keeps the
+TAP in its reset state, and ``tck``, ``tms`` and ``tdi`` low. The tester runs ``clk`` and ``aclk`` together at
+25 MHz, as the shift and capture modes' constraints assume.
+
+Every tester cycle is 40 ns. A clock pulse rises at 0 ns and falls at 20 ns, so it captures what the cycle
+before set up. Inputs change at 2 ns and outputs are strobed at 39 ns. These times come from the capture mode's
+port budgets. The constraints count them from the mean clock arrival at the registers, which is about 1.5 ns
+after the tester's edge at the slow corner and less at the fast one:
+
+========================================  =========================  ===========================
+ports                                     inputs change after the    outputs valid before the
+                                          mean arrival               next mean arrival
+========================================  =========================  ===========================
+bin stream, ``scan_in``, ``scan_out``     0.1 to 3.5 ns              3.5 ns
+register bus                              0.1 to 7.8 ns              7.8 ns
+``irq``                                                              4.3 ns
+``scan_en``, ``rst_n``, ``aresetn``       0.1 to 20 ns
+========================================  =========================  ===========================
+
+Inputs at 2 ns therefore arrive 0.5 ns after the mean arrival at the slow corner, inside every input budget. The
+latest output that the capture mode times is required 37.76 ns into the cycle (``scan_out[4]`` in the compact
+derivative's slow capture report), so a strobe at 39 ns keeps 1.2 ns of margin, and nothing can change before the
+next edge reaches the registers after 40 ns, since the minimum output delay is 0.
+
+A pattern set starts with a chain test, which shifts ``0011`` repeated through every chain for twice the longest
+chain and compares ``scan_out`` once the chains are full. Each pattern then takes three steps:
+
+#. Load and unload, with ``scan_en`` high. The first cycle has no pulse. It drives the first load bit and strobes
+   each chain's last flop. Each of the next L - 1 cycles (L is the longest chain) pulses both clocks, drives the
+   next load bit and strobes the next unload bit, so the previous pattern's captured values leave as the new ones
+   enter. The L-th pulse comes at the start of the capture. Shorter chains take their padding bits first.
+#. Capture, cycle 1. The pulse at 0 ns is the last shift, with ``scan_en`` still high. At 2 ns ``scan_en`` falls
+   and the inputs take the pattern's values, and at 39 ns every output except ``scan_out`` is compared.
+#. Capture, cycle 2. The pulse at 0 ns captures, with ``scan_en`` low. At 2 ns ``scan_en`` rises again.
+
+A final load and unload empties the chains after the last pattern. A set of N patterns therefore takes
+2L + N (L + 2) + L tester cycles.
+
+The resets are inputs of the pattern too. Every register of the ``clk`` and ``aclk`` domains resets synchronously
+(their clear pins are tied high), and in test mode ``rst_n`` and ``aresetn`` reach that reset logic past the
+synchronizers, so a capture can reset either domain like any other input, within the 20 ns that the capture
+constraints give them. They stay high while the chains shift. The compact derivative's 22 bank gates take
+``scan_en`` on their test inputs, so in capture they follow their enables, and a bank whose enable is low keeps
+its shifted-in values through the pulse.
+
+Faults and classes
+------------------
+
+The fault list holds a stuck-at-0 and a stuck-at-1 fault on every signal pin of every standard cell and on every
+port bit. The SRAM macros are the boundary, so their pins carry none. A fault on an input pin acts on that pin
+alone, while one on an output pin or an input port acts on the whole net. Fill and decap cells have no signal
+pins and carry no faults. Tie cells and the antenna diodes' single pin are in the list, and so are the spare
+cells, whose tied inputs and open outputs make their faults undetectable. Faults are collapsed by equivalence:
+an input fault that fixes a cell's output joins that output's fault, and the output of a net with a single load
+joins that load's pin. Coverage is given both collapsed and uncollapsed.
+
+=====  ========================  ======================================================================
+class  name                      what it holds
+=====  ========================  ======================================================================
+DT     detected                  a compared bit is known in the good and the faulty circuit and differs,
+                                 in the chain test or a capture pattern
+PT     possibly detected         a compared bit is known in the good circuit and unknown in the faulty
+                                 one. It does not count as detected
+UD     undetectable              unused (no path to an output, flop or macro pin), tied (a tie cell holds
+                                 the pin at the stuck value), blocked (tied logic stops every path) and
+                                 redundant (a search that ran to its end found no test, even with the
+                                 macros, the flops outside the chains and the held inputs made free)
+AU     ATPG-untestable           no test under the protocol: every path ends at a macro's input or at a
+                                 flop outside the chains, or the held inputs, a macro's unknown output or
+                                 such a flop's unknown state stop it
+ND     not detected              every other fault, an aborted search among them
+=====  ========================  ======================================================================
+
+Test coverage is DT / (all - UD), and fault coverage is DT / all. The target is a test coverage of at least
+95% of the collapsed faults on every build.
+
+What stays unknown
+------------------
+
+A macro's outputs are unknown in every capture, because one capture pulse can read a macro but cannot first
+write it, and the shifts before it write the macros at random. The flops outside the chains are unknown too:
+the TAP's 46 and BIST's 15 on ``tck``, and the spare flops. Releases 1.1, 1.3 and 1.4 have 116 spare flops, release
+1.2 has 112 left beside the four that its ECO uses, and the compact derivative has 108. The TAP is in its reset state on the chip, but the patterns do not rely on
+it. A fault whose effect reaches only a macro's inputs or such a flop is therefore AU. The read-data registers
+at the macros' pin edges are on chains, so they capture unknown values, which the tester masks.
+
+The fault simulator keeps a value known only where plain three-valued evaluation of the cell's Liberty function
+gives it, and an unknown clock edge or clear gives an unknown state. The kit's own cell models in the four-state
+simulator resolve unknowns at least as well, so a bit that the pattern file expects as 0 or 1 is 0 or 1 in the
+simulator too.
+
+How the patterns are made
+-------------------------
+
+The generator reads the final netlist and takes every cell's function from the kit's Liberty. It traces the
+chains from ``scan_out`` back to ``scan_in`` through each flop's scan input, with their inversions. The chain
+test is simulated cycle by cycle for every fault that can reach a flop's clock, scan enable, scan input or clear,
+a chain buffer or ``scan_out``. A fault that the chain test misses but that changes a flop during shift cannot
+be graded by capture patterns and stays ND. The capture patterns come first from random fill, which the fault
+simulator grades 64 at a time, and then from a search for each remaining fault, with a limit on backtracks and
+several faults merged into each pattern. A fault that the search finds untestable under the protocol is searched
+again without the protocol's limits to decide between redundant and AU. The random seed and the thread count
+are fixed, so a run repeats exactly.
+
+Pattern file and checks
+-----------------------
+
+Each build's patterns are written in STIL (IEEE 1450), with the signals, the chains and their cells, one
+waveform table with the times above, the load and unload and capture procedures, and every strobed value. The
+four-state simulator plays the whole file on the build's final netlist with the kit's cell and SRAM models,
+through the real ports and chains, and every strobed 0 or 1 must match. For each build at least 200 faults that
+the fault simulator calls detected and 200 that it calls AU or ND are drawn at random and injected one at a time
+into a copy of the netlist. A detected one must be seen in the pattern that detects it, and an undetected one in
+none of a named subset of the set. The pattern run must fail on a file with one expected bit flipped, and the
+cross-check must disagree with a fault simulator built with one cell's function damaged. CI runs the generator
+and fault simulator on a small netlist with known answers.
