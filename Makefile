@@ -354,7 +354,7 @@ signoff-own-checks:
 # Every step runs even after one fails, and the last line counts them.
 CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function grade-130-function grade-lp-function \
   grade-compact-function ci-place grade-compact-ci-place \
-  check-floorplan-bad check-tm2-bad atpg-test dft-harness-test \
+  check-floorplan-bad check-tm2-bad atpg-test check-redundant-test dft-harness-test \
   equivalence early
 
 ci:
@@ -955,7 +955,8 @@ $(DFT_PATTERN_FILES): build/%/dft/patterns.stil: build/%/dft/inputs.sha256
 scan-patterns: $(DFT_PATTERN_FILES)
 
 # Each build's patterns in the four-state simulator: every pattern played on its final netlist through the chains
-# and ports, and a seeded sample of at least 200 detected and 200 undetected faults injected one at a time
+# and ports, and a seeded sample of at least 200 detected and 200 undetected faults injected one at a time; then
+# every fault that the generator calls redundant proved so again, independently, by SAT
 DFT_JOBS ?= 3
 DFT_SEED ?= 1
 SCAN_TESTS = $(addprefix scan-test-,$(DFT_BUILDS))
@@ -963,6 +964,7 @@ SCAN_TESTS = $(addprefix scan-test-,$(DFT_BUILDS))
 .PHONY: scan-test $(SCAN_TESTS)
 $(SCAN_TESTS): scan-test-%: build/%/dft/patterns.stil
 	@mkdir -p build/$*/dft_check
+	@rm -f build/$*/dft_check/verdict
 	@status=0; \
 	bash dft/run_patterns.sh build/$*/dft/patterns.stil build/$*/final.v build/$*/dft_check/patterns 2>&1 \
 	  | tee build/$*/dft_check/patterns.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
@@ -970,14 +972,23 @@ $(SCAN_TESTS): scan-test-%: build/%/dft/patterns.stil
 	  --faults build/$*/dft/faults.txt --liberty $(DFT_LIBERTY) --out build/$*/dft_check/cross_check \
 	  --seed $(DFT_SEED) --jobs $(DFT_JOBS) 2>&1 | tee build/$*/dft_check/cross_check.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory dft-redundant-check REDUNDANT_BUILD=$* REDUNDANT_SAMPLE=all \
+	  REDUNDANT_OUT=build/$*/dft_check/redundant 2>&1 | tee build/$*/dft_check/redundant.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	if [ $$status -eq 0 ]; then echo pass > build/$*/dft_check/verdict; else echo fail > build/$*/dft_check/verdict; fi; \
 	exit $$status
+
+# The builds run side by side, DFT_BUILD_JOBS at a time, each with DFT_JOBS simulator runs
+DFT_BUILD_JOBS ?= 1
 
 # Every build runs even after one fails, and the last line counts them
 scan-test: scan-patterns
+	@rm -f $(foreach build,$(DFT_BUILDS),build/$(build)/dft_check/verdict)
+	-@$(MAKE) --no-print-directory -k -j $(DFT_BUILD_JOBS) $(SCAN_TESTS)
 	@passed=0; failed=0; \
-	for test in $(SCAN_TESTS); do \
-	  if $(MAKE) --no-print-directory $$test; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAIL $$test"; fi; \
+	for build in $(DFT_BUILDS); do \
+	  if [ "$$(cat build/$$build/dft_check/verdict 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL scan-test-$$build"; fi; \
 	done; \
 	echo "scan-test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -1030,3 +1041,34 @@ dft-harness-test: build/dft/atpg build/dft/atpg_damaged
 	$(PYTHON) tests/test_dft_harness.py --engine build/dft/atpg --damaged-engine build/dft/atpg_damaged \
 	  --liberty $(DFT_LIBERTY) --out build/dft/harness_test --jobs $(DFT_JOBS)
 
+
+# A seeded sample of one build's redundant faults, and of its detected ones as the side that must come out
+# testable, each proved on the relaxed capture frame with Yosys and ABC. Point REDUNDANT_NETLIST and
+# REDUNDANT_FAULTS elsewhere to check a copy.
+REDUNDANT_BUILD ?= ircr_lp
+REDUNDANT_NETLIST ?= build/$(REDUNDANT_BUILD)/final.v
+REDUNDANT_FAULTS ?= build/$(REDUNDANT_BUILD)/dft/faults.txt
+REDUNDANT_OUT ?= build/$(REDUNDANT_BUILD)/dft_check/redundant
+REDUNDANT_SAMPLE ?= $(if $(filter ircr_compact,$(REDUNDANT_BUILD)),200,50)
+# all: every redundant fault of the build
+REDUNDANT_COUNT = $(if $(filter all,$(REDUNDANT_SAMPLE)),1000000,$(REDUNDANT_SAMPLE))
+REDUNDANT_DETECTED ?= 20
+REDUNDANT_JOBS ?= 3
+REDUNDANT_TIMEOUT ?= 300
+
+# The checker on the generator's small test netlist: every redundant fault confirmed, and a copy of the fault list
+# with one detected fault relabelled redundant refuted
+.PHONY: check-redundant-test
+check-redundant-test: build/dft/atpg
+	$(PYTHON) tests/test_check_redundant.py build/dft/atpg build/dft/check_redundant_test
+
+.PHONY: dft-redundant-check
+dft-redundant-check:
+	@test -f $(REDUNDANT_NETLIST) || { echo "FAIL no netlist $(REDUNDANT_NETLIST)"; exit 1; }
+	@test -f $(REDUNDANT_FAULTS) || { echo "FAIL no fault list $(REDUNDANT_FAULTS)"; exit 1; }
+	$(PYTHON) dft/check_redundant.py --build $(REDUNDANT_BUILD) --netlist $(REDUNDANT_NETLIST) \
+	  --faults $(REDUNDANT_FAULTS) --top ircr --liberty $(TYPICAL_LIB) --clock clk --clock aclk \
+	  --scan-in scan_in --scan-out scan_out --scan-data-pin SCD \
+	  $(foreach model,$(SRAM_MODELS),--macro-liberty $(SRAM_LIB_DIR)/$(model)_typ_1p20V_25C.lib) \
+	  --redundant $(REDUNDANT_COUNT) --detected $(REDUNDANT_DETECTED) --seed $(DFT_SEED) \
+	  --jobs $(REDUNDANT_JOBS) --timeout $(REDUNDANT_TIMEOUT) --out $(REDUNDANT_OUT)

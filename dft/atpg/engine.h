@@ -231,11 +231,12 @@ struct FaultList {
 };
 
 // Frames
-// FrameShiftKnown gives every flop a start state for the flush from all-0 and all-1. The three relaxed frames
-// release the holds and resets, then the X sources, then observe the inputs of the macros and non-scan flops.
-// The last two are the design changes that --what-if estimates.
+// FrameShiftKnown gives every flop a start state for the flush from all-0 and all-1. The four relaxed frames
+// release the holds and resets, then the X sources, then observe the inputs of the macros and non-scan flops,
+// then release scan_en as well. The last two modes are the design changes that --what-if estimates.
 enum FrameMode : uint8_t {
-    FrameCapture, FrameShift, FrameShiftKnown, FrameConstraint, FrameXSource, FrameMacro, FrameBypass, FrameScanAll
+    FrameCapture, FrameShift, FrameShiftKnown, FrameConstraint, FrameXSource, FrameMacro, FrameRelease, FrameBypass,
+    FrameScanAll
 };
 
 struct Frame {
@@ -263,12 +264,24 @@ struct Options {
     uint64_t seed = 1;
     int backtracks = 100;
     int randomWords = 64;
+    int sequentialPatterns = 80;
 };
 
 struct Timer {
     double start;
     Timer();
     double seconds() const;
+};
+
+// STIL data as the tester applies it
+struct LoadUnload {
+    std::vector<std::string> in, out;   // per chain
+};
+
+struct TestProgram {
+    std::vector<LoadUnload> loads;          // chain test, patterns 1 to N, final unload
+    std::vector<int> captureOutputs;        // ports strobed in capture
+    std::vector<std::string> expected;      // per pattern, per strobed port
 };
 
 struct Engine {
@@ -278,7 +291,7 @@ struct Engine {
     Model model;
     FaultList faults;
     Frame capture, shift;
-    Frame relaxed[3];
+    Frame relaxed[4];
     std::vector<Pattern> patterns;
     std::vector<std::pair<std::string, double>> phaseTimes;
     std::vector<std::string> log;
@@ -286,6 +299,8 @@ struct Engine {
     std::map<std::string, std::string> whatIfResult;
     double whatIfCoverage[2] = {0, 0};
     long whatIfExtra[2] = {0, 0};
+    int sequentialPatterns = 0, sequentialLeft = 0;
+    double sequentialSeconds = 0;
 
     void structural();
     void chainTest();
@@ -294,6 +309,7 @@ struct Engine {
     void compactPatterns();
     void whatIf();
     void cones();
+    void gradeSequentially(const TestProgram &program);
     void writeOutputs();
     void logLine(const std::string &line);
 };

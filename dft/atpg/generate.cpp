@@ -152,6 +152,24 @@ struct Search {
         }
     }
 
+    std::vector<uint32_t> coneMark;
+    uint32_t coneEpoch = 0;
+
+    void markCone() {
+        if (coneMark.empty()) coneMark.assign(model.nodes.size(), 0);
+        coneEpoch++;
+        std::vector<int> work;
+        for (auto &site : sites) work.push_back(site.node);
+        while (!work.empty()) {
+            int node = work.back();
+            work.pop_back();
+            if (coneMark[node] == coneEpoch) continue;
+            coneMark[node] = coneEpoch;
+            const Node &item = model.nodes[node];
+            for (int k = 0; k < item.fanoutCount; k++) work.push_back(model.fanouts[item.fanoutBegin + k]);
+        }
+    }
+
     void setFault(const std::vector<Site> &newSites, int newStuck) {
         std::vector<int> start;
         for (auto &site : sites) {
@@ -173,6 +191,7 @@ struct Search {
         dNodes.clear();
         sites = newSites;
         stuck = newStuck;
+        markCone();
         start.clear();
         for (auto &site : sites) {
             if (site.slot < 0) stemMark[site.node] = 1;
@@ -202,8 +221,12 @@ struct Search {
         return site.slot < 0 ? site.node : model.fanins[model.nodes[site.node].faninBegin + site.slot];
     }
 
-    // objective node and value; false when this branch of the search is dead
+    // nodes where the search goes on when no objective can be named
+    std::vector<int> pending;
+
+    // objective node and value; false when no objective was found, and then the branch is dead if pending is empty
     bool objective(int &node, int &value) {
+        pending.clear();
         bool anyActive = false, anyOpen = false;
         int openSignal = -1;
         for (auto &site : sites) {
@@ -220,6 +243,7 @@ struct Search {
             if (!anyOpen) return false;
             node = openSignal;
             value = 1 - stuck;
+            pending.push_back(openSignal);
             return true;
         }
 
@@ -255,7 +279,11 @@ struct Search {
         xPathEpoch++;
         std::vector<int> reachable;
         for (int gate : frontier)
-            if (xPath(gate)) reachable.push_back(gate);
+            if (xPath(gate)) {
+                reachable.push_back(gate);
+                // marks left by a search that succeeded are not proofs, so they must not hide the next gate
+                xPathEpoch++;
+            }
         frontier.swap(reachable);
         if (frontier.empty()) return false;
         std::sort(frontier.begin(), frontier.end());
@@ -278,7 +306,10 @@ struct Search {
                     if (stuck) { v.one |= 2; v.zero &= ~2ull; }
                     else { v.zero |= 2; v.one &= ~2ull; }
                 }
-            if (open.empty() || open.size() > 12) continue;
+            if (open.empty() || open.size() > 12) {
+                if (canCarry(gate, in)) pending.push_back(gate);
+                continue;
+            }
             // try completions in order of cost, one word of 64 at a time
             int combinations = 1 << open.size();
             int bestCombination = -1;
@@ -320,7 +351,10 @@ struct Search {
                     }
                 }
             }
-            if (bestCombination < 0 || bestCost >= kInfinite) continue;
+            if (bestCombination < 0 || bestCost >= kInfinite) {
+                if (canCarry(gate, in)) pending.push_back(gate);
+                continue;
+            }
             int chosen = -1, chosenCost = -1;
             for (size_t o = 0; o < open.size(); o++) {
                 int bit = bestCombination >> o & 1;
@@ -332,7 +366,56 @@ struct Search {
             }
             node = model.fanins[item.faninBegin + open[chosen]];
             value = bestCombination >> chosen & 1;
+            pending.push_back(gate);
             return true;
+        }
+        return false;
+    }
+
+    // Whether any later values of the gate's inputs give a D at its output. An input X in both machines
+    // takes the same value in both unless it lies in the fault's cone. A gate that fails this can never
+    // carry the fault effect, so a branch whose frontier holds only such gates is dead.
+    bool canCarry(int gate, const Value *in) {
+        const Node &item = model.nodes[gate];
+        std::vector<std::pair<int, int>> rails;    // input, 1 good, 2 faulty, 3 both alike
+        for (int k = 0; k < item.faninCount; k++) {
+            int g = goodOf(in[k]), f = faultyOf(in[k]);
+            int source = model.fanins[item.faninBegin + k];
+            if (g == 2 && f == 2 && coneMark[source] != coneEpoch) rails.push_back({k, 3});
+            else {
+                if (g == 2) rails.push_back({k, 1});
+                if (f == 2) rails.push_back({k, 2});
+            }
+        }
+        if (rails.size() > 12) return true;
+        const Function &function = model.functions[item.function];
+        int combinations = 1 << rails.size();
+        for (int base = 0; base < combinations; base += 32) {
+            Value trial[64];
+            for (int k = 0; k < item.faninCount; k++) {
+                uint64_t one = 0, zero = 0;
+                for (int c = 0; c < 32 && base + c < combinations; c++) {
+                    int g = goodOf(in[k]), f = faultyOf(in[k]);
+                    for (size_t r = 0; r < rails.size(); r++) {
+                        if (rails[r].first != k) continue;
+                        int bit = (base + c) >> r & 1;
+                        if (rails[r].second & 1) g = bit;
+                        if (rails[r].second & 2) f = bit;
+                    }
+                    uint64_t goodBit = 1ull << (2 * c), faultyBit = 2ull << (2 * c);
+                    if (g == 1) one |= goodBit;
+                    if (g == 0) zero |= goodBit;
+                    if (f == 1) one |= faultyBit;
+                    if (f == 0) zero |= faultyBit;
+                }
+                trial[k] = {one, zero};
+            }
+            Value out = function.evaluate(trial);
+            for (int c = 0; c < 32 && base + c < combinations; c++) {
+                int g = (out.one >> (2 * c) & 1) ? 1 : (out.zero >> (2 * c) & 1) ? 0 : 2;
+                int f = (out.one >> (2 * c + 1) & 1) ? 1 : (out.zero >> (2 * c + 1) & 1) ? 0 : 2;
+                if (g != 2 && f != 2 && g != f) return true;
+            }
         }
         return false;
     }
@@ -414,6 +497,40 @@ struct Search {
         return false;
     }
 
+    // Any free input still X behind the pending nodes, through nodes that either machine leaves X. Needed
+    // because the objective sees one gate at a time: a frontier gate whose side input is known in the good
+    // machine but X in the faulty one gives no completion, and calling that branch dead would make the
+    // search incomplete.
+    std::vector<uint32_t> openSeen;
+    uint32_t openEpoch = 0;
+
+    bool openInput(int &input, int &inputValue) {
+        if (openSeen.empty()) openSeen.assign(model.nodes.size(), 0);
+        openEpoch++;
+        std::vector<int> work(pending.rbegin(), pending.rend());
+        while (!work.empty()) {
+            int node = work.back();
+            work.pop_back();
+            if (openSeen[node] == openEpoch) continue;
+            openSeen[node] = openEpoch;
+            const Node &item = model.nodes[node];
+            if (item.kind != NodeGate) {
+                if (frame.fixed[node] < 0 && goodOf(values[node]) == 2) {
+                    input = node;
+                    inputValue = costs.control[0][node] <= costs.control[1][node] ? 0 : 1;
+                    return true;
+                }
+                continue;
+            }
+            for (int k = item.faninCount - 1; k >= 0; k--) {
+                int source = model.fanins[item.faninBegin + k];
+                const Value &v = values[source];
+                if ((goodOf(v) == 2 || faultyOf(v) == 2) && openSeen[source] != openEpoch) work.push_back(source);
+            }
+        }
+        return false;
+    }
+
     struct Decision {
         int node;
         int value;
@@ -430,6 +547,7 @@ struct Search {
             }
             int node, value, input, inputValue;
             bool progress = objective(node, value) && backtrace(node, value, input, inputValue);
+            if (!progress && !pending.empty()) progress = openInput(input, inputValue);
             if (progress) {
                 stack.push_back({input, inputValue, false});
                 assign(input, inputValue);
@@ -465,7 +583,7 @@ struct Search {
 
 void Engine::deterministicPatterns() {
     Timer timer;
-    for (int tier = 0; tier < 3; tier++) relaxed[tier].setup(model, static_cast<FrameMode>(FrameConstraint + tier));
+    for (int tier = 0; tier < 4; tier++) relaxed[tier].setup(model, static_cast<FrameMode>(FrameConstraint + tier));
     const int threads = options.threads;
     const int patternsPerThread = 16;
     std::vector<std::vector<Site>> sites(faults.faults.size());
@@ -475,10 +593,10 @@ void Engine::deterministicPatterns() {
     std::vector<uint8_t> macroSink(model.nodes.size(), 0);
     for (int net : model.macroSinks) macroSink[model.netLow[net]] = macroSink[model.netHigh[net]] = 1;
     std::vector<std::unique_ptr<Search>> searches;
-    std::vector<std::array<std::unique_ptr<Search>, 3>> relaxedSearches(threads);
+    std::vector<std::array<std::unique_ptr<Search>, 4>> relaxedSearches(threads);
     for (int t = 0; t < threads; t++) {
         searches.push_back(std::make_unique<Search>(model, capture));
-        for (int tier = 0; tier < 3; tier++) relaxedSearches[t][tier] = std::make_unique<Search>(model, relaxed[tier]);
+        for (int tier = 0; tier < 4; tier++) relaxedSearches[t][tier] = std::make_unique<Search>(model, relaxed[tier]);
     }
     std::vector<std::unique_ptr<FaultPropagator>> propagators;
     for (int t = 0; t < threads; t++) propagators.push_back(std::make_unique<FaultPropagator>(model, capture));
@@ -518,8 +636,8 @@ void Engine::deterministicPatterns() {
                     Outcome outcome{f, result, ""};
                     if (result == Untestable) {
                         // the first relaxation that gives a test names the reason; no test in any of them is a proof
-                        static const char *reasons[3] = {"constraint", "xsource", "macro"};
-                        for (int tier = 0; tier < 3; tier++) {
+                        static const char *reasons[4] = {"constraint", "xsource", "macro", "constraint"};
+                        for (int tier = 0; tier < 4; tier++) {
                             Search &loose = *relaxedSearches[thread][tier];
                             loose.setFault(sites[f], fault.stuck);
                             SearchResult second = loose.run(options.backtracks);

@@ -11,6 +11,7 @@ namespace {
                          "--clock PORT... --scan-enable PORT --scan-in BUS --scan-out BUS [--hold PORT=0|1]... "
                          "[--reset PORT]... [--shift-hold PORT=0|1]... [--period NS --clock-rise NS --clock-fall NS --input-time NS "
                          "--strobe-time NS] [--threads N] [--seed N] [--backtracks N] [--random-words N] "
+                         "[--sequential-patterns N] "
                          "[--build NAME] --out DIR [--cone INSTANCE/PIN]... [--what-if macro-bypass|scan-all]");
 }
 
@@ -64,6 +65,7 @@ int main(int argc, char **argv) {
         else if (option == "--seed") options.seed = static_cast<uint64_t>(number(value(), option));
         else if (option == "--backtracks") options.backtracks = number(value(), option);
         else if (option == "--random-words") options.randomWords = number(value(), option);
+        else if (option == "--sequential-patterns") options.sequentialPatterns = number(value(), option);
         else if (option == "--build") options.build = value();
         else if (option == "--out") options.out = value();
         else if (option == "--cone") options.cones.push_back(value());
@@ -75,6 +77,7 @@ int main(int argc, char **argv) {
         usage("missing a required option");
     if (options.threads < 1 || options.threads > 64) usage("--threads must be 1 to 64");
     if (options.backtracks < 1) usage("--backtracks must be positive");
+    if (options.sequentialPatterns < 0) usage("--sequential-patterns must not be negative");
     if (!options.whatIf.empty() && options.whatIf != "macro-bypass" && options.whatIf != "scan-all")
         usage("--what-if takes macro-bypass or scan-all");
     if (options.build.empty()) {

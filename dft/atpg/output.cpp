@@ -144,13 +144,6 @@ void Engine::writeOutputs() {
             fault.reason = "undetected";
         }
     }
-    for (auto &fault : faults.faults) {
-        const Fault &representative = faults.faults[fault.representative];
-        fault.cls = representative.cls;
-        fault.reason = representative.reason;
-        fault.pattern = representative.pattern;
-    }
-
     // expected responses
     std::vector<std::vector<Value>> nextStates;   // per word, per flop
     std::vector<std::vector<Value>> outputs;      // per word, per port
@@ -419,6 +412,50 @@ void Engine::writeOutputs() {
                 " strobes agree with the file");
     }
 
+    // shift faults through whole patterns
+    {
+        TestProgram program;
+        LoadUnload flush;
+        for (auto &chain : model.chains) {
+            std::string in, out;
+            int size = static_cast<int>(chain.flops.size());
+            bool parity = model.flops[chain.flops.back()].inverted ^ chain.outputInverted;
+            for (int v = 0; v < 2 * length; v++) {
+                in += (v % 4) >= 2 ? '1' : '0';
+                if (v < length) out += 'X';
+                else out += ((((v - size) % 4) >= 2) ^ parity) ? 'H' : 'L';
+            }
+            flush.in.push_back(in);
+            flush.out.push_back(out);
+        }
+        program.loads.push_back(flush);
+        const int simulated = std::min(static_cast<int>(patterns.size()), options.sequentialPatterns);
+        for (int p = 0; p <= simulated; p++) {
+            LoadUnload step;
+            bool last = p == static_cast<int>(patterns.size());
+            for (auto &chain : model.chains) {
+                step.in.push_back(last ? std::string(length, '0') : loadData(chain, p));
+                step.out.push_back(unloadData(chain, p - 1));
+            }
+            program.loads.push_back(step);
+        }
+        for (int port : outs)
+            if (!scanOutPort[port]) program.captureOutputs.push_back(port);
+        for (int p = 0; p < simulated; p++) {
+            std::string expected;
+            for (int port : program.captureOutputs)
+                expected += outputCharacter(outputs[p / 64][port], p % 64, false);
+            program.expected.push_back(expected);
+        }
+        gradeSequentially(program);
+    }
+    for (auto &fault : faults.faults) {
+        const Fault &representative = faults.faults[fault.representative];
+        fault.cls = representative.cls;
+        fault.reason = representative.reason;
+        fault.pattern = representative.pattern;
+    }
+
     // fault list
     std::ofstream list(options.out + "/faults.txt");
     list << "# id site fault class reason representative pattern\n";
@@ -497,6 +534,8 @@ void Engine::writeOutputs() {
            << fixed(faultCoverage(collapsed), 2) << "%\n\n";
     report << "Patterns: chain test and " << patterns.size() << " capture patterns, " << cycles << " tester cycles, "
            << fixed(testTime * 1e3, 3) << " ms at " << fixed(1e3 / options.period, 1) << " MHz\n";
+    report << "Sequential grading of the faults that disturb shifting: patterns 1 to " << sequentialPatterns << " of "
+           << patterns.size() << ", " << sequentialLeft << " faults left ND (shift)\n";
     report << "Backtrack limit " << options.backtracks << ", seed " << options.seed << "\n";
     for (auto &item : whatIfResult) report << item.second;
     report.close();
@@ -540,8 +579,9 @@ void Engine::writeOutputs() {
                 << whatIfExtra[0] << ", \"more_testable_collapsed\": " << whatIfExtra[1]
                 << ", \"test_coverage\": " << fixed(whatIfCoverage[0], 4) << ", \"test_coverage_collapsed\": "
                 << fixed(whatIfCoverage[1], 4) << "},\n";
+    summary << "  \"sequential_grading\": {\"patterns\": " << sequentialPatterns << ", \"left\": " << sequentialLeft << "},\n";
     summary << "  \"backtrack_limit\": " << options.backtracks << ",\n  \"seed\": " << options.seed << ",\n";
-    phaseTimes.push_back({"outputs", timer.seconds()});
+    phaseTimes.push_back({"outputs", timer.seconds() - sequentialSeconds});
     summary << "  \"threads\": " << options.threads << ",\n  \"phase_seconds\": {";
     double total = 0;
     for (size_t i = 0; i < phaseTimes.size(); i++) {

@@ -39,11 +39,13 @@ void Frame::setup(const Model &target, FrameMode frameMode) {
         scanIn[chain.scanIn] = true;
         scanOut[chain.scanOut] = true;
     }
-    const bool releaseHolds = mode == FrameConstraint || mode == FrameXSource || mode == FrameMacro;
+    const bool releaseHolds =
+        mode == FrameConstraint || mode == FrameXSource || mode == FrameMacro || mode == FrameRelease;
     const bool shifting = mode == FrameShift || mode == FrameShiftKnown;
-    const bool freeStates = mode == FrameXSource || mode == FrameMacro || mode == FrameScanAll || mode == FrameShiftKnown;
-    const bool freeMacros = mode == FrameXSource || mode == FrameMacro || mode == FrameBypass;
-    const bool observeMacros = mode == FrameMacro || mode == FrameBypass;
+    const bool freeStates = mode == FrameXSource || mode == FrameMacro || mode == FrameRelease || mode == FrameScanAll ||
+                            mode == FrameShiftKnown;
+    const bool freeMacros = mode == FrameXSource || mode == FrameMacro || mode == FrameRelease || mode == FrameBypass;
+    const bool observeMacros = mode == FrameMacro || mode == FrameRelease || mode == FrameBypass;
     for (size_t node = 0; node < target.nodes.size(); node++) {
         const Node &item = target.nodes[node];
         switch (item.kind) {
@@ -52,7 +54,7 @@ void Frame::setup(const Model &target, FrameMode frameMode) {
         case NodePort: {
             PortRole role = target.roles[item.port];
             if (role == RoleClock) fixed[node] = 0;
-            else if (role == RoleScanEnable) fixed[node] = shifting ? 1 : 0;
+            else if (role == RoleScanEnable && mode != FrameRelease) fixed[node] = shifting ? 1 : 0;
             else if (role == RoleHold) fixed[node] = releaseHolds ? -1 : static_cast<int8_t>(target.holdValue[item.port]);
             else if (role == RoleReset) fixed[node] = releaseHolds ? -1 : 1;
             else if (role == RoleShiftHold && shifting) fixed[node] = static_cast<int8_t>(target.holdValue[item.port]);
@@ -89,7 +91,7 @@ void Frame::setup(const Model &target, FrameMode frameMode) {
             observe(target.netLow[net]);
             observe(target.netHigh[net]);
         }
-    if (mode == FrameMacro)
+    if (mode == FrameMacro || mode == FrameRelease)
         for (auto &flop : target.flops) {
             if (flop.scan) continue;
             const Node &next = target.nodes[flop.nextNode];
@@ -629,8 +631,10 @@ void Engine::compactPatterns() {
     std::vector<int> detectedFaults, possibleFaults;
     for (int f : faults.representatives) {
         const Fault &fault = faults.faults[f];
+        // an aborted search leaves its fault out of the rounds that follow, so the final set is graded again
+        bool open = fault.cls == ClassNone || (fault.cls == ClassND && fault.reason == "aborted");
         if (fault.cls == ClassDT && fault.reason == "capture") detectedFaults.push_back(f);
-        else if (fault.cls != ClassDT && fault.possible) possibleFaults.push_back(f);
+        else if (fault.cls != ClassDT && (fault.possible || open)) possibleFaults.push_back(f);
         else continue;
         sites[f] = model.sites(fault.instance, fault.pin, fault.port);
     }
@@ -686,6 +690,7 @@ void Engine::compactPatterns() {
     remaining = detectedFaults;
     remaining.insert(remaining.end(), possibleFaults.begin(), possibleFaults.end());
     std::vector<uint8_t> found(faults.faults.size(), 0);
+    int late = 0;
     for (size_t start = 0; start < patterns.size(); start += 64) {
         size_t count = std::min<size_t>(64, patterns.size() - start);
         load(patterns, start, count);
@@ -700,6 +705,7 @@ void Engine::compactPatterns() {
                 continue;
             }
             if (detected[t] && fault.cls != ClassDT) {
+                late++;
                 fault.cls = ClassDT;
                 fault.reason = "capture";
                 fault.pattern = static_cast<int>(start) + 1 + __builtin_ctzll(detected[t]);
@@ -712,7 +718,8 @@ void Engine::compactPatterns() {
     }
     for (int f : detectedFaults)
         if (!found[f]) fail("compaction lost the detection of " + faults.siteName(model, f));
-    logLine("compaction: " + std::to_string(before) + " patterns reduced to " + std::to_string(patterns.size()));
+    logLine("compaction: " + std::to_string(before) + " patterns reduced to " + std::to_string(patterns.size()) + ", " +
+            std::to_string(late) + " faults without a test so far detected by the final set (collapsed)");
     phaseTimes.push_back({"compaction", timer.seconds()});
 }
 

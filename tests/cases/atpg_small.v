@@ -56,9 +56,11 @@ module atpg_small (clk, scan_en, test_mode, rst_n, a, b, c, scan_in, scan_out, y
     .RESET_B(rst_n),
     .SCD(q1n),
     .SCE(scan_en));
+ // f_reg[3] loads q0, which equals its scan data once the flush pattern fills the chain, so a stuck
+ // SCE only shows when a pattern shifts
  sg13g2_sdfrbpq_1 \f_reg[3]  (.Q(q3),
     .CLK(clk),
-    .D(z),
+    .D(q0),
     .RESET_B(rst_n),
     .SCD(q2),
     .SCE(scan_en));
