@@ -1072,3 +1072,16 @@ dft-redundant-check:
 	  $(foreach model,$(SRAM_MODELS),--macro-liberty $(SRAM_LIB_DIR)/$(model)_typ_1p20V_25C.lib) \
 	  --redundant $(REDUNDANT_COUNT) --detected $(REDUNDANT_DETECTED) --seed $(DFT_SEED) \
 	  --jobs $(REDUNDANT_JOBS) --timeout $(REDUNDANT_TIMEOUT) --out $(REDUNDANT_OUT)
+
+# Estimates of two design changes on release 1.1's netlist: a test-mode bypass of the macros (their inputs
+# observed and outputs controlled in capture), and every flop outside the chains put on a chain
+.PHONY: scan-what-if
+scan-what-if: build/dft/atpg
+	@test -f build/ircr/final.v || { echo "FAIL no final netlist build/ircr/final.v: build the layouts first"; exit 1; }
+	@for change in macro-bypass scan-all; do \
+	  mkdir -p build/ircr/dft_what_if_$$change; \
+	  build/dft/atpg --netlist build/ircr/final.v --build ircr $(ATPG_OPTIONS) --what-if $$change \
+	    --out build/ircr/dft_what_if_$$change > build/ircr/dft_what_if_$$change/atpg.log 2>&1 \
+	    || { tail -n 20 build/ircr/dft_what_if_$$change/atpg.log; exit 1; }; \
+	  grep -iA6 "what-if\|what if" build/ircr/dft_what_if_$$change/coverage.rpt; \
+	done
