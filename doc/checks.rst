@@ -254,3 +254,32 @@ same checks on the low-power build's layout, with its idle bound of 3.0 mW. Its 
 which the tools notes describe with the seven damaged logs of ``check-synth-log-bad``. ``make
 lp-gate-equivalence`` and ``make lp-gate-proofs`` compare the build with release 1.3 (run w3); they are records,
 not part of ``make signoff``.
+
+Manufacturing test
+==================
+
+Release 1.6's stuck-at patterns come from our own generator and fault simulator, so three checks of our own hold
+them to the netlists, and each has a test on a small netlist with known answers in CI. ``make scan-test`` runs the
+three on every build and counts the builds that pass. It needs the layouts and builds none.
+
+====================================  =========================================  ================================
+check                                 what must hold                             test on damaged input
+====================================  =========================================  ================================
+pattern run (``dft/run_patterns.sh``  every strobed 0 or 1 of the build's STIL   one expected bit flipped: one
+and ``dft/pattern_tb.sv``)            file matches the four-state simulation of  miss and a failed run; four
+                                      its final netlist with the kit's models    damaged files that the reader
+                                                                                 refuses
+fault cross-check                     each of 200 detected faults shows a        the patterns and fault list of a
+(``dft/cross_check.py``)              known, different value in its own          generator built with one cell's
+                                      pattern, and each of 200 undetected        function complemented: 43 of 140
+                                      faults shows nothing in 32 patterns,       verdicts disagree
+                                      injected one at a time
+redundancy proof                      every fault called redundant has no test   a detected fault relabelled
+(``dft/check_redundant.py``)          by SAT on the relaxed frame (Yosys and     redundant must be refuted
+                                      ABC), and 20 detected faults have one
+====================================  =========================================  ================================
+
+The pattern run and the cross-check read the STIL file by its own rules, with a reader written apart from the
+generator, and use the kit's Verilog cell models, where the generator reads the Liberty. The redundancy proof
+builds its frame and miter itself, from the Liberty through Yosys. ``make atpg-test`` holds the generator to the
+hand-worked class of each of the small netlist's 156 faults.

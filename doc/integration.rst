@@ -120,8 +120,9 @@ held at 0 there by case analysis.
 Test modes
 ----------
 
-In scan shift and stuck-at capture the tester pulses ``clk`` and ``aclk`` together and runs ``tck``, all at the
-40 ns and 50 ns periods of the specification's limits, and the data ports keep the budgets above. ``test_mode``
+In scan shift and stuck-at capture the tester pulses ``clk`` and ``aclk`` together at 40 ns, and the modes also
+time ``tck`` at 50 ns, the periods of the specification's limits, so the data ports keep the budgets above. The
+manufacturing test patterns hold ``tck`` low and ``trst_n`` low (see Manufacturing test). ``test_mode``
 hands the resets to the ports past their synchronizers, so in both test modes the resets are synchronous inputs
 of the tester and are timed for setup and hold, or recovery and removal for ``trst_n``. ``scan_en`` is held at 1
 in shift and switches in capture. The tester must meet these budgets, which count from the mean arrival of the
@@ -213,7 +214,8 @@ That is 4,861 scan flops. To shift, the tester holds ``scan_en`` and ``test_mode
 ``aclk`` together at up to 25 MHz. ``test_mode`` makes every clock gate transparent and hands the resets to the
 reset ports. Our scan testbench holds ``rst_n`` and ``aresetn`` high and ``trst_n`` low, changes ``scan_in`` while
 the clocks are low and reads ``scan_out`` before each rising edge, and so shifted every chain of the final netlist
-(runs s4 and s7). Loading the longest chain takes 668 cycles. In functional use ``scan_en`` and ``test_mode`` must
+(runs s4 and s7). The manufacturing test patterns use the tester cycle given under Manufacturing test
+instead. Loading the longest chain takes 668 cycles. In functional use ``scan_en`` and ``test_mode`` must
 both be 0.
 
 To capture, the tester lowers ``scan_en`` after the last shift edge, pulses ``clk`` and ``aclk`` with every flop
@@ -559,6 +561,73 @@ The tester's capture pattern therefore sees the bank gates' enables, and a patte
 as clock gates whose test input is ``scan_en``. The capture views time ``scan_en`` to the gates' test pins with
 the scan flops' enables, against the tester's clocks at 40 ns.
 
+Manufacturing test (release 1.6)
+================================
+
+Every build comes with stuck-at test patterns for its chains, in ``ircr_patterns.stil`` among its hand-off views,
+with the class of every fault in ``ircr_faults.txt`` and the coverage in ``ircr_coverage.rpt``. The design
+specification (Manufacturing test) gives the protocol, the fault classes and how the patterns are made. The
+four-state simulator played every pattern of every build on that build's final netlist, through the ports and
+chains, with every strobe matching (run v8).
+
+What the chip must hold during the whole test session:
+
+=============  ============  ==========================================================================
+port           value         why
+=============  ============  ==========================================================================
+``test_mode``  1             clock gates transparent (but the compact derivative's bank gates in
+                             capture), resets from the ports; set 40 ns or more before the first shift
+``trst_n``     0             the TAP stays in its reset state, so ``tdo`` and the BIST request stay quiet
+``tck``        0
+``tms``        0
+``tdi``        0
+=============  ============  ==========================================================================
+
+The tester drives ``clk`` and ``aclk`` together, ``scan_en``, ``scan_in``, ``rst_n``, ``aresetn`` and the data
+inputs, and strobes every output. Every cycle is 40 ns (25 MHz). A clock pulse rises at 0 ns and falls at 20 ns,
+inputs change at 2 ns and outputs are strobed at 39 ns. ``scan_en`` is high for every shift cycle, falls at 2 ns of
+the first capture cycle (after the last shift edge) and rises at 2 ns of the second (after the capture edge). The
+resets stay high while the chains shift and are the pattern's inputs in capture, where they reset the registers
+synchronously. A set of N patterns on chains of at most L flops takes 2L + N (L + 2) + L cycles: the chain test,
+then a load, which unloads the pattern before, and a two-cycle capture for each pattern, and a last unload.
+
+===========  ================  ========  =============  ==============
+build        chains (flops)    patterns  tester cycles  time at 25 MHz
+===========  ================  ========  =============  ==============
+release 1.1  7 x 667/668, 189  1,260     846,204        33.85 ms
+release 1.2  7 x 667/668, 189  1,262     847,544        33.90 ms
+release 1.3  7 x 667/668, 191  1,374     922,584        36.90 ms
+release 1.4  7 x 668/669, 191  1,300     874,307        34.97 ms
+release 1.5  7 x 668/669, 191  1,362     915,909        36.64 ms
+===========  ================  ========  =============  ==============
+
+Coverage of each build's final netlist by class, with faults collapsed by equivalence (uncollapsed in the
+coverage reports):
+
+===========  =======  =======  ===  ======  =====  ===  =============  ==============
+build        faults   DT       PT   UD      AU     ND   test coverage  fault coverage
+===========  =======  =======  ===  ======  =====  ===  =============  ==============
+release 1.1  293,988  276,182  430  11,221  5,784  371  97.67%         93.94%
+release 1.2  293,926  276,188  434  11,089  5,840  375  97.65%         93.97%
+release 1.3  302,694  285,092  419  11,123  5,767  293  97.78%         94.18%
+release 1.4  293,697  275,564  446  11,135  6,218  334  97.52%         93.83%
+release 1.5  293,843  273,010  457  13,315  6,246  815  97.32%         92.91%
+===========  =======  =======  ===  ======  =====  ===  =============  ==============
+
+Test coverage counts DT against every fault but the undetectable (UD) ones, and fault coverage against all. What
+is left untested is mostly ATPG-untestable (AU): the logic that drives only the SRAMs' inputs, with their hold
+delay cells, since the macros are black boxes in the patterns, then the logic that feeds only the flops outside
+the chains (the TAP's and BIST's on ``tck``) and logic behind an SRAM's unknown read data. The fault simulator
+estimates that a test-mode bypass of the macros (their inputs observed and outputs controlled in capture) would
+raise release 1.1's collapsed test coverage to about 99.2%, and that putting the flops outside the chains on a
+chain would add only 81 collapsed faults, because most of them are the TAP's, which the test holds in reset.
+
+The SRAMs are tested by BIST, not by these patterns. After the scan test the chip lowers ``test_mode`` and
+``scan_en``, resets the block (``rst_n``, ``aresetn`` and ``trst_n`` low, then high), and runs the BIST program of
+the section BIST above from the TAP with ``clk`` at up to 115 MHz: load ``BIST_CTRL`` and shift in 1, poll
+``BIST_STAT`` until done, read the result (0x002 is a pass), and load ``BIST_CTRL`` with 0. From an idle block
+done came 10,650 ``clk`` cycles after the request (about 93 us at 115 MHz).
+
 Known weaknesses
 ================
 
@@ -574,8 +643,9 @@ Known weaknesses
   shows. The fault-injection testbench catches all six (run b3).
 * ``test_mode`` is held in every mode, so its paths are not timed against a clock. Its settling time is reported
   (6.867 ns at the slow corner) and the chip must leave one tester period for it.
-* Release 1.2's four new flops are outside the scan chains, so faults behind them (at most 190 of 409,712 pin
-  faults) have no scan test, and the chip's production test should run a dropped-zone pattern. Release 1.2 also
+* Release 1.2's four new flops are outside the scan chains, so 129 faults that reach only them or lie behind
+  their unknown state have no scan test (run v8, against release 1.1 with the same 413,814 faults), and the
+  chip's production test should run a dropped-zone pattern. Release 1.2 also
   changes Metal4, Metal5, Via3 and Via4, which its new wires do not use, because the router routed anew parts of
   touched nets that ran there (run e2).
 * The hand-off's IR reports read 6 to 7% more drop than sign-off at 13% less power, because the two tools read
@@ -584,7 +654,7 @@ Known weaknesses
   against 0.571%), because sign-off's grid model cuts one Metal1 rail of the grade where the supply stubs of two
   cells overlap by 5 nm. Without that cut sign-off reads 0.494% (run i2).
 * In the low-power build, the enable pins of the 22 new clock gates are not observed in scan capture, since
-  ``test_mode`` overrides them, so about 70 stuck-at faults there have no scan test. A gate stuck closed stops its
+  ``test_mode`` overrides them, so 100 more stuck-at faults than in release 1.1 have no scan test (run v8). A gate stuck closed stops its
   bank, which the testbench on the netlist sees. A gate stuck open costs only power. The locked fault-injection
   testbench probes the root gates and the macros' clock pins, not the new gates.
 * Three of the low-power build's changes rest on invariants rather than on the gates' own load conditions: the

@@ -547,8 +547,9 @@ The new flops are not scan flops, so they stay outside the chains, which still s
 value into them, so a single-capture stuck-at pattern sees them as unknown, and faults behind them (for example
 ``DROP_EN`` stuck at 0) are left to functional patterns such as the testbench's dropped-zone runs. The ECO's own
 cells carry 95 pins, so at most 190 of the 409,712 stuck-at faults on the pins of the ECO's final netlist
-(0.05%, fill, decap, tie and antenna cells left out) lose their scan test. No fault simulator was run, so this is
-a bound, not a measured coverage. The ECO has its own sign-off configuration, with
+(0.05%, fill, decap, tie and antenna cells left out) lose their scan test. That bound came before any fault
+simulation. Our fault simulator later measured 129 more untestable faults than in release 1.1, out of the same
+413,814 (run v8), since the new flops' unknown state also hides some logic behind them. The ECO has its own sign-off configuration, with
 the locked limits, a frozen table that holds the base layers, pins and outline to release 1.1's database, and
 goals of no cell added, removed, moved or resized.
 
@@ -810,7 +811,7 @@ Test
 Every new gate is transparent in test mode, so scan shift and capture reach the gated registers as before, and
 our scan check shifts every chain through them. In capture the gates' enable pins are not observed, since
 ``test_mode`` overrides them, so stuck-at faults on the 22 enable pins and on the few cells that drive only them
-(about 70 faults) have no scan test. A gate stuck closed stops its bank and shows in the function, which the
+have no scan test (about 70 faults by our estimate, 100 by the fault simulator in run v8). A gate stuck closed stops its bank and shows in the function, which the
 testbench on the netlist covers. A gate stuck open costs only power. The locked fault-injection testbench probes
 the eight root gates and the macros' clock pins, not the new gates.
 
@@ -1097,10 +1098,11 @@ PT     possibly detected         a compared bit is known in the good circuit and
 UD     undetectable              unused (no path to an output, flop or macro pin), tied (a tie cell holds
                                  the pin at the stuck value), blocked (tied logic stops every path) and
                                  redundant (a search that ran to its end found no test, even with the
-                                 macros, the flops outside the chains and the held inputs made free)
+                                 macros, the flops outside the chains, the held inputs and scan_en
+                                 made free)
 AU     ATPG-untestable           no test under the protocol: every path ends at a macro's input or at a
-                                 flop outside the chains, or the held inputs, a macro's unknown output or
-                                 such a flop's unknown state stop it
+                                 flop outside the chains, or the held inputs, the low scan_en of
+                                 capture, a macro's unknown output or such a flop's unknown state stop it
 ND     not detected              every other fault, an aborted search among them
 =====  ========================  ======================================================================
 
@@ -1128,12 +1130,22 @@ How the patterns are made
 The generator reads the final netlist and takes every cell's function from the kit's Liberty. It traces the
 chains from ``scan_out`` back to ``scan_in`` through each flop's scan input, with their inversions. The chain
 test is simulated cycle by cycle for every fault that can reach a flop's clock, scan enable, scan input or clear,
-a chain buffer or ``scan_out``. A fault that the chain test misses but that changes a flop during shift cannot
-be graded by capture patterns and stays ND. The capture patterns come first from random fill, which the fault
-simulator grades 64 at a time, and then from a search for each remaining fault, with a limit on backtracks and
-several faults merged into each pattern. A fault that the search finds untestable under the protocol is searched
-again without the protocol's limits to decide between redundant and AU. The random seed and the thread count
-are fixed, so a run repeats exactly.
+a chain buffer or ``scan_out``. A fault that stops a flop's clock leaves that flop at
+its power-up state, which three-valued simulation keeps unknown, so the chain test is simulated again with every
+flop starting at 0 and at 1, and a fault seen in both runs counts as detected by the chain test. A fault that the
+chain test misses but that changes a flop while the chains shift cannot be graded in the capture frame, because
+its loads are wrong, so it is simulated cycle by cycle through the first 80 patterns of the set, as the tester
+plays them.
+
+The capture patterns come first from random fill, which the fault simulator grades 64 at a time, and then from a
+search for each remaining fault, with a limit of 1,000 backtracks and several faults merged into each pattern.
+The patterns are then compacted in reverse order, and every fault still without a test is graded against the
+final set. A fault that the search finds untestable under the protocol is searched again in steps without the
+protocol's limits, the held inputs and ``scan_en`` released, the macros' outputs and the flops outside the chains
+free, and the macros' inputs and those flops' inputs observed, to decide between AU and redundant. An aborted
+search anywhere leaves the fault ND. Every fault called redundant is proved so again by SAT on that relaxed frame,
+by a second tool built apart from the generator (Yosys and ABC, ``dft/check_redundant.py``). The random seed and
+the thread count are fixed, so a run repeats exactly.
 
 Pattern file and checks
 -----------------------
@@ -1143,7 +1155,10 @@ waveform table with the times above, the load and unload and capture procedures,
 four-state simulator plays the whole file on the build's final netlist with the kit's cell and SRAM models,
 through the real ports and chains, and every strobed 0 or 1 must match. For each build at least 200 faults that
 the fault simulator calls detected and 200 that it calls AU or ND are drawn at random and injected one at a time
-into a copy of the netlist. A detected one must be seen in the pattern that detects it, and an undetected one in
-none of a named subset of the set. The pattern run must fail on a file with one expected bit flipped, and the
-cross-check must disagree with a fault simulator built with one cell's function damaged. CI runs the generator
-and fault simulator on a small netlist with known answers.
+into a copy of the netlist. A detected one must show a known, different value in the pattern that detects it,
+played alone (a chain-test fault twice, with every flop starting at 0 and at 1), and an undetected one must show
+no difference at all in 32 patterns of the set: the chain test, the first and the last pattern and 29 drawn with
+the same seed. The whole set would take about two minutes a fault. The pattern run must fail on a file with one
+expected bit flipped, the cross-check must disagree with a fault simulator built with one cell's function
+damaged, and the redundancy proof must refute a detected fault relabelled redundant. CI runs the generator, the
+pattern run, the cross-check and the redundancy proof on a small netlist with known answers.

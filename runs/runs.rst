@@ -409,3 +409,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.553
      - ``k5_compact_core_trace.rst``
+   * - v7
+     - 5bd63d8
+     - make signoff of releases 1.1 to 1.5 from a clean clone, with the scan enable's timing to the bank-gate test pins among the derivative's own checks, passed; layouts byte-identical to v6
+     - +0.846
+     - 0
+     - +0.096
+     - 830 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.564
+     - ``v7_make_signoff.rst``

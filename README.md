@@ -7,7 +7,8 @@ the modems whose preambles collided there one at a time: it correlates the resid
 the regenerated preamble in place, for up to four modems. Results and channel estimates are read over AXI4-Lite,
 with an interrupt, and BIST runs from a JTAG TAP. The block is one flat level, `ircr`, on IHP SG13G2 at 115 MHz,
 with ten SRAM macros. Release 1.3 is a 130 MHz grade of it and release 1.4 a low-power build, both in the same
-outline and pins, and release 1.5 a compact derivative of release 1.4 in a die a quarter smaller.
+outline and pins, and release 1.5 a compact derivative of release 1.4 in a die a quarter smaller. Release 1.6 adds
+stuck-at test patterns and their fault coverage to every one of these builds, without changing a layout.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
@@ -16,6 +17,55 @@ grade's layout is in `doc/ircr_130_routed.png`, the low-power build's in `doc/ir
 derivative's in `doc/ircr_compact_routed.png`. All five releases are signed off.
 
 ## Releases
+
+Release 1.6 is the manufacturing test of all five builds: stuck-at patterns for their chains, in STIL, with the
+class of every fault and the coverage, made by our own pattern generator and fault simulator (`dft/atpg`, C++
+built by `make`) and checked in the four-state simulator. No layout changes: every released netlist, DEF and GDS
+stays byte for byte as it was.
+
+- The specification's section on manufacturing test gives the protocol (`test_mode`, `trst_n`, `tck`, `tms` and
+  `tdi` held, 25 MHz, inputs at 2 ns and strobes at 39 ns of each 40 ns cycle from the capture constraints), the
+  fault model and classes, what stays unknown, how the patterns are made, the pattern format and the tester
+  time. A fresh review of it found T1 to T7 (design review), among them the clock faults that a three-valued
+  chain test cannot see (T1, high), all answered.
+- Every build reaches the 95% bar for the collapsed stuck-at faults (run v8):
+
+  | build | faults (collapsed) | DT | PT | UD | AU | ND | test coverage | fault coverage | patterns | tester time at 25 MHz |
+  |---|---|---|---|---|---|---|---|---|---|---|
+  | 1.1 | 293,988 | 276,182 | 430 | 11,221 | 5,784 | 371 | 97.67% | 93.94% | 1,260 | 33.85 ms |
+  | 1.2 | 293,926 | 276,188 | 434 | 11,089 | 5,840 | 375 | 97.65% | 93.97% | 1,262 | 33.90 ms |
+  | 1.3 | 302,694 | 285,092 | 419 | 11,123 | 5,767 | 293 | 97.78% | 94.18% | 1,374 | 36.90 ms |
+  | 1.4 | 293,697 | 275,564 | 446 | 11,135 | 6,218 | 334 | 97.52% | 93.83% | 1,300 | 34.97 ms |
+  | 1.5 | 293,843 | 273,010 | 457 | 13,315 | 6,246 | 815 | 97.32% | 92.91% | 1,362 | 36.64 ms |
+
+  Uncollapsed, the test coverage is 96.51%, 96.48%, 96.62%, 96.47% and 96.30% (releases 1.1 to 1.5). What is left is mostly AU: the logic that drives only the
+  SRAMs' inputs, since the macros are black boxes in the patterns, then the TAP's and BIST's flops on `tck`,
+  which are on no chain. The generator estimates that a test-mode bypass of the macros would lift release 1.1
+  to about 99.2% (`make scan-what-if`, an estimate from a search, not fault-simulated).
+- The four-state simulator played every pattern of every build on its final netlist, through the ports and
+  chains, with no miss, and for each build 200 detected and 200 undetected faults, drawn at random and injected
+  one at a time, agreed with the fault simulator. Every fault that the generator calls redundant was proved so
+  again by SAT in a second tool (`dft/check_redundant.py`). The checks found five faults of our own tools on the
+  way, each mended and recorded (run t1). The pattern run fails on a file with one expected bit flipped, the
+  cross-check disagrees with a fault simulator built with one cell's function damaged, and the proof refutes a
+  detected fault relabelled redundant; CI runs all three on a small netlist with known answers.
+- `make handoff` writes each build's `ircr_patterns.stil`, `ircr_faults.txt` and `ircr_coverage.rpt` among its
+  views, and `make scan-test` runs the pattern runs and the checks. The integration notes have a section on
+  manufacturing test: what the chip holds, the chains, patterns and tester time, the coverage by class and the
+  BIST program from the TAP.
+- `make signoff` now runs the scan enable's timing to the compact derivative's bank-gate test pins among its
+  own checks. Run k5 traced the derivative's once-seen -0.44 ns on a larger core, and the specification says
+  what a later ECO on it must keep.
+
+Release 1.6 is commit bac7655. `make signoff` ran on a clean clone of commit 5bd63d8 (run v7, 194 minutes):
+`SIGNOFF PASS` for all five configurations, with all our own checks passing on the five layouts and the
+derivative's new gate-test-path check among them, and every layout byte for byte as in run v6. The later commits
+up to bac7655 add the manufacturing test's generator, checks, make targets, documents and the hand-off README's
+rows, and change no other file that `make signoff` reads. From a clean clone of bac7655 (run v8) the layouts are
+built again, `make handoff` writes every build's views with its patterns, and `make scan-test` runs the pattern
+runs, cross-checks and redundancy proofs of all five builds; run v8 is in progress at this commit, and the figures
+above come from the same generator and netlists in run t1. CI passed on a clean clone of bac7655 (17 steps, 7.6
+minutes).
 
 Release 1.5 is the compact derivative: release 1.4's function and power design (register map version 2) at
 release 1.1's clocks, for a new, smaller chip that places it anew, in a die of 1719.36 x 1330.56 um
@@ -200,6 +250,7 @@ runs v2 and v3 rebuilt the same layout from clean clones.
 | equivalence | netlists equal to the RTL | equivalent (the equivalence check on the stitched netlist, and the sign-off command's `equiv` and `rtl`) | p1, s7 |
 | BIST on the final netlist | all ten macros pass | the `bist` and `bist_traffic` runs pass on the final netlist, and the fault testbench flags each injected SRAM fault on its own macro alone, on the RTL and the final netlist | s7, b3 |
 | metal fill coupling (estimate) | every slack positive | with every fill shape grounded, setup +0.969 ns at slow and hold +0.045 ns at fast | f1 |
+| stuck-at test coverage (collapsed faults) | at least 95% | 97.67% (93.94% fault coverage), 1,260 patterns, every pattern passing in the four-state simulator | v8 |
 
 Release 1.2 (run s8) reads the same figures in every row above, except power (49.10 mW), idle power (10.3%, 3.332
 of 32.443 mW), the spares (895 free, 1.49%, every point within 142.8 um of a cluster with a free cell), and the
@@ -260,6 +311,7 @@ limits and their own goals:
 | testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 | pass; 98.87% and 97.18%; 26 of 30, 18 of 20 | pass; 98.87% and 95.77%; 26 of 30, 18 of 20 |
 | equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass | pass; eight chains shift (7 x 668/669 on `clk`, 191 on `aclk`) | pass, and equal to release 1.4's RTL in functional mode; eight chains shift, and the capture case passes all 22 bank gates |
 | synthesis against the full clock | the log check | not checked | fails (clock relaxed) | met with 0.19 ns to spare by synthesis's estimate | met (log check) |
+| stuck-at test coverage (collapsed faults; patterns) | at least 95% | 97.65%; 1,262 | 97.78%; 1,374 | 97.52%; 1,300 | 97.32%; 1,362 |
 
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
 RC extraction rules of the kit are nominal only, and sign-off scales them by 1.12 and 0.88 for the slow and fast
@@ -303,6 +355,10 @@ Done:
   on the scan enable, signed off with its die, power and setup goals and our own checks including the new
   capture case (run k4), its fill coupling estimated (run f3), with its hand-off views, pin table
   (`doc/pins_compact.rst`) and integration notes
+- manufacturing test of all five builds, specified and reviewed (T1 to T7): our own pattern generator and fault
+  simulator, STIL patterns with every fault's class and the coverage in each build's hand-off views, every
+  pattern played in the four-state simulator, a cross-check of sampled fault verdicts there, and an independent
+  SAT proof of every redundant verdict (runs t1 and v8)
 
 The RTL in `rtl/` has been frozen since commit da1b601; release 1.2's RTL is the frozen RTL with
 `eco/drop_irq/rtl.patch`, release 1.3's is release 1.2's with `grades/ircr_130/rtl.patch`, and release 1.4's is
@@ -318,16 +374,21 @@ Open:
   (`tools/README.rst` quotes its messages). Layout buffers the net and the grade meets its target, but its netlist was not built against the
   full clock (run g3). Release 1.3 stays as released, so the synthesis log check, which the low-power build
   passes, fails on release 1.3's log.
-- In the low-power build, the 22 new gates' enable pins are not observed in scan capture (about 70 stuck-at
-  faults without a scan test), and the locked fault-injection testbench probes only the root gates and the
-  macros' clock pins, so no testbench sees a new gate that is stuck open; that would show only in power. A
-  change to the locked fault testbench would be needed to probe them. Release 1.4 stays as released; the
-  compact derivative moves the gates' test input to the scan enable, and our capture case sees each gate hold
-  and load, but no fault simulator measured the scan coverage that this adds.
+- In the low-power build, the 22 new gates' enable pins are not observed in scan capture, since `test_mode`
+  holds the gates open: the fault simulator counts 100 more faults AU under that hold than in release 1.1 (147
+  against 47 uncollapsed, 118 against 41 collapsed), where the specification had estimated about 70 (L5). The
+  locked fault-injection testbench probes only the root gates and the macros' clock pins, so no testbench sees a
+  new gate that is stuck open; that would show only in power. Release 1.4 stays as released. The compact
+  derivative moves the gates' test input to the scan enable: there the 22 enable pins' 44 faults read 19
+  detected, 4 possibly detected and 21 left ND at the search's backtrack limit, and its AU under the holds is back
+  to 42 uncollapsed faults.
 - In the compact derivative, the capture case saw the register block's settings gate load a differing value
-  in one pattern of 5,000 and the engine's settings gate in four, so a netlist change could leave those two
-  unjudged (the case then fails; it does not pass them). The root gates' enables still have no scan test, by
-  design (the specification gives the reasons).
+  in one pattern of 5,000 and the engine's settings gate in four. The fault simulator measures their enables'
+  fan-in cones: the register block's settings gate 94.89% test coverage of 274 faults (6 ND at the backtrack
+  limit, the enable's stuck-at-1 among them, and 8 AU under the `test_mode` hold) and the engine's settings
+  gate 97.66% of 384 (1 ND, the enable's stuck-at-1, and 8 AU). The root gates' enables still have no scan
+  test, by design (the specification gives the reasons): their enable pins' 16 faults are AU under the
+  `test_mode` hold in every build.
 - The compact derivative's global routing ends over the capacity that the layer adjustments leave (830 tracks
   on 390 gcell edges), with free tracks on every one, and detailed routing finishes with no marker. Some of its
   wires run in the 15 um between the columns and the west and east die edges, on the east up to 0.48 um from the
@@ -357,8 +418,16 @@ Open:
   router routes anew the part of a touched net near its new pin, and 15 touched nets had routes on Metal4 (run e2
   lists what was tried). Our own equivalence script did not decide the ECO's routed netlist within its 1,500 s
   budget (530 points open); sign-off's equivalence check passed.
-- The four flops of release 1.2 are outside the scan chains, and no fault simulator was run; the loss of scan
-  coverage is a bound (at most 190 of 409,712 pin faults).
+- The four flops of release 1.2 are outside the scan chains. The fault simulator counts 129 more faults AU than
+  in release 1.1 out of the same 413,814 (102 that reach only those flops and 27 behind their unknown state; 56
+  collapsed), where the bound had been 190.
+- The manufacturing test leaves 293 to 815 collapsed faults per build ND at the search's limit of 1,000
+  backtracks (815 in the compact derivative, whose bank gates and enable multiplexers make the search harder) and
+  419 to 457 possibly detected, most of them clock-gate faults that leave a gate's latch unknown. The TAP is in
+  its reset state on the chip, but the patterns treat its flops as unknown. The cross-check runs each undetected
+  fault over 32 of the set's patterns, not all of them, and the sequential grading of the faults that disturb
+  shifting covers the first 80 patterns (every such fault was seen in pattern 1). The macro-bypass estimate is a
+  search result, not fault-simulated.
 
 - The sign-off bench still leaves six mutants alive (four in the BIST collars and the TAP's fail flags, the
   preamble RAM's gate enable, the BIST gate's test input). They need a look inside the block, which the
@@ -389,7 +458,9 @@ design, bench, mutants and coverage, and on the lock, design and bench of the co
 `make grade-130-sources`, `grade-lp-sources` and `grade-compact-sources` make), takes release 1.1 and the compact
 derivative through synthesis, floorplan, grid, global placement and scan stitching with the placement and
 floorplan checks, runs the floorplan and TopMetal2 checks once on damaged inputs, proves the stitched netlist equal
-to the RTL, and runs the early sign-off on the placed layout.
+to the RTL, runs the early sign-off on the placed layout, and builds the pattern generator and runs it, the pattern
+run, the fault cross-check and the redundancy proof on a small netlist with known answers, damaged inputs among
+them (`make atpg-test`, `make dft-harness-test`, `make check-redundant-test`).
 
 `make final` continues through routing and the post-route ECO stage to the final database, `make fill` and
 `make handoff` to the filled GDS and the hand-off views (LEF, Liberty and SPEF for each corner, Liberty of the
@@ -408,11 +479,15 @@ same way with `GRADE=lp` (into `build/ircr_lp/`) and the compact derivative with
 `build/ircr_compact/`), and `make grade-lp-power-estimate`, `make grade-compact-power-estimate`, `make
 eco-power-estimate` or `make power-estimate` give a layout's power at the peak and idle windows by group and by
 unit. `make GRADE=compact fill-coupling` estimates the derivative's fill coupling, and `make GRADE=compact
-doc-pins` writes its pin table.
+doc-pins` writes its pin table. Once the layouts are built, `make scan-patterns` writes each build's
+manufacturing test patterns, fault list and coverage report into `build/<build>/dft/`, `make handoff` copies them
+among the build's views, and `make scan-test` plays every pattern of every build in the four-state simulator,
+runs the fault cross-check and proves every redundant verdict again (`DFT_BUILD_JOBS` builds side by side);
+`make scan-what-if` estimates two design changes on release 1.1.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed
 off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow's platform files under `$FLOW_HOME`,
-Verilator, OpenROAD, KLayout and Python 3. The synthesis, layout, simulation and equivalence tools, their versions
+Verilator, OpenROAD, KLayout, Yosys with ABC, g++ and Python 3. The synthesis, layout, simulation and equivalence tools, their versions
 and the step each one runs are in `tools/README.rst`.
 
 ## Layout of the repository
@@ -422,14 +497,15 @@ and the step each one runs are in `tools/README.rst`.
 | `rtl/` | Verilog, one module per file, with `ircr.v` as the top |
 | `tb/` | the testbench, the fault-injection testbench and their run scripts |
 | `model/` | the reference model, the case generator and the table generator |
-| `tests/cases/` | cases written by the model (generated, with their generator) |
-| `tests/` | tests of our own checks on damaged inputs, and the hand-applied survivors of the mutant check |
+| `tests/cases/` | cases written by the model (generated, with their generator), and the pattern generator's small netlist with its expected fault classes |
+| `tests/` | tests of our own checks on damaged inputs, of the pattern generator and its checks, and the hand-applied survivors of the mutant check |
 | `constraints/` | SDC by mode (releases 1.1, 1.2 and the low-power build), and the 130 MHz grade's in `constraints/ircr_130/` |
 | `flow/` | layout scripts, one a stage, and their settings |
 | `scripts/` | our own checks, and the records of an ECO's changed nets and mask layers |
 | `signoff/` | the sign-off configurations of release 1.1, of the ECO, of the 130 MHz grade and of the low-power build, and the specification's limits |
 | `eco/` | release 1.2's patches and ECO scripts |
 | `formal/` | module proofs of the low-power build's gates against release 1.3 |
+| `dft/` | the stuck-at pattern generator and fault simulator (`dft/atpg/`, C++), the STIL reader and pattern testbench, the fault cross-check and the redundancy proof |
 | `grades/` | for the 130 MHz grade and the low-power build, each one's make settings, RTL patch, layout settings and design file, and release 1.1's pin placement |
 | `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | run table, records and the recorded sign-off figures |
