@@ -419,3 +419,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.564
      - ``v7_make_signoff.rst``
+   * - t1
+     - d40b2ff
+     - manufacturing test: our pattern generator and fault simulator on the five final netlists, checked in the four-state simulator; every pattern passes, collapsed stuck-at test coverage 97.32% to 97.78%, five faults of our own tools found and mended
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``t1_manufacturing_test.rst``
