@@ -618,7 +618,7 @@ Test coverage counts DT against every fault but the undetectable (UD) ones, and 
 is left untested is mostly ATPG-untestable (AU): the logic that drives only the SRAMs' inputs, with their hold
 delay cells, since the macros are black boxes in the patterns, then the logic that feeds only the flops outside
 the chains (the TAP's and BIST's on ``tck``) and logic behind an SRAM's unknown read data. The fault simulator
-estimates that a test-mode bypass of the macros (their inputs observed and outputs controlled in capture) would
+estimates (run v8) that a test-mode bypass of the macros (their inputs observed and outputs controlled in capture) would
 raise release 1.1's collapsed test coverage to about 99.2%, and that putting the flops outside the chains on a
 chain would add only 81 collapsed faults, because most of them are the TAP's, which the test holds in reset.
 

@@ -429,3 +429,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - n/a
      - ``t1_manufacturing_test.rst``
+   * - v8
+     - bac7655
+     - release 1.6: the five layouts rebuilt from a clean clone (byte-identical to v6), patterns among every build's hand-off views, scan-test 5 of 5 (every pattern played with no miss, 400 of 400 sampled verdicts agreeing, every redundant verdict proved), what-if estimates
+     - +0.846
+     - 0
+     - +0.096
+     - 830 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.564
+     - ``v8_release.rst``

@@ -41,7 +41,7 @@ stays byte for byte as it was.
   Uncollapsed, the test coverage is 96.51%, 96.48%, 96.62%, 96.47% and 96.30% (releases 1.1 to 1.5). What is left is mostly AU: the logic that drives only the
   SRAMs' inputs, since the macros are black boxes in the patterns, then the TAP's and BIST's flops on `tck`,
   which are on no chain. The generator estimates that a test-mode bypass of the macros would lift release 1.1
-  to about 99.2% (`make scan-what-if`, an estimate from a search, not fault-simulated).
+  to about 99.21% (`make scan-what-if`, an estimate from a search, not fault-simulated).
 - The four-state simulator played every pattern of every build on its final netlist, through the ports and
   chains, with no miss, and for each build 200 detected and 200 undetected faults, drawn at random and injected
   one at a time, agreed with the fault simulator. Every fault that the generator calls redundant was proved so
@@ -61,11 +61,12 @@ Release 1.6 is commit bac7655. `make signoff` ran on a clean clone of commit 5bd
 `SIGNOFF PASS` for all five configurations, with all our own checks passing on the five layouts and the
 derivative's new gate-test-path check among them, and every layout byte for byte as in run v6. The later commits
 up to bac7655 add the manufacturing test's generator, checks, make targets, documents and the hand-off README's
-rows, and change no other file that `make signoff` reads. From a clean clone of bac7655 (run v8) the layouts are
-built again, `make handoff` writes every build's views with its patterns, and `make scan-test` runs the pattern
-runs, cross-checks and redundancy proofs of all five builds; run v8 is in progress at this commit, and the figures
-above come from the same generator and netlists in run t1. CI passed on a clean clone of bac7655 (17 steps, 7.6
-minutes).
+rows, and change no other file that `make signoff` reads. From a clean clone of bac7655 (run v8) the layouts were
+built again, byte for byte as in runs v6 and v7, `make handoff` wrote every build's views with its patterns (41
+files each), `make scan-test` passed for all five builds (every pattern played with no miss, 400 of 400 sampled
+verdicts agreeing, every redundant verdict proved), and each build's patterns, fault list and coverage report
+equal run t1's byte for byte. CI passed on a clean clone of bac7655 (17 steps, 7.6 minutes). The README's
+figures come from runs v8, v7, t1 and k5, and for the earlier releases from the runs that they name.
 
 Release 1.5 is the compact derivative: release 1.4's function and power design (register map version 2) at
 release 1.1's clocks, for a new, smaller chip that places it anew, in a die of 1719.36 x 1330.56 um
@@ -421,6 +422,10 @@ Open:
 - The four flops of release 1.2 are outside the scan chains. The fault simulator counts 129 more faults AU than
   in release 1.1 out of the same 413,814 (102 that reach only those flops and 27 behind their unknown state; 56
   collapsed), where the bound had been 190.
+- Release 1.6's `make signoff` ran on commit 5bd63d8 (run v7), not on the release commit bac7655 itself. The
+  commits between add only the manufacturing test's files, make targets, CI steps and documents, and the hand-off
+  README's rows, which `make signoff` writes but does not judge; run v8 rebuilt the layouts from bac7655 byte for
+  byte, but the sign-off command did not run on that clone.
 - The manufacturing test leaves 293 to 815 collapsed faults per build ND at the search's limit of 1,000
   backtracks (815 in the compact derivative, whose bank gates and enable multiplexers make the search harder) and
   419 to 457 possibly detected, most of them clock-gate faults that leave a gate's latch unknown. The TAP is in
