@@ -614,13 +614,13 @@ release 1.4  293,697  275,564  446  11,135  6,218  334  97.52%         93.83%
 release 1.5  293,843  273,010  457  13,315  6,246  815  97.32%         92.91%
 ===========  =======  =======  ===  ======  =====  ===  =============  ==============
 
-Test coverage counts DT against every fault but the undetectable (UD) ones, and fault coverage against all. What
-is left untested is mostly ATPG-untestable (AU): the logic that drives only the SRAMs' inputs, with their hold
-delay cells, since the macros are black boxes in the patterns, then the logic that feeds only the flops outside
-the chains (the TAP's and BIST's on ``tck``) and logic behind an SRAM's unknown read data. The fault simulator
-estimates (run v8) that a test-mode bypass of the macros (their inputs observed and outputs controlled in capture) would
-raise release 1.1's collapsed test coverage to about 99.2%, and that putting the flops outside the chains on a
-chain would add only 81 collapsed faults, because most of them are the TAP's, which the test holds in reset.
+Test coverage counts DT against every fault but the undetectable (UD) ones, and fault coverage against all. What is
+left untested is mostly ATPG-untestable (AU): the logic that drives only the SRAMs' inputs, with their hold delay
+cells, since the macros are black boxes in the patterns, then the logic that feeds only the flops outside the chains
+(the TAP's and BIST's on ``tck``) and logic behind an SRAM's unknown read data. The fault simulator estimates (run
+v8) that a test-mode bypass of the macros (their inputs observed and outputs controlled in capture) would raise
+release 1.1's collapsed test coverage to about 99.2%, and that putting the flops outside the chains on a chain would
+add only 81 collapsed faults, because most of them are the TAP's, which the test holds in reset.
 
 The SRAMs are tested by BIST, not by these patterns. After the scan test the chip lowers ``test_mode`` and
 ``scan_en``, resets the block (``rst_n``, ``aresetn`` and ``trst_n`` low, then high), and runs the BIST program of
@@ -643,20 +643,19 @@ Known weaknesses
   shows. The fault-injection testbench catches all six (run b3).
 * ``test_mode`` is held in every mode, so its paths are not timed against a clock. Its settling time is reported
   (6.867 ns at the slow corner) and the chip must leave one tester period for it.
-* Release 1.2's four new flops are outside the scan chains, so 129 faults that reach only them or lie behind
-  their unknown state have no scan test (run v8, against release 1.1 with the same 413,814 faults), and the
-  chip's production test should run a dropped-zone pattern. Release 1.2 also
-  changes Metal4, Metal5, Via3 and Via4, which its new wires do not use, because the router routed anew parts of
-  touched nets that ran there (run e2).
+* Release 1.2's four new flops are outside the scan chains, so 129 faults that reach only them or lie behind their
+  unknown state have no scan test (run v8, against release 1.1 with the same 413,814 faults), and the chip's
+  production test should run a dropped-zone pattern. Release 1.2 also changes Metal4, Metal5, Via3 and Via4, which
+  its new wires do not use, because the router routed anew parts of touched nets that ran there (run e2).
 * The hand-off's IR reports read 6 to 7% more drop than sign-off at 13% less power, because the two tools read
   the flops' clock-pin power and the cells' ties to the rails differently (run i1). The notes quote sign-off's
   figures. For the 130 MHz grade the hand-off's report reads 7.4% less drop than sign-off on ``VDD`` (0.528%
   against 0.571%), because sign-off's grid model cuts one Metal1 rail of the grade where the supply stubs of two
   cells overlap by 5 nm. Without that cut sign-off reads 0.494% (run i2).
 * In the low-power build, the enable pins of the 22 new clock gates are not observed in scan capture, since
-  ``test_mode`` overrides them, so 100 more stuck-at faults than in release 1.1 have no scan test (run v8). A gate stuck closed stops its
-  bank, which the testbench on the netlist sees. A gate stuck open costs only power. The locked fault-injection
-  testbench probes the root gates and the macros' clock pins, not the new gates.
+  ``test_mode`` overrides them, so 100 more stuck-at faults than in release 1.1 have no scan test (run v8). A gate
+  stuck closed stops its bank, which the testbench on the netlist sees. A gate stuck open costs only power. The
+  locked fault-injection testbench probes the root gates and the macros' clock pins, not the new gates.
 * Three of the low-power build's changes rest on invariants rather than on the gates' own load conditions: the
   peak detector's squaring pipeline holds what it would reload, the capture RAMs hold their output between reads,
   and a capture RAM ignores its address and data pins while not enabled. The testbench covers them, and module

@@ -543,14 +543,14 @@ in logic like every other register's.
 Only the touched nets are routed again, on Metal2 and Metal3, and every mode is timed at both corners as
 sign-off times it. Repairs would use spare buffers and inverter pairs, or the router's layers, and nothing else.
 
-The new flops are not scan flops, so they stay outside the chains, which still shift as before. Scan loads no
-value into them, so a single-capture stuck-at pattern sees them as unknown, and faults behind them (for example
+The new flops are not scan flops, so they stay outside the chains, which still shift as before. Scan loads no value
+into them, so a single-capture stuck-at pattern sees them as unknown, and faults behind them (for example
 ``DROP_EN`` stuck at 0) are left to functional patterns such as the testbench's dropped-zone runs. The ECO's own
-cells carry 95 pins, so at most 190 of the 409,712 stuck-at faults on the pins of the ECO's final netlist
-(0.05%, fill, decap, tie and antenna cells left out) lose their scan test. That bound came before any fault
-simulation. Our fault simulator later measured 129 more untestable faults than in release 1.1, out of the same
-413,814 (run v8), since the new flops' unknown state also hides some logic behind them. The ECO has its own sign-off configuration, with
-the locked limits, a frozen table that holds the base layers, pins and outline to release 1.1's database, and
+cells carry 95 pins, so at most 190 of the 409,712 stuck-at faults on the pins of the ECO's final netlist (0.05%,
+fill, decap, tie and antenna cells left out) lose their scan test. That bound came before any fault simulation. Our
+fault simulator later measured 129 more untestable faults than in release 1.1, out of the same 413,814 (run v8),
+since the new flops' unknown state also hides some logic behind them. The ECO has its own sign-off configuration,
+with the locked limits, a frozen table that holds the base layers, pins and outline to release 1.1's database, and
 goals of no cell added, removed, moved or resized.
 
 The 130 MHz grade (release 1.3)
@@ -808,12 +808,12 @@ undecided, and module proofs cover those five under a macro model whose output c
 Test
 ----
 
-Every new gate is transparent in test mode, so scan shift and capture reach the gated registers as before, and
-our scan check shifts every chain through them. In capture the gates' enable pins are not observed, since
-``test_mode`` overrides them, so stuck-at faults on the 22 enable pins and on the few cells that drive only them
-have no scan test (about 70 faults by our estimate, 100 by the fault simulator in run v8). A gate stuck closed stops its bank and shows in the function, which the
-testbench on the netlist covers. A gate stuck open costs only power. The locked fault-injection testbench probes
-the eight root gates and the macros' clock pins, not the new gates.
+Every new gate is transparent in test mode, so scan shift and capture reach the gated registers as before, and our
+scan check shifts every chain through them. In capture the gates' enable pins are not observed, since ``test_mode``
+overrides them, so stuck-at faults on the 22 enable pins and on the few cells that drive only them have no scan test
+(about 70 faults by our estimate, 100 by the fault simulator in run v8). A gate stuck closed stops its bank and
+shows in the function, which the testbench on the netlist covers. A gate stuck open costs only power. The locked
+fault-injection testbench probes the eight root gates and the macros' clock pins, not the new gates.
 
 Build
 -----
@@ -1112,12 +1112,13 @@ Test coverage is DT / (all - UD), and fault coverage is DT / all. The target is 
 What stays unknown
 ------------------
 
-A macro's outputs are unknown in every capture, because one capture pulse can read a macro but cannot first
-write it, and the shifts before it write the macros at random. The flops outside the chains are unknown too:
-the TAP's 46 and BIST's 15 on ``tck``, and the spare flops. Releases 1.1, 1.3 and 1.4 have 116 spare flops, release
-1.2 has 112 left beside the four that its ECO uses, and the compact derivative has 108. The TAP is in its reset state on the chip, but the patterns do not rely on
-it. A fault whose effect reaches only a macro's inputs or such a flop is therefore AU. The read-data registers
-at the macros' pin edges are on chains, so they capture unknown values, which the tester masks.
+A macro's outputs are unknown in every capture, because one capture pulse can read a macro but cannot first write
+it, and the shifts before it write the macros at random. The flops outside the chains are unknown too: the TAP's 46
+and BIST's 15 on ``tck``, and the spare flops. Releases 1.1, 1.3 and 1.4 have 116 spare flops, release 1.2 has 112
+left beside the four that its ECO uses, and the compact derivative has 108. The TAP is in its reset state on the
+chip, but the patterns do not rely on it. A fault whose effect reaches only a macro's inputs or such a flop is
+therefore AU. The read-data registers at the macros' pin edges are on chains, so they capture unknown values, which
+the tester masks.
 
 The fault simulator keeps a value known only where plain three-valued evaluation of the cell's Liberty function
 gives it, and an unknown clock edge or clear gives an unknown state. The kit's own cell models in the four-state
