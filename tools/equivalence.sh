@@ -16,7 +16,7 @@ rm -rf "$work"
 mkdir -p "$work/in"
 work=$(realpath "$work")
 
-macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist"
+macros=${GRADE_MACROS:-"RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist"}
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in $macros; do
   libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")

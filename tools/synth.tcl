@@ -17,6 +17,10 @@ set macros {
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
 }
+# A build with other memories names its own
+if {[info exists ::env(GRADE_MACROS)] && $::env(GRADE_MACROS) ne ""} {
+    set macros $::env(GRADE_MACROS)
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
