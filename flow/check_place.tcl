@@ -74,8 +74,8 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
   }
 }
-if {[llength $macros] != 10} {
-  lappend failures "[llength $macros] macros, not 10"
+if {[llength $macros] != $expected_macros} {
+  lappend failures "[llength $macros] macros, not $expected_macros"
 }
 
 # Supply pins of every instance on their nets

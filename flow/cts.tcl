@@ -167,8 +167,8 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-if {[dict size $macro_clocks] != 10} {
-  error "clock pins of [dict size $macro_clocks] macros found, not 10"
+if {[dict size $macro_clocks] != $expected_macros} {
+  error "clock pins of [dict size $macro_clocks] macros found, not $expected_macros"
 }
 
 # Tree

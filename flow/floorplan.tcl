@@ -68,6 +68,9 @@ lassign [master_size $preamble_master] preamble_width preamble_height
 # The columns and the north and south rows set a least outline
 set capture_column [expr {4 * $capture_height + 2 * $channel + $pair_gap}]
 set estimate_column [expr {4 * $estimate_height + 2 * $channel + $pair_gap}]
+if {[info exists estimate_single]} {
+  set estimate_column $estimate_height
+}
 set least_height [expr {max($capture_column, $estimate_column) + 2 * $column_edge_strip}]
 set least_width [expr {2 * $column_edge_strip + $capture_width + $estimate_width \
   + max($residual_width, $preamble_width) + 4 * $side_halo}]
@@ -185,7 +188,16 @@ set capture_x [snap [expr {$core_x0 + $column_edge_strip}] $core_x0 $site_width 
 set estimate_x [snap [expr {$core_x1 - $column_edge_strip - $estimate_width}] $core_x0 $site_width floor]
 set placed [expr {[llength $residual] + [llength $preamble]}]
 incr placed [place_column $capture_master $capture_pattern $capture_x $capture_width $capture_height]
-incr placed [place_column $estimate_master $estimate_pattern $estimate_x $estimate_width $estimate_height]
+if {[info exists estimate_single]} {
+  # One estimate macro against the east edge, its centre at a share of the core height
+  lassign $estimate_single estimate_share estimate_orient
+  set estimate [find_macro $estimate_master $estimate_pattern]
+  set estimate_y [snap [expr {$core_y0 + $estimate_share * $core_height - $estimate_height / 2}] $core_y0 $row_height round]
+  place_block $estimate $estimate_x $estimate_y $estimate_orient
+  incr placed [llength $estimate]
+} else {
+  incr placed [place_column $estimate_master $estimate_pattern $estimate_x $estimate_width $estimate_height]
+}
 
 proc box_um {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -258,8 +270,8 @@ foreach inst [$block getInsts] {
     incr block_count
   }
 }
-if {$placed != 10 || $block_count != 10} {
-  error "expected ten macros by name and master, placed $placed of $block_count"
+if {$placed != $expected_macros || $block_count != $expected_macros} {
+  error "expected $expected_macros macros by name and master, placed $placed of $block_count"
 }
 
 # Rows around the macros, kept off each halo
@@ -293,7 +305,9 @@ proc channel_mouths {master pattern open_side} {
   }
 }
 channel_mouths $capture_master $capture_pattern east
-channel_mouths $estimate_master $estimate_pattern west
+if {![info exists estimate_single]} {
+  channel_mouths $estimate_master $estimate_pattern west
+}
 
 # Pins by interface
 proc port_list {patterns} {

@@ -52,6 +52,7 @@ set residual_pattern {^u_residual_ram[./]}
 set preamble_pattern {^u_preamble_ram[./]}
 set capture_pattern {^u_capture_ram_([0-3])[./]}
 set estimate_pattern {^u_estimate_ram_([0-3])[./]}
+set expected_macros 10
 
 # Floorplan: margins in um
 # Macros stand about 34 um from the core edge, so that three rows remain beyond

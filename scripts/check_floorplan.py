@@ -231,7 +231,8 @@ def check_macros(block, settings, macros, check):
     row = block.getRows()[0].getSite().getHeight() / dbu
     site = block.getRows()[0].getSite().getWidth() / dbu
     channel, gap = settings["channel"], settings["pair_gap"]
-    check.expect(len(macros) == 10, "%d macros found by name and master, not 10" % len(macros))
+    expected = int(settings["expected_macros"])
+    check.expect(len(macros) == expected, "%d macros found by name and master, not %d" % (len(macros), expected))
 
     def near(value, target, step):
         return target - 1e-3 <= value <= target + step + 1e-3
@@ -251,7 +252,21 @@ def check_macros(block, settings, macros, check):
                      "preamble table is %.2f um below the core edge" % (core[3] - y1))
         check.expect(abs((x0 + x1) / 2 - centre_x) <= site, "preamble table is not centred")
 
-    for role, side in (("capture", "west"), ("estimate", "east")):
+    columns = (("capture", "west"), ("estimate", "east"))
+    if "estimate_single" in settings:
+        columns = (("capture", "west"),)
+        share, want = settings["estimate_single"]
+        inst = macros.get(("estimate", 0))
+        if inst is None:
+            check.expect(False, "the estimate macro is missing")
+        else:
+            x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
+            check.expect(inst.getOrient() == want, "estimate is %s, not %s" % (inst.getOrient(), want))
+            check.expect(near(core[2] - x1, settings["column_edge_strip"], site),
+                         "estimate is %.2f um from the east core edge" % (core[2] - x1))
+            centre = core[1] + float(share) * (core[3] - core[1])
+            check.expect(abs((y0 + y1) / 2 - centre) <= row, "estimate is not centred at %.2f um" % centre)
+    for role, side in columns:
         column = [macros.get((role, index)) for index in range(4)]
         if None in column:
             check.expect(False, "the %s column lacks a macro" % role)

@@ -19,7 +19,8 @@ mkdir -p "$build"
   echo "-DFUNCTIONAL"
   echo "--timescale 1ns/1ps"
   for model in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
-      RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
+      RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+      RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
     echo "$sram/$model.v"
   done
   echo "-v $cells/sg13g2_stdcell.v"

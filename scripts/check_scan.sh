@@ -52,7 +52,8 @@ simulate() {
   $TWO_STATE_SIMULATOR --binary --timing -sv -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL --x-assign unique --x-initial unique \
     --top-module "$top" -Mdir "$obj" -j "$threads" "+incdir+$build" \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$cells" scripts/sg13g2_slgcp_1.v "$netlist" "scripts/$top.sv" > "$build/${name}_build.log" 2>&1 \
     || fail "the $name testbench does not build on $netlist ($build/${name}_build.log)"

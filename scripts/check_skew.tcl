@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-expect [expr {$macro_count == 10}] "$macro_count macros, not 10"
+expect [expr {$macro_count == $expected_macros}] "$macro_count macros, not $expected_macros"
 expect [expr {[llength $unconnected] == 0}] "SRAM clock pins on no net: $unconnected"
 expect [expr {[llength $macro_pins] > 0}] "no SRAM clock pin"
 

@@ -32,7 +32,8 @@ rm -rf "$build/obj"
 $TWO_STATE_SIMULATOR --binary --timing -sv -Wno-fatal --assert --timescale 1ns/1ps -DFUNCTIONAL --x-assign unique \
   --x-initial unique --trace --trace-underscore --top-module ircr_trace_tb -Mdir "$build/obj" -j "$threads" \
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$cells" scripts/sg13g2_slgcp_1.v "$netlist" $bench scripts/ircr_trace_tb.sv > "$build/build.log" 2>&1 \
   || fail "the testbench does not build on $netlist ($build/build.log)"
