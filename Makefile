@@ -10,8 +10,8 @@ DESIGN_NAME := ircr
 LANES ?= 4
 
 # Builds on release 1.2's RTL
-# GRADE=130 builds the 130 MHz grade, GRADE=lp the low-power build and GRADE=compact the compact
-# derivative, each into its own folder: release 1.2's RTL with the build's changes, from a
+# GRADE=130 builds the 130 MHz grade, GRADE=lp the low-power build, GRADE=compact the compact
+# derivative and GRADE=mem the memory derivative, each into its own folder: release 1.2's RTL with the build's changes, from a
 # patched copy, and the build's constraints and settings, which grades/ircr_GRADE/grade.mk
 # names. Without GRADE, the flow builds release 1.1.
 GRADE ?=
@@ -325,7 +325,7 @@ signoff-function:
 # three layouts run beside it; every part runs, and any failure fails the target
 signoff:
 	$(MAKE) --no-print-directory final fill handoff-views eco-views eco-handoff
-	$(MAKE) --no-print-directory -j 3 grade-130-build grade-lp-build grade-compact-build
+	$(MAKE) --no-print-directory -j 4 grade-130-build grade-lp-build grade-compact-build grade-mem-build
 	$(MAKE) --no-print-directory -j 2 signoff-commands signoff-own-checks
 
 .PHONY: signoff-commands signoff-own-checks
@@ -336,6 +336,7 @@ signoff-commands:
 	signoff run signoff/ircr_130.toml --out build/signoff/ircr_130 -j $(THREADS) || status=1; \
 	signoff run signoff/ircr_lp.toml --out build/signoff/ircr_lp -j $(THREADS) || status=1; \
 	signoff run signoff/ircr_compact.toml --out build/signoff/ircr_compact -j $(THREADS) || status=1; \
+	signoff run signoff/ircr_mem.toml --out build/signoff/ircr_mem -j $(THREADS) || status=1; \
 	exit $$status
 
 signoff-own-checks:
@@ -349,12 +350,14 @@ signoff-own-checks:
 	  grade-dropin-bad check-synth-log check-synth-log-bad || status=1; \
 	$(MAKE) --no-print-directory -k GRADE=compact grade-own-checks grade-own-checks-bad grade-equivalence \
 	  check-floorplan check-synth-log compact-equivalence grade-gate-test-paths || status=1; \
+	$(MAKE) --no-print-directory -k GRADE=mem grade-own-checks grade-own-checks-bad grade-equivalence \
+	  check-floorplan check-synth-log grade-gate-test-paths || status=1; \
 	exit $$status
 
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function grade-130-function grade-lp-function \
-  grade-compact-function ci-place grade-compact-ci-place \
+  grade-compact-function grade-mem-function ci-place grade-compact-ci-place grade-mem-ci-place \
   check-floorplan-bad check-tm2-bad atpg-test check-redundant-test dft-harness-test \
   equivalence early
 
@@ -611,6 +614,7 @@ handoff: handoff-views eco-handoff
 	$(MAKE) --no-print-directory GRADE=130 grade-handoff
 	$(MAKE) --no-print-directory GRADE=lp grade-handoff
 	$(MAKE) --no-print-directory GRADE=compact grade-handoff
+	$(MAKE) --no-print-directory GRADE=mem grade-handoff
 	$(MAKE) --no-print-directory scan-handoff
 
 # Fill coupling estimate
@@ -863,6 +867,9 @@ grade-lp-%:
 grade-compact-%:
 	$(MAKE) --no-print-directory GRADE=compact grade-$*
 
+grade-mem-%:
+	$(MAKE) --no-print-directory GRADE=mem grade-$*
+
 # The low-power build's netlist against release 1.3's RTL, with every clock gate read as an enable,
 # and module proofs in open tools of the gates that the equivalence check leaves undecided (run w3)
 .PHONY: lp-gate-equivalence lp-gate-proofs
@@ -917,11 +924,11 @@ atpg-damaged: build/dft/atpg_damaged
 atpg-test: build/dft/atpg
 	$(PYTHON) tests/test_atpg.py build/dft/atpg build/dft/atpg_test
 
-# Manufacturing test of the five builds
+# Manufacturing test of the six builds
 # Each build's final netlist gives its patterns, fault list and coverage report in build/<build>/dft, with the
 # test protocol of the design specification (Manufacturing test): test_mode, trst_n, tck, tms and tdi held, the
 # resets high while the chains shift, inputs at 2 ns and strobes at 39 ns of a 40 ns cycle.
-DFT_BUILDS = ircr drop_irq ircr_130 ircr_lp ircr_compact
+DFT_BUILDS = ircr drop_irq ircr_130 ircr_lp ircr_compact ircr_mem
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_MODELS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
   RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -933,6 +940,8 @@ ATPG_OPTIONS = --top ircr --liberty $(TYPICAL_LIB) \
   --shift-hold rst_n=1 --shift-hold aresetn=1 \
   --period 40 --clock-rise 0 --clock-fall 20 --input-time 2 --strobe-time 39 \
   --seed 1 --backtracks 1000 --threads $(ATPG_THREADS)
+# The memory derivative's estimate macro
+ATPG_MACROS_ircr_mem = --macro-liberty $(SRAM_LIB_DIR)/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
 # The compact derivative's two bank gates that the capture case saw loading least often
 ATPG_CONES_ircr_compact = --cone 'u_regs.u_cg_settings.u_cell/GATE' \
   --cone 'u_resolver.u_engine.u_cg_settings.u_cell/GATE'
@@ -943,12 +952,13 @@ DFT_PATTERN_FILES = $(foreach build,$(DFT_BUILDS),build/$(build)/dft/patterns.st
 $(foreach build,$(DFT_BUILDS),build/$(build)/dft/inputs.sha256): build/%/dft/inputs.sha256: build/dft/atpg FORCE
 	@test -f build/$*/final.v || { echo "FAIL no final netlist build/$*/final.v: build the layouts first"; exit 1; }
 	@mkdir -p $(@D)
-	@{ sha256sum build/$*/final.v build/dft/atpg; echo "--build $* $(strip $(ATPG_OPTIONS) $(ATPG_CONES_$*))"; } > $@.new
+	@{ sha256sum build/$*/final.v build/dft/atpg; echo "--build $* $(strip $(ATPG_OPTIONS) $(ATPG_MACROS_$*) $(ATPG_CONES_$*))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(DFT_PATTERN_FILES): build/%/dft/patterns.stil: build/%/dft/inputs.sha256
 	rm -f $(@D)/patterns.stil $(@D)/faults.txt $(@D)/coverage.rpt $(@D)/summary.json
-	build/dft/atpg --netlist build/$*/final.v --build $* $(ATPG_OPTIONS) $(ATPG_CONES_$*) --out $(@D) > $(@D)/atpg.log 2>&1 \
+	build/dft/atpg --netlist build/$*/final.v --build $* $(ATPG_OPTIONS) $(ATPG_MACROS_$*) $(ATPG_CONES_$*) --out $(@D) \
+	  > $(@D)/atpg.log 2>&1 \
 	  || { tail -n 20 $(@D)/atpg.log; exit 1; }
 	tail -n 4 $(@D)/atpg.log
 
@@ -1071,7 +1081,7 @@ dft-redundant-check:
 	  --faults $(REDUNDANT_FAULTS) --top ircr --liberty $(TYPICAL_LIB) --clock clk --clock aclk \
 	  --scan-in scan_in --scan-out scan_out --scan-data-pin SCD \
 	  $(foreach model,$(SRAM_MODELS),--macro-liberty $(SRAM_LIB_DIR)/$(model)_typ_1p20V_25C.lib) \
-	  --redundant $(REDUNDANT_COUNT) --detected $(REDUNDANT_DETECTED) --seed $(DFT_SEED) \
+	  $(ATPG_MACROS_$(REDUNDANT_BUILD)) --redundant $(REDUNDANT_COUNT) --detected $(REDUNDANT_DETECTED) --seed $(DFT_SEED) \
 	  --jobs $(REDUNDANT_JOBS) --timeout $(REDUNDANT_TIMEOUT) --out $(REDUNDANT_OUT)
 
 # Estimates of two design changes on release 1.1's netlist: a test-mode bypass of the macros (their inputs
