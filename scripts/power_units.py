@@ -25,6 +25,8 @@ UNIT_PATTERNS = [
     (r"^u_capture_ram_(\d)\.", "capture RAM {0} read register"),
     (r"^u_estimate_ram_(\d)\.u_macro$", "estimate RAM {0} macro"),
     (r"^u_estimate_ram_(\d)\.", "estimate RAM {0} read register"),
+    (r"^u_estimate_ram\.u_macro$", "estimate RAM macro"),
+    (r"^u_estimate_ram\.", "estimate RAM read register"),
     (r"^u_residual_ram\.u_macro$", "residual RAM macro"),
     (r"^u_residual_ram\.", "residual RAM read register"),
     (r"^u_preamble_ram\.u_macro$", "preamble RAM macro"),
