@@ -2,7 +2,7 @@
 # 1,024-word macro, at release 1.1's clocks, in a die of its own
 GRADE_CONSTRAINTS = constraints
 GRADE_RTL_PATCHES = grades/ircr_130/rtl.patch grades/ircr_lp/rtl.patch grades/ircr_compact/rtl.patch \
-  grades/ircr_mem/rtl.patch
+  grades/ircr_mem/rtl.patch grades/ircr_mem/fault_tb.patch
 GRADE_PINS = grades/ircr_130/pins.tcl
 GRADE_RELEASE = release 1.7, the memory derivative, register map version 2
 GRADE_CLOCK = 115 MHz
