@@ -197,6 +197,51 @@ detailed_placement
 # Clusters are added until every point lies within spare_aim, a little inside
 # the limit, because legalizing them moves their cells again.
 set map [reach_map [cluster_centres]]
+# Where a build allows it, points inside a macro that no row able to hold a cluster brings within the
+# aim, less the margin that legalizing takes, are reported and left, and the search goes on with the
+# rest of the core
+proc row_reach {x y} {
+  global segments cluster_width
+  set best 1e18
+  foreach segment $segments {
+    lassign $segment x0 row_y x1
+    if {$x1 - $x0 < $cluster_width} {
+      continue
+    }
+    set row_x [expr {min(max($x - $cluster_width / 2, $x0), $x1 - $cluster_width)}]
+    set best [expr {min($best, hypot($row_x + $cluster_width / 2 - $x, $row_y - $y))}]
+  }
+  return $best
+}
+
+set out_of_reach {}
+if {[info exists spare_macro_points_left]} {
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+  }
+  foreach point $map {
+    lassign $point x y
+    foreach box $macro_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        if {[row_reach $x $y] > 2 * $spare_aim - $spare_reach} {
+          lappend out_of_reach [list $x $y]
+        }
+        break
+      }
+    }
+  }
+  set map [lmap point $map {
+    if {[lsearch -exact $out_of_reach [lrange $point 0 1]] >= 0} continue
+    set point
+  }]
+}
+
 lassign [farthest_point $map] worst_x worst_y worst
 while {$worst > $spare_aim} {
   puts [format "point (%.0f, %.0f) lies %.1f um from a cluster, so one more goes beside it" $worst_x $worst_y $worst]
@@ -210,7 +255,23 @@ while {$worst > $spare_aim} {
   }
 }
 detailed_placement
-lassign [farthest_point [reach_map [cluster_centres]]] worst_x worst_y worst
+set final_map [reach_map [cluster_centres]]
+if {[llength $out_of_reach] > 0} {
+  set left {}
+  foreach point $final_map {
+    if {[lsearch -exact $out_of_reach [lrange $point 0 1]] >= 0} {
+      lappend left $point
+    }
+  }
+  lassign [farthest_point $left] far_x far_y far
+  puts [format "%d core points inside macros left out of reach, farthest (%.0f, %.0f) at %.1f um" \
+    [llength $left] $far_x $far_y $far]
+  set final_map [lmap point $final_map {
+    if {[lsearch -exact $out_of_reach [lrange $point 0 1]] >= 0} continue
+    set point
+  }]
+}
+lassign [farthest_point $final_map] worst_x worst_y worst
 if {$worst > $spare_reach} {
   error [format "core point (%.0f, %.0f) lies %.1f um from the nearest spare cluster" $worst_x $worst_y $worst]
 }

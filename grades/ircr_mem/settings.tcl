@@ -21,6 +21,10 @@ foreach master $macro_masters {
 # Derived as release 1.5's was, for about 70% at the end
 set target_utilization 0.70
 set utilization_range {0.55 0.72}
+# The first pass derived 1647.84 x 1270.08 um, which left the centred preamble table 9.6 um from the
+# capture column. Frozen a little wider and taller, on the site and row grids, for a die of
+# 1685.28 x 1304.10 um (2,197,770 um2)
+set fixed_core_size {1665.12 1281.42}
 
 # Floorplan: macros
 set estimate_master RM_IHPSG13_1P_1024x32_c2_bm_bist
@@ -36,6 +40,10 @@ set side_halo 5.0
 set edge_strip 20.0
 set column_edge_strip 5.0
 set preamble_edge_strip 5.0
+# The estimate macro is 336 um tall, so rows stay between it and the east core edge, wide enough to
+# hold a spare cluster (29.28 um) beside its 5 um keep-out, because spare cells must reach the core
+# edge there
+set estimate_edge_strip 36.0
 set residual_edge_strip 20.0
 set row_min_width 25.0
 
@@ -56,6 +64,10 @@ set macro_groups {
 
 # Spare cells
 set spare_pitch 150.0
+# The estimate macro is 336.46 um tall, so the middle of it lies at least 168 um from any row and no
+# cluster can come within 150 um there. Such points are reported and left, and the rest of the core is
+# held to the aim as before.
+set spare_macro_points_left 1
 
 # Post-route ECO
 set eco_hold_margin 0.08
