@@ -192,6 +192,7 @@ if {[info exists estimate_single]} {
   # One estimate macro against the east edge, its centre at a share of the core height
   lassign $estimate_single estimate_share estimate_orient
   set estimate [find_macro $estimate_master $estimate_pattern]
+  set estimate_x [snap [expr {$core_x1 - $estimate_edge_strip - $estimate_width}] $core_x0 $site_width floor]
   set estimate_y [snap [expr {$core_y0 + $estimate_share * $core_height - $estimate_height / 2}] $core_y0 $row_height round]
   place_block $estimate $estimate_x $estimate_y $estimate_orient
   incr placed [llength $estimate]

@@ -54,6 +54,7 @@ def read_settings(paths):
     # Settings that follow others unless a build sets them
     for name in ("column_edge_strip", "residual_edge_strip", "preamble_edge_strip"):
         settings.setdefault(name, settings["edge_strip"])
+    settings.setdefault("estimate_edge_strip", settings["column_edge_strip"])
     settings.setdefault("side_halo", settings["halo"])
     return settings
 
@@ -262,7 +263,7 @@ def check_macros(block, settings, macros, check):
         else:
             x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
             check.expect(inst.getOrient() == want, "estimate is %s, not %s" % (inst.getOrient(), want))
-            check.expect(near(core[2] - x1, settings["column_edge_strip"], site),
+            check.expect(near(core[2] - x1, settings["estimate_edge_strip"], site),
                          "estimate is %.2f um from the east core edge" % (core[2] - x1))
             centre = core[1] + float(share) * (core[3] - core[1])
             check.expect(abs((y0 + y1) / 2 - centre) <= row, "estimate is not centred at %.2f um" % centre)

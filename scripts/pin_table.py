@@ -157,7 +157,11 @@ def main():
     if not os.path.isfile(sys.argv[1]):
         print("FAIL no layout %s" % sys.argv[1])
         return 1
-    settings = read_settings([settings_path])
+    # A build's own settings, such as its macros, follow the flow's
+    settings_paths = [settings_path]
+    if os.environ.get("GRADE_SETTINGS"):
+        settings_paths.append(os.environ["GRADE_SETTINGS"])
+    settings = read_settings(settings_paths)
     # The block lives only as long as its design and technology
     tech, design = load(sys.argv[1], settings)
     block = design.getBlock()
