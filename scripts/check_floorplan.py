@@ -426,8 +426,11 @@ def check_rows(block, settings, macros, check):
     if not legal:
         print("cells are not on their rows yet, so only the rows are held to the halos")
 
+    # Two channels in each column of four; a single estimate macro has none
+    mouths = 2 if "estimate_single" in settings else 4
     soft = [b for b in block.getBlockages() if b.isSoft()]
-    check.expect(len(soft) >= 4, "%d soft blockages, where the four channel mouths need one each" % len(soft))
+    check.expect(len(soft) >= mouths, "%d soft blockages, where the %d channel mouths need one each"
+                 % (len(soft), mouths))
 
 
 def check_pins(block, settings, macros, check):

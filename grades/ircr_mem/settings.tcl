@@ -31,8 +31,9 @@ set estimate_master RM_IHPSG13_1P_1024x32_c2_bm_bist
 set estimate_pattern {^u_estimate_ram[./]}
 set expected_macros 7
 # The estimate macro stands against the east edge, its centre at this share of the core height,
-# with its pins facing south (R0) or north (MX)
-set estimate_single {0.5 R0}
+# with its pins facing south (R0) or north (MX). Facing south, its back lies under the preamble
+# table's pin edge wherever its pins face the residual's, so its pins face north (run n1).
+set estimate_single {0.5 MX}
 
 # Floorplan: margins in um
 # Release 1.5's: the full halo at pin edges only, macros against the core edge except the residual
