@@ -894,6 +894,14 @@ compact-equivalence:
 	  $(CURDIR)/build/ircr_compact/stages $(CURDIR)/build/ircr_compact/equivalence_release_1_4 2>&1 \
 	  | tee $(CURDIR)/build/ircr_compact/logs/equivalence_release_1_4.log
 
+# The logic that only holds the registers behind each bank gate of the compact derivative, proved so
+# by SMT (z3) on its final netlist, with the sign-off's power of each cell (run n3)
+.PHONY: compact-hold-logic
+compact-hold-logic:
+	@test -f build/ircr_compact/final.v || { echo "FAIL no final netlist build/ircr_compact/final.v"; exit 1; }
+	$(PYTHON) scripts/hold_logic.py --build build/ircr_compact --power build/signoff/ircr_compact/power/instances.tsv \
+	  --cells-out build/ircr_compact/hold_logic_cells.txt --jobs 3 2>&1 | tee build/ircr_compact/logs/hold_logic.log
+
 clean-layout:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/final.* $(STAMPS)/floorplan.sha256 \
 	  $(STAMPS)/scan_swap.sha256 $(STAMPS)/pdn.sha256 $(STAMPS)/global_place.sha256 $(STAMPS)/scan_stitch.sha256 \

@@ -493,3 +493,57 @@ against the kit's models and the tester-time formula held. The faults found:
      - low
      - The integration notes describe the manufacturing test's protocol and keep the testbench's timing apart.
      - the integration notes against the pattern files' waveform table
+
+The memory derivative
+=====================
+
+The design specification's section on the memory derivative was reviewed with the derivative's RTL, its
+fault-injection testbench patch, the first routed layout and the specification of the earlier releases. The
+address map and the window boundary, the one-cycle wait bound (the estimator's and regenerator's access patterns,
+the gap between the estimation and regeneration passes, the same-cycle read and write), a bus read during BIST and
+resets in mid-access, the BIST sequencing and its run time, the estimate macro's read and hold timing, the
+floorplan's figures and the power grid's connection held. The fault-injection testbench with the patch passed all
+31 runs on the final netlist. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The estimate macro is 416.64 x 336.46 um, so its centre (1430.9, 652.1 um on the first layout) lies
+       168.2 um from its nearest edge and 173.2 um from the nearest row beyond its 5 um keep-out. No spare
+       cluster can come within 150 um of it, whatever the macro's position or orientation. Our spare check
+       fails on the first layout with 125 core points beyond 150 um, the farthest 188.8 um at
+       (1420.1, 641.3), all inside the macro.
+     - high
+     - None is possible with this macro, which the derivative is defined by. The target is listed as missed,
+       with its figure and cause, in the README and in the sign-off's pending list, and the flow reports the
+       points inside the macro that no row can reach and holds the rest of the core to its aim. Two 512-word
+       macros would meet the target, but that is another derivative.
+     - our spare check on the final layout, which keeps the 150 um limit over every point and fails
+   * - M2
+     - A core reset clears ``PRE_LOST``, although the table keeps what BIST left in it. After a BIST run
+       (``STATUS`` 0x0000_0800) and a core reset of 6 cycles, ``STATUS`` reads 0 while preamble word 0 reads 0
+       instead of the 0x55BB_B55B written before BIST. A driver that reloads the table only on ``PRE_LOST``
+       then runs every opportunity on a zero table and finds no modem. The locked testbench passes. The
+       behaviour is release 1.1's and every later release's.
+     - medium
+     - Not changed in this release, which keeps release 1.5's register map and reset behaviour. The design
+       specification's reset table now says that a core reset clears ``PRE_LOST`` and that software reloads
+       the table after any BIST, and the fault is listed for a later release.
+     - a case run on the derivative's RTL in a copy of the testbench during the review; no committed test
+   * - M3
+     - The specification said that a driver for release 1.5 sees no change in ``BIST_STAT``. A fault in the
+       estimate macro's shared read path of one data bit fails every read of that bit and sets flags 5 to 8
+       together (``BIST_STAT`` 0x782), where in release 1.5 the same fault in one macro set one flag. Neither
+       ``IDCODE`` nor ``VERSION`` tells the two apart.
+     - low
+     - The specification says that flags 5 to 8 name windows of one macro, that one fault can set several,
+       and that a test program reads them as one macro for this derivative. ``IDCODE`` and ``VERSION`` stay,
+       because the locked functional testbench checks both exactly and must run unchanged.
+     - the fault-injection testbench's alias on address bit 8, which must set flags 5 and 6 together

@@ -299,7 +299,8 @@ reset          minimum       what it does alone
                              also clears ``CTRL.RUN`` and the ``DONE`` and ``DROP`` interrupt status in
                              the register block, so ``irq`` falls. Register settings, the preamble table and the estimate
                              RAMs keep their contents. A window access in flight completes or is refused as
-                             a whole.
+                             a whole. It clears ``PRE_LOST`` too, although the table keeps what a BIST run
+                             left in it, so software reloads the table after every BIST run.
 ``aresetn``    4 ``aclk``    Resets the AXI4-Lite slave and every register to its reset value, including
                cycles        ``RUN`` = 0 and ``IRQ_EN`` = 0. An opportunity being resolved finishes with the
                              settings latched at its start and its results are frozen, but no new one starts
@@ -1008,6 +1009,67 @@ final netlist, which checks both behaviours at every bank gate and fails on a ne
 input tied high. The equivalence check ties this build's stitched netlist to release 1.4's RTL with ``scan_en``
 and ``test_mode`` held low.
 
+Hold logic behind the bank gates
+--------------------------------
+
+Each register behind a bank gate is written with its load condition, for example ``if (capture)`` in front of the
+peak detector's held sums, and synthesis maps that condition to a multiplexer that feeds the register's own output
+back while it is low. In this build a bank gate takes ``scan_en`` on its test input, so it is open only while its
+enable is high or while the chains shift, and in shift all 1,311 registers behind the gates take their scan input,
+since every one is a scan flop. Where the gate's enable is also the register's load condition, the hold side of the
+multiplexer is never used, in function or in capture. We measured this logic on release 1.5's final netlist (run n3, ``make compact-hold-logic``). For
+each gate we took the cells that feed only the D pins of its registers and tried to replace each by a constant or
+by one of its inputs, or to tie one of its inputs. A replacement was kept only where an SMT proof over the whole
+fan-in of those D pins and of the enable showed that no D pin changes while the enable is high and ``scan_en`` is
+low, with the replacements kept before it in place. Replacements that also hold with the enable low are not the
+gate's doing and were left out. Areas are the kit's typical Liberty figures, and power is the sign-off's
+per-instance power of the same layout at its peak-window activity.
+
+==============================================  =========  =========  =====  ========  ======
+bank (gate instance)                            registers  hold       cells  area      power
+                                                           redundant         (um2)     (uW)
+==============================================  =========  =========  =====  ========  ======
+engine settings (``u_cg_settings``)             85         85         116    1,014.5   0.013
+engine results (``u_cg_results``)               152        0          1      12.7      0.000
+peak detector, held sums (``u_cg_held``)        184        184        421    3,346.2   0.787
+peak detector, squaring (``u_cg_pipeline``)     227        0          0      0         0
+capture RAM read registers (``u_cg_read``)      4 x 32     0          0      0         0
+register block settings (``u_cg_settings``)     85         0          4      29.0      0.000
+bus transfer fields (``u_cg_fields``)           47         11         20     150.6     0.002
+bus read data (``u_cg_rdata``)                  32         32         65     541.7     0.007
+window request fields (``u_cg_request``)        45         45         102    813.3     0.010
+window read word (``u_cg_rdata``)               32         32         69     557.6     0.006
+strip capture word (``u_cg_capture``)           32         32         37     270.3     0.004
+strip preamble stage (``u_cg_preamble_stage``)  64         64         144    1,153.4   17.167
+strip preamble word (``u_cg_preamble_word``)    64         64         139    1,117.1   12.737
+pass context (``u_cg_context``)                 29         29         49     406.1     0.042
+residual write (``u_cg_residual_write``)        41         41         79     681.2     0.830
+lane increments (``u_cg_increment``)            4 x 16     64         136    1,088.6   0.121
+total                                           1,311      683        1,382  11,182.4  31.728
+==============================================  =========  =========  =====  ========  ======
+
+The cells that the open gates make redundant come to 1,382, with 11,182 um2 (1.32% of the 847,071 um2 of standard
+cells without decap) and 31.7 uW (0.08% of the 40.83 mW at sign-off). They are the multiplexers of 683 registers
+(641 cells, mostly ``sg13g2_a22oi_1``), the 480 inverters behind them, 144 select copies and decodes, 107 hold
+terms and 10 other cells, and 102 more cells would only lose an input (221 um2). The other 628 registers need their
+conditions. The register settings and engine results load one word at a time behind a shared gate, the bus write
+data and strobes load in only one of the two states that open their gate, and the squaring pipeline and the read
+registers have no condition. Of the 3,049 redundant collapsed faults, 2,287 lie on these cells and 80 on the inputs
+that the reduced cells would lose. The others are 644 in logic that reaches no register behind a bank gate, as in
+the other builds, 23 that are redundant with the gate closed as well, and 15 on scan enable pins of flops.
+
+The cells stay in this release. Removing them is an RTL change, because synthesis keeps every register with its
+enable and we found no setting that lets an instantiated gate stand for that enable. The twelve banks whose gate is
+their own load condition drop it from their always blocks, and the bus transfer fields drop only the ``TAKE_R``
+test in front of the address. A trial synthesis of that RTL, not laid out, gave 50,912 cells against 52,902 and
+18,830 um2 less standard-cell area. It also warned that four-state runs from power-up now see unknowns at
+``s_axil_rdata``, so the four-state checks would have to run again. The equivalence check must then read each bank
+gate as the enable of its registers. Against the unchanged RTL, with the new synthesis stages as hints, it stayed
+undecided after 900 s. The unchanged RTL's own synthesized netlist and the new one, compared at gate level with
+``scan_en`` and ``test_mode`` held low, were proved equal in 7 s, and a copy that also dropped a condition that its
+gate does not imply (the threshold register's address test) failed in 9 s. These trials ran outside the
+repository's flow, and their figures are run n3's.
+
 Build
 -----
 
@@ -1163,3 +1225,231 @@ the same seed. The whole set would take about two minutes a fault. The pattern r
 expected bit flipped, the cross-check must disagree with a fault simulator built with one cell's function
 damaged, and the redundancy proof must refute a detected fault relabelled redundant. CI runs the generator, the
 pattern run, the cross-check and the redundancy proof on a small netlist with known answers.
+
+The memory derivative (release 1.7)
+===================================
+
+The memory derivative is release 1.5's block with other memories. The four channel-estimate windows, which
+release 1.5 keeps in four 256-word macros with a BIST collar each, share one ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+here, so the block has seven macros instead of ten and a die smaller by about the macro area saved. The estimator
+writes one window at a time, the regenerator reads one at a time and the register bus reads one word at a time,
+so one single-port macro can serve all three. Everything else is release 1.5's: the function, the register map,
+the TAP, the test modes, the clock gates with their test inputs, the constraints and the pin order. Releases 1.1
+to 1.5 are still built and signed off beside it.
+
+==============================  ==================  =====================================================
+item                            target              measured by
+==============================  ==================  =====================================================
+die area                        at most             sign-off's ``die_area_um2``, a goal of its
+                                2,230,000 um2       configuration
+core aspect                     1.25 to 1.35        our floorplan check
+utilization                     near 70%            our utilization check
+power at the peak window        at most 44.0 mW     sign-off's ``power_mw``, a goal
+idle standard-cell power        at most 3.0 mW and  our idle check, typical corner
+                                15% of full load
+setup slack                     at least +0.30 ns   sign-off, ``func`` and ``bist`` at the slow corner, goals
+everything else                 as release 1.5      hold, skew, port budgets, IR, decap, spares, decks,
+                                                    BIST, scan, coverage, equivalence, cycles
+==============================  ==================  =====================================================
+
+The die goal is release 1.5's 2,287,712 um2 less the 57,771 um2 of macro saved (four 256-word macros take
+197,954 um2 and the 1,024-word macro 140,183 um2).
+
+Memories and address map
+------------------------
+
+========================  ====================================  =====  =================  ======================
+use                       macro                                 count  size (um)          clock to DOUT, slow
+========================  ====================================  =====  =================  ======================
+capture buffers           ``RM_IHPSG13_1P_512x32_c2_bm_bist``   4      416.64 x 191.34    6.52 ns
+residual                  ``RM_IHPSG13_2P_512x32_c2_bm_bist``   1      685.49 x 219.77    6.70 ns
+channel estimates         ``RM_IHPSG13_1P_1024x32_c2_bm_bist``  1      416.64 x 336.46    7.25 to 7.41 ns
+preamble table            ``RM_IHPSG13_1P_64x64_c2_bm_bist``    1      784.48 x 64.36     5.29 ns
+========================  ====================================  =====  =================  ======================
+
+The estimate macro sits behind the wrapper ``ircr_ram_1024x32`` (instance ``u_estimate_ram``), which is built
+like the others: ``A_DLY`` tied to 1, the BIST clock on the functional clock, the bit mask tied high and the read
+data registered in ``dout_q``. Its read takes 7.25 to 7.41 ns of the 8.695 ns period at the slow corner for the
+slews and loads in use, 0.7 ns more than a capture RAM's, so ``dout_q`` takes the macro's output with no logic in
+front of it and stands at the pin edge. The macro and ``dout_q`` stay on the estimate RAMs' root gate
+(``u_cg_estimate_ram``).
+
+The macro holds the four windows one after the other. Word ``i`` of window ``m``, the estimates of modem ``m``, is
+at macro address ``256m + i``, that is ``{m, i}``. The datapath addresses the macro as ``{modem of the pass,
+word}``, and the register bus with bits [11:2] of its byte address, so the register map of the interface
+specification is unchanged.
+
+=======  ======  ===========  =============
+window   word    bus address  macro address
+=======  ======  ===========  =============
+0        0       0x1000       0
+0        255     0x13FC       255
+1        0       0x1400       256
+2        17      0x1844       529
+3        255     0x1FFC       1023
+=======  ======  ===========  =============
+
+The engine's word counters (the estimator's write address and the regenerator's bin pair) are 8 bits wide and
+wrap from 255 to 0, and the window index above them is the modem of the pass, never a carry. An estimation pass
+of modem ``m`` therefore writes words 0 to 255 of window ``m`` and nothing of window ``m + 1``, and a regeneration
+pass reads only its own window. Word 255 of window ``m`` and word 0 of window ``m + 1`` are neighbouring macro
+words with neighbouring bus addresses, and each is read by its own address.
+
+Arbitration
+-----------
+
+The engine has priority at the macro, as in release 1.5. A bus read of any window is held at the macro pins
+(the window unit's ``ISSUE`` state) until a cycle in which the datapath does not use the macro, is carried out in
+that cycle and returns its word two cycles later. Because the four windows now share one macro, a read of one
+window also waits for the engine's accesses to the other three, where in release 1.5 it waited only for its own
+macro.
+
+The datapath never uses the estimate macro in two cycles in a row, so a bus read waits at most one ``clk`` cycle.
+
+* The estimation pass writes. Each window of ``W`` bins (``W`` = 2 to 64, always even) ends every ``W`` cycles
+  and gives ``W/2`` words, which the estimator writes one every two cycles, starting one cycle after the window's
+  result is ready. The last write of one window and the first of the next are two cycles apart too.
+* The regeneration pass reads one word for each bin pair, on the even bins, so one every two cycles.
+* Correlation passes do not use the macro.
+* The regeneration pass starts only after the estimation pass has retired, 4 idle cycles after its last write,
+  and the next estimation pass follows at least 16 correlation passes later.
+
+An assertion in the window unit fails if an estimate read stays in ``ISSUE`` for a second waiting cycle, and it
+was seen to fire on a window unit altered to wait one cycle more. In the locked testbench's runs, 80 bus reads
+waited one cycle and none waited two, the shortest gap between two engine uses was 4 cycles (a write and the
+next read) and no engine use followed another. A window access therefore still answers within the interface
+specification's 12 ``aclk`` cycles.
+
+The bus never writes the estimate macro, so a bus read and the engine's write of the same word meet only at the
+pins. A read held there in the cycle of that write is carried out in the next cycle and returns the word just
+written. A read carried out before the write returns the old word. Which of the two happens depends on the cycle
+in which the read reaches the pins, which the bus master does not control, so from the bus the order stays free,
+as the interface specification says, and the final contents are the engine's.
+
+BIST
+----
+
+BIST runs March C- on the seven macros through eight collars, one for each macro port.
+
+======  ==================  ============  ======  ======================  ======================
+collar  macro port          address bits  words   runs                    ``BIST_STAT`` fail flag
+======  ==================  ============  ======  ======================  ======================
+0 to 3  capture RAMs 0-3    9             512     main group              0 to 3
+4       residual, port A    9             512     main group              4
+5       residual, port B    9             512     after the main group    4
+6       estimate macro      10            1,024   main group and after    5 to 8, by window
+7       preamble table      6             64      main group              9
+======  ==================  ============  ======  ======================  ======================
+
+The estimate collar starts with the main group. When every other collar of the main group has finished (5,120
+accesses), port B starts, and the estimate collar goes on with its 10,240 accesses. BIST is done when port B and
+the estimate collar have both finished. Port B ends about 7 cycles after the estimate collar, so a run takes as
+long as release 1.5's, 10,449 ``clk`` cycles from the TAP's request to done on a fully idle block (10,932 when
+the request meets a resolution), in the locked testbench on the RTL and on the final netlist.
+
+The estimate collar keeps a fail flag for each window: a failing read at macro address ``256m + i`` sets fail
+flag ``5 + m``. The flags keep release 1.5's layout, with 0 to 3 for the capture RAMs, 4 for the residual (either
+port), 5 to 8 for the estimate windows 0 to 3 and 9 for the preamble table, so a driver written for release 1.5
+reads the same bits. Their meaning for diagnosis differs in one way. The four windows share the macro's decoders,
+sense amplifiers and write drivers, so one fault there sets several of flags 5 to 8 at once (for example all four
+for a read path of one data bit), where release 1.5 set one flag for one macro. A test program that bins parts by
+flag must read flags 5 to 8 of this derivative as one macro.
+
+``VERSION`` reads version 2 and ``IDCODE`` 0x11C2_D001, release 1.5's values, so neither tells the derivative
+apart from release 1.5. The locked functional testbench checks both exactly, and it must run unchanged on this
+build, so both stay, and an integrator identifies the block by its hand-off views.
+
+Size
+----
+
+The outline is derived as release 1.5's was, for 70% utilization with a growth of 1.10. The first pass gave
+0.662 mm2 of cells and 0.066 mm2 more for the scan flops, so the final cell area is about 0.801 mm2, and with the
+macros' 0.660 mm2 the core for 70% is 2.087 mm2, or 1648 x 1270 um. There the centred preamble table came 9.6 um
+from the capture column, less than two 5 um keep-outs, so we froze the core a little larger on the site and row
+grid, at 1665.12 x 1281.42 um (2,133,718 um2, 1.30:1). With release 1.1's margins the die is
+1685.28 x 1304.10 um, 2,197,774 um2, 32,226 um2 (1.4%) under the goal and 89,938 um2 under release 1.5's.
+
+Macro placement
+---------------
+
+The capture column, the residual, the preamble table, the margins and the pin regions are release 1.5's, placed
+from the new outline. The estimate macro takes the east column's place, between the estimator and regenerator in
+the middle of the core and the register block under the bus pins in the north-east. It stands against the east
+edge with 36 um of core beside it, because the rows there must hold a spare cluster (29.28 um) beside the macro's
+5 um keep-out for the points at the core edge.
+
+We judged four placements of the estimate macro after routing and the post-route ECO (run n1), each from the same
+netlist. Setup is the flow's own figure at the slow corner after the ECO, with 5% OCV, and the overflow counts the
+global router's tracks over its adjusted capacity, none over the physical tracks.
+
+=======================================  ===========  ===========  ========  ====================================
+placement                                setup (ns)   hold (ns)    overflow  floorplan check
+=======================================  ===========  ===========  ========  ====================================
+centred on the east edge, pins south     +0.482       +0.101       7         fails: the preamble table's pin edge
+                                                                             faces the macro's back over 12 um
+the same in a core 25 um wider           +0.298       +0.080       5         fails: the macro's pins face the die
+                                                                             edge
+centred on the east edge, pins north     +0.433       +0.100       5         passes
+at 0.65 of the height, pins south        +0.320       +0.082       5         not run; the first's x range, so
+                                                                             the first's fault
+=======================================  ===========  ===========  ========  ====================================
+
+With its pins facing south, the macro's pin edge faces the residual's only where its back lies under the preamble
+table's pin edge, since the preamble table is wider than the residual and both are centred. Facing north, its
+pins look up to the preamble table's and its back clears the residual's pin edge, and the register block's reads
+have the shorter way. The third placement went on. Its worst paths are the lanes' and the estimator's multipliers,
+as in release 1.5, and the estimate macro's read keeps more than +0.4 ns.
+
+================================  ======  =========================  =====================================
+macro                             orient  x (um)                     y (um)
+================================  ======  =========================  =====================================
+residual                          MX      499.68 to 1185.17          34.02 to 253.79, pins north
+preamble table                    R0      450.24 to 1234.72          1220.94 to 1285.30, pins south
+capture RAMs 0 to 3               R0, MX  15.36 to 432.00            1039.50, 706.86, 412.02 and 79.38 up
+estimate macro                    MX      1222.56 to 1639.20         483.84 to 820.30, pins north
+================================  ======  =========================  =====================================
+
+Pins
+----
+
+Each edge keeps release 1.1's pin order and layers, and each interface is placed in the region that the
+floorplan derives for it from the macros, as for release 1.5.
+
+===========================  =====  ====  =====================================  ==========
+interface                    edge   pins  region (um along the edge)             pitch (um)
+===========================  =====  ====  =====================================  ==========
+bin stream                   west   35    gap between the capture pairs          2.10
+bus clock and reset          north  2     east of the preamble table             4.80
+register bus and interrupt   north  109   from there to the corner keep-out      2.88
+core clock and reset         south  2     west of the residual                   4.80
+test ports                   south  23    east of the residual                   4.80
+===========================  =====  ====  =====================================  ==========
+
+The integration notes list every pin's position.
+
+Spare cells
+-----------
+
+Clusters stand on a 150 um grid, as in release 1.5. The estimate macro is 336.46 um tall, so the middle of it
+lies 168.2 um from its nearest edge and at least 173.2 um from any row beyond its keep-out. No cluster can come
+within 150 um of those points, whatever the macro's position or orientation, so the target of every core point
+within 150 um of a cluster cannot be met with this macro. The flow reports such points inside a macro and holds
+the rest of the core to its aim, and our spare check, which keeps the 150 um limit over every point, fails on
+this build and lists them. The figures are in the build's run record.
+
+Power grid, clock gates and test
+--------------------------------
+
+The grid, the feed points and the clock gates with their test inputs are release 1.5's, placed from the new
+outline. The estimate macro's Metal4 supply pins are crossed by the macro grid's Metal5 stripes over its whole
+height, as every macro's are. The 22 bank gates take ``scan_en``, and our scan check's capture case runs on this
+build too.
+
+Build
+-----
+
+The build runs the same flow with ``GRADE=mem`` into ``build/ircr_mem``. Its RTL is release 1.5's with one more
+patch, ``grades/ircr_mem/rtl.patch``, and its fault-injection testbench the locked one with
+``grades/ircr_mem/fault_tb.patch``, both applied in a copy under ``build/ircr_mem/src``. It uses release 1.1's
+constraints, the macro list in ``grades/ircr_mem/grade.mk`` and its own settings in
+``grades/ircr_mem/settings.tcl``.
