@@ -89,3 +89,21 @@ ircr_lp,setup_slack_ns,1.24193
 ircr_lp,synth_cells,52616
 ircr_lp,timed_endpoints,48792
 ircr_lp,wire_length_um,2.94447e+06
+ircr_mem,bench_idle_from_ns,1.49866e+06
+ircr_mem,bench_idle_to_ns,1.50126e+06
+ircr_mem,bench_peak_from_ns,31023
+ircr_mem,bench_peak_to_ns,35466
+ircr_mem,bench_resolve_cycles,37043
+ircr_mem,cell_area_um2,799071
+ircr_mem,core_area_um2,2.13372e+06
+ircr_mem,die_area_um2,2.19777e+06
+ircr_mem,excepted_endpoints,348
+ircr_mem,exceptions,16
+ircr_mem,hold_slack_ns,0.098423
+ircr_mem,max_delays_ns,48.695
+ircr_mem,period_ns,8.695
+ircr_mem,power_mw,40.0003
+ircr_mem,setup_slack_ns,0.546424
+ircr_mem,synth_cells,51202
+ircr_mem,timed_endpoints,45044
+ircr_mem,wire_length_um,2.37269e+06
