@@ -208,6 +208,17 @@ set worst_at {}
 set beyond 0
 set near_limit {}
 set total 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set worst_outside -1.0
+set worst_outside_at {}
+set beyond_inside 0
 set columns [expr {int(ceil(($x1 - $x0) / $grid_step))}]
 set rows [expr {int(ceil(($y1 - $y0) / $grid_step))}]
 for {set column 0} {$column <= $columns} {incr column} {
@@ -226,6 +237,21 @@ for {set column 0} {$column <= $columns} {incr column} {
     if {$nearest > $reach_limit} {
       incr beyond
     }
+    set inside 0
+    foreach box $macro_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside && $nearest > $reach_limit} {
+      incr beyond_inside
+    }
+    if {!$inside && $nearest > $worst_outside} {
+      set worst_outside $nearest
+      set worst_outside_at [list $x $y]
+    }
     if {$nearest > $worst} {
       set worst $nearest
       set worst_at [list $x $y]
@@ -237,6 +263,11 @@ for {set column 0} {$column <= $columns} {incr column} {
 }
 puts [format "reach: %d core points on a %.0f um grid, farthest %.1f um from a cluster at (%.1f, %.1f), %d beyond %.0f um" \
   $total $grid_step $worst {*}$worst_at $beyond $reach_limit]
+# Where the limit is missed, say how much of it lies inside macros, where no cell can stand
+if {$beyond > 0} {
+  puts [format "reach: %d of the points beyond %.0f um lie inside macros; outside them the farthest is %.1f um at (%.1f, %.1f)" \
+    $beyond_inside $reach_limit $worst_outside {*}$worst_outside_at]
+}
 
 # A point between grid points can lie up to half a grid diagonal farther from every cluster,
 # so the square around each grid point that comes that close to the limit is sampled again

@@ -12,8 +12,11 @@ export SYNTH_BUFFER_RESETS = 1
 export IDLE_LIMIT_MW = 3.0
 # The floorplan check holds each edge to release 1.1's pin order
 GRADE_PIN_ORDER = grades/ircr_130/pins.tcl
-# Our scan check adds the capture case of the bank gates, whose test input is the scan enable
+# Our scan check adds the capture case of the bank gates, whose test input is the scan enable. The
+# register block's settings gate loads a value unlike its flops' in so few random patterns that
+# 5,000 saw none on this layout's chains, so the case draws 20,000 (run n2).
 export SCAN_CAPTURE_CASE = 1
+export SCAN_CAPTURE_PATTERNS = 20000
 # Title of the pin table in the documents
 GRADE_PIN_TABLE = memory derivative
 # The denser wiring leaves Metal2 and Metal3 short of their density without fill in narrow gaps
