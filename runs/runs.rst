@@ -439,3 +439,33 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.564
      - ``v8_release.rst``
+   * - n1
+     - f17bb1f
+     - routed and ECO, four placements of the memory derivative's estimate macro
+     - +0.298 to +0.482
+     - 0
+     - +0.080 to +0.101
+     - 5 to 9 tracks over the adjusted capacity, none over the tracks
+     - 0
+     - 1.458 to 1.460
+     - ``n1_mem_floorplans.rst``
+   * - n2
+     - 9ea3a2c
+     - memory derivative signed off (SIGNOFF PASS, 29 passed, record written); spare reach missed inside the estimate macro
+     - +0.546
+     - 0
+     - +0.098
+     - 5 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.459
+     - ``n2_mem_signoff.rst``
+   * - n3
+     - 56b656b
+     - release 1.5's hold logic behind its bank gates counted (1,382 cells, 11,182 um2, 31.7 uW), not removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``n3_hold_logic.rst``
