@@ -561,6 +561,50 @@ The tester's capture pattern therefore sees the bank gates' enables, and a patte
 as clock gates whose test input is ``scan_en``. The capture views time ``scan_en`` to the gates' test pins with
 the scan flops' enables, against the tester's clocks at 40 ns.
 
+The memory derivative (release 1.7)
+===================================
+
+Release 1.7 is release 1.5's block with the four channel-estimate windows in one 1,024-word macro, seven macros
+in all, in a die 3.9% smaller. Software sees register map version 2 exactly as before, at the same addresses, and
+the TAP, the test modes, the clocks, the port budgets, the pin layers and the supply scheme are release 1.5's. The
+outline, pin positions and feed points are its own, so the chip takes every view from ``build/ircr_mem/handoff/``.
+
+=======================  ==============================  ==================================================
+item                     release 1.5                     memory derivative
+=======================  ==============================  ==================================================
+die                      1719.36 x 1330.56 um,           1685.28 x 1304.10 um, 2,197,774 um2
+                         2,287,712 um2
+core                     1699.20 x 1307.88 um            1665.12 x 1281.42 um, 10.08 um in from the west and
+                                                         east die edges and 11.34 um from the south and north
+pins                     release 1.1's order             release 1.1's order on each edge, new positions
+                                                         (`Pins of the memory derivative <pins_mem.rst>`_)
+supply feed points       x 277.56 and 289.56, 850.68     x 271.86 and 283.86, 833.58 and 845.58, 1395.30 and
+                         and 862.68, 1423.80 and         1407.30 um (VDD and VSS), each 6 x 10 um on TopMetal1
+                         1435.80 um                      at the north and south edges
+TopMetal2 corridors      60 um at 286.6, 859.7 and       60 um centred at 280.9, 842.6 and 1404.4 um
+                         1432.8 um
+power at the peak        40.83 mW                        40.00 mW by sign-off (run n2)
+static IR drop           0.361% and 0.368%               0.314% (VDD) and 0.334% (VSS) by sign-off at the
+                                                         build's own peak window
+clock insertion, slow    1.567 ns and 1.507 ns           1.585 ns (``clk``) and 1.558 ns (``aclk``) mean
+                                                         arrival by sign-off
+BIST run time            10,449 ``clk`` cycles from      the same, 10,443 to 10,449 on the final netlist
+                         idle
+=======================  ==============================  ==================================================
+
+The chip's TopMetal2 straps drop their via stacks onto the six pins of each rail, as for release 1.5. The capture
+column stands 15 um from the west die edge and the preamble table 19 um from the north edge. The estimate macro
+stands 46 um from the east die edge, with a strip of rows beside it.
+
+A test program reads ``BIST_STAT`` as for release 1.5, with one difference for diagnosis. Flags 5 to 8 name the
+four estimate windows, which now share one macro, so a fault in that macro's decoders, sense amplifiers or write
+drivers can set several of them at once, where release 1.5 set the one flag of one macro. Binning must read flags
+5 to 8 as one macro for this derivative. ``IDCODE`` and ``VERSION`` are release 1.5's and do not tell the two
+apart, so the chip's own identification must.
+
+A bus read of an estimate window can now wait for the engine's use of any window, at most one ``clk`` cycle, and
+still answers within 12 ``aclk`` cycles.
+
 Manufacturing test (release 1.6)
 ================================
 
@@ -568,15 +612,15 @@ Every build comes with stuck-at test patterns for its chains, in ``ircr_patterns
 with the class of every fault in ``ircr_faults.txt`` and the coverage in ``ircr_coverage.rpt``. The design
 specification (Manufacturing test) gives the protocol, the fault classes and how the patterns are made. The
 four-state simulator played every pattern of every build on that build's final netlist, through the ports and
-chains, with every strobe matching (run v8).
+chains, with every strobe matching (run v8, and run n2 for release 1.7).
 
 What the chip must hold during the whole test session:
 
 =============  ============  ==========================================================================
 port           value         why
 =============  ============  ==========================================================================
-``test_mode``  1             clock gates transparent (but the compact derivative's bank gates in
-                             capture), resets from the ports; set 40 ns or more before the first shift
+``test_mode``  1             clock gates transparent (but the compact and memory derivatives' bank
+                             gates in capture), resets from the ports; set 40 ns or more before the first shift
 ``trst_n``     0             the TAP stays in its reset state, so ``tdo`` and the BIST request stay quiet
 ``tck``        0
 ``tms``        0
@@ -599,20 +643,22 @@ release 1.2  7 x 667/668, 189  1,262     847,544        33.90 ms
 release 1.3  7 x 667/668, 191  1,374     922,584        36.90 ms
 release 1.4  7 x 668/669, 191  1,300     874,307        34.97 ms
 release 1.5  7 x 668/669, 191  1,362     915,909        36.64 ms
+release 1.7  7 x 624/625, 191  1,368     859,611        34.38 ms
 ===========  ================  ========  =============  ==============
 
 Coverage of each build's final netlist by class, with faults collapsed by equivalence (uncollapsed in the
 coverage reports):
 
-===========  =======  =======  ===  ======  =====  ===  =============  ==============
-build        faults   DT       PT   UD      AU     ND   test coverage  fault coverage
-===========  =======  =======  ===  ======  =====  ===  =============  ==============
-release 1.1  293,988  276,182  430  11,221  5,784  371  97.67%         93.94%
-release 1.2  293,926  276,188  434  11,089  5,840  375  97.65%         93.97%
-release 1.3  302,694  285,092  419  11,123  5,767  293  97.78%         94.18%
-release 1.4  293,697  275,564  446  11,135  6,218  334  97.52%         93.83%
-release 1.5  293,843  273,010  457  13,315  6,246  815  97.32%         92.91%
-===========  =======  =======  ===  ======  =====  ===  =============  ==============
+===========  =======  =======  ===  ======  =====  =====  =============  ==============
+build        faults   DT       PT   UD      AU     ND     test coverage  fault coverage
+===========  =======  =======  ===  ======  =====  =====  =============  ==============
+release 1.1  293,988  276,182  430  11,221  5,784  371    97.67%         93.94%
+release 1.2  293,926  276,188  434  11,089  5,840  375    97.65%         93.97%
+release 1.3  302,694  285,092  419  11,123  5,767  293    97.78%         94.18%
+release 1.4  293,697  275,564  446  11,135  6,218  334    97.52%         93.83%
+release 1.5  293,843  273,010  457  13,315  6,246  815    97.32%         92.91%
+release 1.7  285,530  266,503  332  12,582  5,004  1,109  97.64%         93.34%
+===========  =======  =======  ===  ======  =====  =====  =============  ==============
 
 Test coverage counts DT against every fault but the undetectable (UD) ones, and fault coverage against all. What is
 left untested is mostly ATPG-untestable (AU): the logic that drives only the SRAMs' inputs, with their hold delay
@@ -662,3 +708,15 @@ Known weaknesses
   proofs cover the first two under a model of the macro (run w3).
 * The 130 MHz grade's fill coupling is an estimate too (run f2): with every fill shape grounded, the worst of the
   100 worst setup ends reads +0.117 ns and of the 100 worst hold ends +0.038 ns.
+* In the memory derivative no spare cluster lies within 150 um of the middle of the estimate macro, which is
+  336.46 um tall: 128 points of our spare check's 10 um grid inside it are farther, at worst 190.5 um, while
+  outside the macros every point is within 135.6 um (run n2). An ECO that needs a spare gate there takes one from
+  the clusters around the macro.
+* In every release a core reset clears ``PRE_LOST`` although the preamble table keeps what BIST wrote into it, so
+  software must reload the table after every BIST run, whatever ``PRE_LOST`` reads after a reset (design review
+  M2).
+* The locked fault-injection testbench's alias fault forced the SRAM model's address from the previous access,
+  so an alias case made about 2,000 reads wrong instead of a few, and passed only because the check named the
+  flagged macro. The memory derivative's patch of that testbench re-forces the address on every change and
+  compares every BIST read, and its alias cases flag only the windows that read wrong. The earlier releases'
+  alias runs stay as they were, with the locked testbench.
