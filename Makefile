@@ -870,6 +870,23 @@ grade-compact-%:
 grade-mem-%:
 	$(MAKE) --no-print-directory GRADE=mem grade-$*
 
+# The memory derivative's sign-off survivors, applied by hand to copies of its RTL, each of which its
+# fault-injection testbench must fail, in its patched copy
+.PHONY: mem-faults-survivors
+mem-faults-survivors:
+	$(MAKE) --no-print-directory GRADE=mem grade-sources
+	@rm -rf build/ircr_mem/survivors
+	@numbers=$$($(PYTHON) tests/mem_survivors.py build/ircr_mem/src/rtl $(CURDIR)/build/ircr_mem/survivors) || exit 1; \
+	caught=0; missed=0; \
+	for number in $$numbers; do \
+	  if (cd build/ircr_mem/src && RTL_DIR=$(CURDIR)/build/ircr_mem/survivors/mutant_$$number/rtl bash tb/run_faults.sh rtl \
+	      $(CURDIR)/build/ircr_mem/survivors/bench_$$number) > build/ircr_mem/survivors/mutant_$$number.log 2>&1; then \
+	    missed=$$((missed + 1)); echo "FAIL  mutant $$number passed every run"; \
+	  else caught=$$((caught + 1)); echo "pass  mutant $$number: $$(tail -n 1 build/ircr_mem/survivors/mutant_$$number.log)"; fi; \
+	done; \
+	echo "survivors: $$caught caught, $$missed missed"; \
+	test $$missed -eq 0 && test $$caught -gt 0
+
 # The low-power build's netlist against release 1.3's RTL, with every clock gate read as an enable,
 # and module proofs in open tools of the gates that the equivalence check leaves undecided (run w3)
 .PHONY: lp-gate-equivalence lp-gate-proofs
