@@ -469,3 +469,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - n/a
      - ``n3_hold_logic.rst``
+   * - n4
+     - fddbb42
+     - the memory derivative's seven sign-off survivors applied by hand: all caught by its fault-injection testbench with two new checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``n4_mem_survivors.rst``
