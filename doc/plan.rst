@@ -1344,8 +1344,9 @@ collar  macro port          address bits  words   runs                    ``BIST
 The estimate collar starts with the main group. When every other collar of the main group has finished (5,120
 accesses), port B starts, and the estimate collar goes on with its 10,240 accesses. BIST is done when port B and
 the estimate collar have both finished. Port B ends about 7 cycles after the estimate collar, so a run takes as
-long as release 1.5's, 10,449 ``clk`` cycles from the TAP's request to done on a fully idle block (10,932 when
-the request meets a resolution), in the locked testbench on the RTL and on the final netlist.
+long as release 1.5's: 10,449 ``clk`` cycles from the TAP's request to done on a fully idle block (10,932 when
+the request meets a resolution) in the locked testbench on the RTL, and 10,443 to 10,449 (10,926 to 10,932) on
+the final netlist, since the testbench polls ``BIST_STAT`` through the TAP, whose clock drifts across ``clk``.
 
 The estimate collar keeps a fail flag for each window: a failing read at macro address ``256m + i`` sets fail
 flag ``5 + m``. The flags keep release 1.5's layout, with 0 to 3 for the capture RAMs, 4 for the residual (either
@@ -1444,6 +1445,22 @@ The grid, the feed points and the clock gates with their test inputs are release
 outline. The estimate macro's Metal4 supply pins are crossed by the macro grid's Metal5 stripes over its whole
 height, as every macro's are. The 22 bank gates take ``scan_en``, and our scan check's capture case runs on this
 build too.
+
+Fault-injection testbench
+-------------------------
+
+The derivative's fault-injection testbench is the locked one with ``grades/ircr_mem/fault_tb.patch``. It keeps
+every locked case of the capture RAMs, the residual and the preamble table, the control run, the gating run with
+seven macro probes, and the run that must fail. The estimate cases act on the one macro: a stuck bit in each
+window, an alias on each of the ten address bits (bits 8 and 9 select the window), and couplings across the
+boundary between windows 0 and 1. A failing read sets the flag of the window in which March C- reads the wrong
+word, so an alias across windows sets both windows' flags and an inverting coupling from word 255 to word 256
+sets window 1's alone; the patch gives each case's expected flags with the reason. The patch also mends the
+locked testbench's alias model, which forced the address of the previous access, and compares every BIST read
+with what BIST last wrote, so a case passes only where the flags name exactly the windows and macros that read
+wrong. Two checks catch mutants that change nothing at the ports: a collar's done may rise only after its
+macro's whole March C- sequence, and outside BIST the estimate macro may be enabled only by the datapath or by
+the one access of a bus request.
 
 Build
 -----
