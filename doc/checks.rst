@@ -105,6 +105,11 @@ With ``SPARE_MAP`` set, the script writes one line a cluster (centre and count o
 own-spares`` leaves this map in ``build/own_checks/spare_map.txt``. On release 1.1 no spare is used, and the
 check reads the same as before ECOs were counted.
 
+Where points lie beyond the limit, the script also says how many of them lie inside macros and how far the
+farthest point outside them is. That line is for the reader: the check fails on every point beyond 150 um, inside
+a macro or not. On the memory derivative it fails on 128 points inside the estimate macro, whose middle no row
+can bring within reach (design review M1).
+
 Utilization
 ===========
 
@@ -140,12 +145,14 @@ Scan capture of the bank gates
 
 In the compact derivative the bank gates (every clock gate outside the root pattern, ``root_gate_pattern`` in
 ``flow/settings.tcl``) take ``scan_en`` on their test input and the root gates keep ``test_mode``, so in stuck-at
-capture a bank loads only when its own enable is high. That build's make sets ``SCAN_CAPTURE_CASE=1``, and the
-scan check then adds a capture case after the shift. Other builds run the shift alone, as before.
+capture a bank loads only when its own enable is high, as it does in the memory derivative. Those builds' make
+sets ``SCAN_CAPTURE_CASE=1``, and the scan check then adds a capture case after the shift. Other builds run the
+shift alone, as before.
 
 ``scan_chains.py`` lists the bank gates in the stitched netlist, each with the scan flops whose clock it reaches
 through buffers and inverters, and fails unless it finds exactly 22 gates with at least one flop each.
-``scripts/ircr_capture_tb.sv`` then loads 5,000 patterns through the chains: all zeros, all ones, and random
+``scripts/ircr_capture_tb.sv`` then loads 5,000 patterns (``SCAN_CAPTURE_PATTERNS``, 20,000 in the memory
+derivative, where 5,000 saw the register block's settings gate load no differing value) through the chains: all zeros, all ones, and random
 patterns whose share of ones steps through 1/2, 1/4, 3/4, 1/8 and 7/8, with the data inputs set the same way.
 After each load it drops ``scan_en`` and gives ``clk`` and ``aclk`` one pulse, as the capture mode has them. Before
 the pulse it reads every gate's ``GATE`` pin and every flop's ``D`` and ``Q``, halfway through the pulse each
