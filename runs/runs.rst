@@ -479,3 +479,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - n/a
      - ``n4_mem_survivors.rst``
+   * - v9
+     - 32218e0
+     - release 1.7: make signoff from a clean clone, six times SIGNOFF PASS (own checks fail only on the memory derivative's spare reach), scan-test 6 of 6, make handoff, the derivative's release run
+     - +0.546
+     - 0
+     - +0.098
+     - 5 over the adjusted capacity, none over the tracks
+     - 0
+     - 1.459
+     - ``v9_release.rst``

@@ -8,15 +8,66 @@ the regenerated preamble in place, for up to four modems. Results and channel es
 with an interrupt, and BIST runs from a JTAG TAP. The block is one flat level, `ircr`, on IHP SG13G2 at 115 MHz,
 with ten SRAM macros. Release 1.3 is a 130 MHz grade of it and release 1.4 a low-power build, both in the same
 outline and pins, and release 1.5 a compact derivative of release 1.4 in a die a quarter smaller. Release 1.6 adds
-stuck-at test patterns and their fault coverage to every one of these builds, without changing a layout.
+stuck-at test patterns and their fault coverage to every one of these builds, without changing a layout. Release
+1.7 is a memory derivative of release 1.5, with the four channel-estimate RAMs in one 1,024-word macro (seven
+macros) in a die 3.9% smaller.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
 The picture is the routed layout of release 1.1, which release 1.2 changes only in a few wires. The 130 MHz
-grade's layout is in `doc/ircr_130_routed.png`, the low-power build's in `doc/ircr_lp_routed.png` and the compact
-derivative's in `doc/ircr_compact_routed.png`. All five releases are signed off.
+grade's layout is in `doc/ircr_130_routed.png`, the low-power build's in `doc/ircr_lp_routed.png`, the compact
+derivative's in `doc/ircr_compact_routed.png` and the memory derivative's in `doc/ircr_mem_routed.png`. Releases
+1.1 to 1.6 are signed off. The memory derivative gives `SIGNOFF PASS` but misses one target of our own, the spare
+cells' reach inside its estimate macro, which no layout can meet with that macro; it is listed below.
 
 ## Releases
+
+Release 1.7 is the memory derivative: release 1.5's function (register map version 2, the bank gates' test input
+on the scan enable) with the four channel-estimate windows in one `RM_IHPSG13_1P_1024x32_c2_bm_bist` instead of
+four 256-word macros, seven macros in all, in a die of 1685.28 x 1304.10 um (2,197,774 um2, under the goal of
+2,230,000 um2 and 3.9% under release 1.5's). Releases 1.1 to 1.6 are unchanged beside it.
+
+- The same flow builds it with `GRADE=mem` into `build/ircr_mem/`: release 1.5's RTL with one more patch,
+  `grades/ircr_mem/rtl.patch`, the locked fault-injection testbench with `grades/ircr_mem/fault_tb.patch`,
+  release 1.1's constraints, the build's macro list and its own settings. Window `m`, word `i` is at macro
+  address `{m, i}`; the bus keeps its addresses. The engine keeps priority at the macro and a bus read waits at
+  most one `clk` cycle, which an assertion in the window unit holds. Eight BIST collars replace eleven, with one
+  fail flag for each estimate window, so `BIST_STAT` keeps its layout; `VERSION` and `IDCODE` stay release 1.5's,
+  since the locked testbench checks both. BIST takes 10,443 to 10,449 `clk` cycles on the final netlist, as
+  release 1.5's.
+- The locked functional testbench passes unchanged on the RTL and on both netlists, and the fault-injection
+  testbench with the patch passes 31 runs on the RTL and the final netlist, among them a stuck bit in each window,
+  an alias on every address bit and couplings across a window boundary; a stuck bit with the expected flags
+  named as none fails. The patch also mends the locked testbench's alias model, which forced the address of the
+  previous access (the integration notes list it for the earlier releases).
+- The specification's section on the derivative gives the memories, address map, arbitration and its bound,
+  BIST, size, placement, pins and build. A fresh review found M1 to M3 (design review): the spare cells cannot
+  reach the middle of a 336 um macro (high), a core reset clears `PRE_LOST` in every release (medium), and the
+  flags 5 to 8 now share one macro (low). Four placements of the macro were judged after routing (run n1), and
+  the one centred on the east edge with its pins facing north went on.
+- `signoff/ircr_mem.toml` holds the die to 2,230,000 um2, power to 44.0 mW and setup in `func` and `bist` to
+  +0.30 ns as goals, each seen to fail once at a bar just past its figure. It signed off with setup +0.546 ns,
+  hold +0.098 ns, 40.00 mW, and IR 0.314% and 0.334% (run n2).
+- Its stuck-at patterns reach 97.64% test coverage of the collapsed faults (1,368 patterns, 34.38 ms at 25 MHz),
+  every pattern passes in the four-state simulator on the final netlist, and the one macro takes 923 collapsed
+  faults out of the AU class that release 1.5's four put there.
+- The specification now counts release 1.5's hold logic behind its bank gates, which neither the function nor
+  the test sees: 1,382 cells, 11,182 um2 and 31.7 uW, with what removing them would take (run n3).
+  They stay in release 1.5.
+
+Release 1.7 is commit 32218e0. From a clean clone of it with an empty build folder (run v9), `make signoff`
+gave `SIGNOFF PASS` for all six configurations (`ircr`, `ircr_drop_irq`, `ircr_130`, `ircr_lp`, `ircr_compact`
+and `ircr_mem`), each with its record 20 of 20, in 184 minutes, on the release commit itself. Our own checks
+passed on the five earlier layouts and 7 of 8 on the memory derivative, where the spare check fails as listed
+below, so the target ends with an error. The five earlier layouts are byte for byte run v6's and the derivative's
+run n2's. `make scan-test` passed for all six builds (every pattern played with no miss, 403 of 403 sampled
+verdicts agreeing per build, every redundant verdict proved), with patterns, fault lists and coverage reports
+byte for byte those of runs t1 and n2; `make handoff` wrote every build's views with its patterns; and `signoff
+run signoff/ircr_mem.toml --release` gave `SIGNOFF PASS` with the release flag set and nothing left out. The
+pending list holds only our own spare row. Later commits add the fault-injection testbench's checks for the
+derivative's two survivors in changed units (run n4), records and documents. CI passed on a clean clone of
+607b77f (19 steps, 8.3 minutes). The README's figures come from runs v9, n1 to n4 and, for the earlier releases,
+from the runs that they name.
 
 Release 1.6 is the manufacturing test of all five builds: stuck-at patterns for their chains, in STIL, with the
 class of every fault and the coverage, made by our own pattern generator and fault simulator (`dft/atpg`, C++
@@ -289,30 +340,30 @@ The 130 MHz grade against release 1.2, at the grade's own limits (run g3; run v4
 | testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 |
 | equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass; eight chains shift (7 x 667/668 on `clk`, 191 on `aclk`) |
 
-The low-power build (run w2) and the compact derivative (run k4) against releases 1.2 and 1.3, at the 115 MHz
-limits and their own goals:
+The low-power build (run w2), the compact derivative (run k4) and the memory derivative (run n2) against releases
+1.2 and 1.3, at the 115 MHz limits and their own goals:
 
-| target | limit for the build | release 1.2 (s8) | release 1.3 (g3, 130 MHz) | low-power build (w2) | compact derivative (k4) |
-|---|---|---|---|---|---|
-| power at the peak window (sign-off) | at most 44.0 mW, a goal | 49.10 mW | 56.27 mW | 40.59 mW | 40.83 mW |
-| of which sequential, combinational, clock tree, macros | reported | 18.10, 13.89, 6.73, 10.39 mW | 20.41, 16.43, 7.70, 11.74 mW | 12.40, 13.64, 4.63, 9.92 mW | 12.29, 14.06, 4.55, 9.93 mW |
-| standard cells at full load and idle (own check, typical) | idle at most 3.0 mW and 15% | 32.443 and 3.332 mW, 10.3% | 37.481 and 3.770 mW, 10.1% | 27.115 and 1.657 mW, 6.1% | 27.386 and 1.657 mW, 6.1% |
-| setup, slow corner, func and bist | at least +0.30 ns, goals | +1.162 ns | +0.308 ns at 7.692 ns | +1.242 ns | +0.846 ns |
-| setup, slow corner, shift and capture (40 ns) | above 0 | +3.620 ns | +3.686 ns | +3.738 ns | +3.404 ns |
-| hold, fast corner, every mode | above 0 | +0.062 ns | +0.064 ns | +0.110 ns | +0.096 ns |
-| skew over `clk` and `aclk` | 0.6 ns | 0.245 / 0.148 ns (own), 0.203 ns (sign-off) | 0.268 / 0.116 ns, 0.160 ns | 0.329 / 0.154 ns, 0.213 ns | 0.431 / 0.216 ns, 0.276 ns |
-| static IR drop, VDD and VSS, at the build's own peak | 1.6% | 0.433% and 0.437% | 0.571% and 0.500% | 0.37% and 0.38% | 0.361% and 0.368% |
-| cells (sign-off's logic cells; synthesized; placed) | 112,000 planned | 50,432; 51,862; 59,937 | 49,286; 52,842; 60,867 | 50,775; 52,616; 60,170 | 50,845; 52,892; 60,626 |
-| die, core | at most 2,290,000 um2 for the derivative, a goal; core about 1.3:1 | 3,058,705 um2; 1968.00 x 1515.78 um | the same | the same | 2,287,712 um2; 1699.20 x 1307.88 um (1.30:1) |
-| cell area and utilization in the same core | reported | 832,238 um2, 51.97% | 839,193 um2, 52.20% | 839,361 um2, 52.21% | 845,852 um2, 70.4% in its own core |
-| wire length | reported | 2,961,820 um | 2,903,386 um | 2,944,468 um | 2,699,593 um |
-| decap, spares | 4%; about 1.5%, 150 um | 4.20%; 895 free, 142.8 um | 4.19%; 928, 143.2 um | 4.17%; 928 (1.54%), 142.7 um | 4.15%; 864 (1.44%), 146.1 um |
-| antenna, density, DRC, LVS, TM2.bR | clean, no waivers | clean | clean | clean | clean |
-| drop-in | release 1.1's outline, pins, pin order, TopMetal layers | unchanged | unchanged | unchanged (frozen check, and our LEF check 11 of 11) | not asked: its own outline and pins, in release 1.1's pin order (floorplan check) |
-| testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 | pass; 98.87% and 97.18%; 26 of 30, 18 of 20 | pass; 98.87% and 95.77%; 26 of 30, 18 of 20 |
-| equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass | pass; eight chains shift (7 x 668/669 on `clk`, 191 on `aclk`) | pass, and equal to release 1.4's RTL in functional mode; eight chains shift, and the capture case passes all 22 bank gates |
-| synthesis against the full clock | the log check | not checked | fails (clock relaxed) | met with 0.19 ns to spare by synthesis's estimate | met (log check) |
-| stuck-at test coverage (collapsed faults; patterns) | at least 95% | 97.65%; 1,262 | 97.78%; 1,374 | 97.52%; 1,300 | 97.32%; 1,362 |
+| target | limit for the build | release 1.2 (s8) | release 1.3 (g3, 130 MHz) | low-power build (w2) | compact derivative (k4) | memory derivative (n2) |
+|---|---|---|---|---|---| --- |
+| power at the peak window (sign-off) | at most 44.0 mW, a goal | 49.10 mW | 56.27 mW | 40.59 mW | 40.83 mW | 40.00 mW |
+| of which sequential, combinational, clock tree, macros | reported | 18.10, 13.89, 6.73, 10.39 mW | 20.41, 16.43, 7.70, 11.74 mW | 12.40, 13.64, 4.63, 9.92 mW | 12.29, 14.06, 4.55, 9.93 mW | 12.26, 13.39, 4.42, 9.93 mW |
+| standard cells at full load and idle (own check, typical) | idle at most 3.0 mW and 15% | 32.443 and 3.332 mW, 10.3% | 37.481 and 3.770 mW, 10.1% | 27.115 and 1.657 mW, 6.1% | 27.386 and 1.657 mW, 6.1% | 26.560 and 1.508 mW, 5.7% |
+| setup, slow corner, func and bist | at least +0.30 ns, goals | +1.162 ns | +0.308 ns at 7.692 ns | +1.242 ns | +0.846 ns | +0.546 ns |
+| setup, slow corner, shift and capture (40 ns) | above 0 | +3.620 ns | +3.686 ns | +3.738 ns | +3.404 ns | +3.663 ns |
+| hold, fast corner, every mode | above 0 | +0.062 ns | +0.064 ns | +0.110 ns | +0.096 ns | +0.098 ns |
+| skew over `clk` and `aclk` | 0.6 ns | 0.245 / 0.148 ns (own), 0.203 ns (sign-off) | 0.268 / 0.116 ns, 0.160 ns | 0.329 / 0.154 ns, 0.213 ns | 0.431 / 0.216 ns, 0.276 ns | 0.280 / 0.132 ns, 0.158 ns |
+| static IR drop, VDD and VSS, at the build's own peak | 1.6% | 0.433% and 0.437% | 0.571% and 0.500% | 0.37% and 0.38% | 0.361% and 0.368% | 0.314% and 0.334% |
+| cells (sign-off's logic cells; synthesized; placed) | 112,000 planned | 50,432; 51,862; 59,937 | 49,286; 52,842; 60,867 | 50,775; 52,616; 60,170 | 50,845; 52,892; 60,626 | 49,636; 51,202; 58,026 |
+| die, core | at most 2,290,000 um2 for the derivative, a goal; core about 1.3:1 | 3,058,705 um2; 1968.00 x 1515.78 um | the same | the same | 2,287,712 um2; 1699.20 x 1307.88 um (1.30:1) | 2,197,774 um2 (goal 2,230,000); 1665.12 x 1281.42 um (1.30:1) |
+| cell area and utilization in the same core | reported | 832,238 um2, 51.97% | 839,193 um2, 52.20% | 839,361 um2, 52.21% | 845,852 um2, 70.4% in its own core | 799,071 um2, 68.4% in its own core |
+| wire length | reported | 2,961,820 um | 2,903,386 um | 2,944,468 um | 2,699,593 um | 2,372,687 um |
+| decap, spares | 4%; about 1.5%, 150 um | 4.20%; 895 free, 142.8 um | 4.19%; 928, 143.2 um | 4.17%; 928 (1.54%), 142.7 um | 4.15%; 864 (1.44%), 146.1 um | 4.15%; 904 (1.56%), 190.5 um inside the estimate macro (missed, 128 points), 135.6 um outside the macros |
+| antenna, density, DRC, LVS, TM2.bR | clean, no waivers | clean | clean | clean | clean | clean |
+| drop-in | release 1.1's outline, pins, pin order, TopMetal layers | unchanged | unchanged | unchanged (frozen check, and our LEF check 11 of 11) | not asked: its own outline and pins, in release 1.1's pin order (floorplan check) | not asked: its own outline and pins, in release 1.1's pin order (floorplan check) |
+| testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 | pass; 98.87% and 97.18%; 26 of 30, 18 of 20 | pass; 98.87% and 95.77%; 26 of 30, 18 of 20 | pass; 98.88% and 95.59%; 26 of 30, 17 of 20 |
+| equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass | pass; eight chains shift (7 x 668/669 on `clk`, 191 on `aclk`) | pass, and equal to release 1.4's RTL in functional mode; eight chains shift, and the capture case passes all 22 bank gates | pass; eight chains shift (7 x 624/625, 191), and the capture case passes all 22 bank gates at 20,000 patterns |
+| synthesis against the full clock | the log check | not checked | fails (clock relaxed) | met with 0.19 ns to spare by synthesis's estimate | met (log check) | met (log check) |
+| stuck-at test coverage (collapsed faults; patterns) | at least 95% | 97.65%; 1,262 | 97.78%; 1,374 | 97.52%; 1,300 | 97.32%; 1,362 | 97.64%; 1,368 |
 
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
 RC extraction rules of the kit are nominal only, and sign-off scales them by 1.12 and 0.88 for the slow and fast
@@ -360,15 +411,46 @@ Done:
   simulator, STIL patterns with every fault's class and the coverage in each build's hand-off views, every
   pattern played in the four-state simulator, a cross-check of sampled fault verdicts there, and an independent
   SAT proof of every redundant verdict (runs t1 and v8)
+- the memory derivative, specified and reviewed (M1 to M3), with its RTL patch, the fault-injection testbench's
+  patch, four placements judged after routing (run n1), signed off with its die, power and setup goals and our
+  own checks (run n2), its fill coupling estimated and its manufacturing test run (run n2), with its hand-off
+  views, pin table (`doc/pins_mem.rst`), picture and integration notes; release 1.5's hold logic behind its bank
+  gates counted (run n3)
 
 The RTL in `rtl/` has been frozen since commit da1b601; release 1.2's RTL is the frozen RTL with
 `eco/drop_irq/rtl.patch`, release 1.3's is release 1.2's with `grades/ircr_130/rtl.patch`, and release 1.4's is
 release 1.3's with `grades/ircr_lp/rtl.patch`, and release 1.5's is release 1.4's with
-`grades/ircr_compact/rtl.patch`. The outline of releases 1.1 to 1.4 is frozen at a die of 1988.16 x 1538.46 um
+`grades/ircr_compact/rtl.patch`, and release 1.7's is release 1.5's with `grades/ircr_mem/rtl.patch`. The outline of releases 1.1 to 1.4 is frozen at a die of 1988.16 x 1538.46 um
 and a core of 1968.00 x 1515.78 um, and the limits hold the die area. The compact derivative's core is frozen at
 1699.20 x 1307.88 um (a die of 1719.36 x 1330.56 um) in its settings, and its configuration's goal holds the die.
+The memory derivative's core is frozen at 1665.12 x 1281.42 um (a die of 1685.28 x 1304.10 um) in its settings,
+and its configuration's goal holds the die.
 
 Open:
+
+- The memory derivative misses the spare cells' reach: the middle of its estimate macro, 336.46 um tall, lies
+  168 um from the macro's edges, and 128 points of our spare check's 10 um grid inside the macro lie beyond
+  150 um of a cluster, at worst 190.5 um (run n2). No placement can meet the target with that macro (design
+  review M1); outside the macros every point is within 135.6 um. Our spare check fails on this build, so
+  `make signoff`'s own checks fail on it, and the miss stands in `signoff/pending` with its figure. The sign-off
+  command itself gives `SIGNOFF PASS`, since it does not judge spares.
+- A core reset clears `PRE_LOST` in every release, although the preamble table keeps what a BIST run wrote into
+  it (design review M2). The specification now says so and asks software to reload the table after every BIST
+  run; the RTL is unchanged, as the derivative keeps release 1.5's register map, and no committed test covers it.
+- In the memory derivative, one fault in the estimate macro's shared logic can set several of `BIST_STAT`'s
+  flags 5 to 8, and `IDCODE` and `VERSION` do not tell it from release 1.5, because the locked testbench checks
+  both (M3).
+- The locked fault-injection testbench's alias model forced the address of the previous access, so the earlier
+  releases' alias runs made about 2,000 reads wrong where a real alias makes a few, and passed because they named
+  the right macro. The memory derivative's patch mends it for that build only; the locked testbench stays as it
+  is for the others.
+- In the memory derivative's sign-off mutants, two survivors lie in units that it changed (the estimate collar's
+  done pipeline and the window unit's access flag), besides five that the other builds share.
+  The sign-off testbench sees only the ports, where neither shows. The derivative's fault-injection testbench
+  catches all seven, with two checks for 3 and 102 that came after the release commit (`make
+  mem-faults-survivors`, run n4); they were seen to fail only on RTL mutants.
+- The memory derivative's capture case draws 20,000 patterns instead of 5,000, because the register block's
+  settings gate loaded a differing value in none of 5,000 on its layout (run n2).
 
 - The grade's synthesis keeps the reset synchronizers' output net untouched, so it estimates that net's fan-out
   unbuffered, misses its own estimate by 1.74 ns and builds the rest for the period that it can reach
@@ -459,9 +541,9 @@ Open:
 checks that the generated tables and cases match the committed ones, runs the fault-injection testbench on the
 RTL, runs the sign-off command on the lock,
 design, bench, mutants and coverage, and on the lock, design and bench of the configurations of release 1.2, the
-130 MHz grade, the low-power build and the compact derivative (with the patched copies that `make eco-sources` and
-`make grade-130-sources`, `grade-lp-sources` and `grade-compact-sources` make), takes release 1.1 and the compact
-derivative through synthesis, floorplan, grid, global placement and scan stitching with the placement and
+130 MHz grade, the low-power build and the compact and memory derivatives (with the patched copies that `make
+eco-sources` and `make grade-130-sources`, `grade-lp-sources`, `grade-compact-sources` and `grade-mem-sources`
+make), takes release 1.1 and the two derivatives through synthesis, floorplan, grid, global placement and scan stitching with the placement and
 floorplan checks, runs the floorplan and TopMetal2 checks once on damaged inputs, proves the stitched netlist equal
 to the RTL, runs the early sign-off on the placed layout, and builds the pattern generator and runs it, the pattern
 run, the fault cross-check and the redundancy proof on a small netlist with known answers, damaged inputs among
@@ -472,19 +554,21 @@ them (`make atpg-test`, `make dft-harness-test`, `make check-redundant-test`).
 test modes, LVS netlist, SDC and timing reports of each mode, IR reports, spare-cell map) of release 1.1 and of
 release 1.2. `make eco-layout` builds release 1.2's database from release 1.1's, and `make eco-views` its filled
 GDS with the record of changed nets and mask layers. `make signoff` rebuilds all of it and runs the sign-off
-command on the five configurations, one at a time, and our own checks on the five layouts beside it (`make
+command on the six configurations, one at a time, and our own checks on the six layouts beside it (`make
 own-checks`, `make check-tm2`, `make eco-own-checks`, and `make grade-130-own-checks`, `grade-lp-own-checks` and
-`grade-compact-own-checks` with each build's equivalence and drop-in checks, the low-power build's and the
+`grade-compact-own-checks` and `grade-mem-own-checks` with each build's equivalence and drop-in checks, the low-power build's and the
 compact derivative's damage tests and synthesis log checks, and the compact derivative's floorplan check and its
-equivalence with release 1.4's RTL, `make compact-equivalence`). `make test` and `make test-fourstate` run the testbench alone,
+equivalence with release 1.4's RTL, `make compact-equivalence`, and the memory derivative's floorplan, synthesis log
+and gate-test-path checks). `make test` and `make test-fourstate` run the testbench alone,
 `make test-faults` the fault-injection testbench, and `make fill-coupling` the fill estimate. The 130 MHz grade
 is built by the same targets with `GRADE=130` (for example `make GRADE=130 final`) into `build/ircr_130/`, and
 `make grade-130-signoff` signs it off alone; `tools/README.rst` lists its targets. The low-power build works the
-same way with `GRADE=lp` (into `build/ircr_lp/`) and the compact derivative with `GRADE=compact` (into
-`build/ircr_compact/`), and `make grade-lp-power-estimate`, `make grade-compact-power-estimate`, `make
+same way with `GRADE=lp` (into `build/ircr_lp/`), the compact derivative with `GRADE=compact` (into
+`build/ircr_compact/`) and the memory derivative with `GRADE=mem` (into `build/ircr_mem/`), and `make grade-lp-power-estimate`, `make grade-compact-power-estimate`, `make
 eco-power-estimate` or `make power-estimate` give a layout's power at the peak and idle windows by group and by
 unit. `make GRADE=compact fill-coupling` estimates the derivative's fill coupling, and `make GRADE=compact
-doc-pins` writes its pin table. Once the layouts are built, `make scan-patterns` writes each build's
+doc-pins` writes its pin table (the same with `GRADE=mem`). `make compact-hold-logic` counts the compact
+derivative's hold logic behind its bank gates (it needs z3). Once the layouts are built, `make scan-patterns` writes each build's
 manufacturing test patterns, fault list and coverage report into `build/<build>/dft/`, `make handoff` copies them
 among the build's views, and `make scan-test` plays every pattern of every build in the four-state simulator,
 runs the fault cross-check and proves every redundant verdict again (`DFT_BUILD_JOBS` builds side by side);
@@ -492,7 +576,7 @@ runs the fault cross-check and proves every redundant verdict again (`DFT_BUILD_
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed
 off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD flow's platform files under `$FLOW_HOME`,
-Verilator, OpenROAD, KLayout, Yosys with ABC, g++ and Python 3. The synthesis, layout, simulation and equivalence tools, their versions
+Verilator, OpenROAD, KLayout, Yosys with ABC, g++, Python 3 and, for `make compact-hold-logic` alone, z3. The synthesis, layout, simulation and equivalence tools, their versions
 and the step each one runs are in `tools/README.rst`.
 
 ## Layout of the repository
@@ -507,11 +591,11 @@ and the step each one runs are in `tools/README.rst`.
 | `constraints/` | SDC by mode (releases 1.1, 1.2 and the low-power build), and the 130 MHz grade's in `constraints/ircr_130/` |
 | `flow/` | layout scripts, one a stage, and their settings |
 | `scripts/` | our own checks, and the records of an ECO's changed nets and mask layers |
-| `signoff/` | the sign-off configurations of release 1.1, of the ECO, of the 130 MHz grade and of the low-power build, and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.1, of the ECO, of the 130 MHz grade, of the low-power build and of the two derivatives, the specification's limits, and the pending list |
 | `eco/` | release 1.2's patches and ECO scripts |
 | `formal/` | module proofs of the low-power build's gates against release 1.3 |
 | `dft/` | the stuck-at pattern generator and fault simulator (`dft/atpg/`, C++), the STIL reader and pattern testbench, the fault cross-check and the redundancy proof |
-| `grades/` | for the 130 MHz grade and the low-power build, each one's make settings, RTL patch, layout settings and design file, and release 1.1's pin placement |
+| `grades/` | for the 130 MHz grade, the low-power build and the two derivatives, each one's make settings, RTL patch, layout settings and design file (the memory derivative's fault testbench patch too), and release 1.1's pin placement |
 | `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tools/` | everything that names the tools |
