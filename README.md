@@ -507,7 +507,8 @@ Open:
 - Release 1.6's `make signoff` ran on commit 5bd63d8 (run v7), not on the release commit bac7655 itself. The
   commits between add only the manufacturing test's files, make targets, CI steps and documents, and the hand-off
   README's rows, which `make signoff` writes but does not judge; run v8 rebuilt the layouts from bac7655 byte for
-  byte, but the sign-off command did not run on that clone.
+  byte, but the sign-off command did not run on that clone. Release 1.7's `make signoff` ran on its release
+  commit itself (run v9).
 - The manufacturing test leaves 293 to 815 collapsed faults per build ND at the search's limit of 1,000
   backtracks (815 in the compact derivative, whose bank gates and enable multiplexers make the search harder) and
   419 to 457 possibly detected, most of them clock-gate faults that leave a gate's latch unknown. The TAP is in
