@@ -66,7 +66,8 @@ byte for byte those of runs t1 and n2; `make handoff` wrote every build's views 
 run signoff/ircr_mem.toml --release` gave `SIGNOFF PASS` with the release flag set and nothing left out. The
 pending list holds only our own spare row. Later commits add the fault-injection testbench's checks for the
 derivative's two survivors in changed units (run n4), records and documents. CI passed on a clean clone of
-607b77f (19 steps, 8.3 minutes). The README's figures come from runs v9, n1 to n4 and, for the earlier releases,
+607b77f (19 steps, 8.3 minutes) and of 7af054a (19 steps, 7.6 minutes), which differs from the head only in this
+README. The README's figures come from runs v9, n1 to n4 and, for the earlier releases,
 from the runs that they name.
 
 Release 1.6 is the manufacturing test of all five builds: stuck-at patterns for their chains, in STIL, with the
