@@ -374,6 +374,7 @@ module ircr #(
     // Engine and datapath
     wire         bist_request;
     wire         bist_running;
+    wire         tap_reset;
     wire         bist_select;
     wire         bist_grant;
     wire         res_a_men;
@@ -434,6 +435,7 @@ module ircr #(
         .enable_bist                   (enable_bist),
         .bist_request                  (bist_request),
         .bist_running                  (bist_running),
+        .tap_reset                     (tap_reset),
         .bist_select                   (bist_select),
         .bist_grant                    (bist_grant),
         .cap_men                       (cap_men),
@@ -482,6 +484,7 @@ module ircr #(
         .core_reset   (core_reset),
         .tck          (tck),
         .trst_n       (trst_n),
+        .tap_reset    (tap_reset),
         .tap_start    (bist_start),
         .bist_request (bist_request),
         .bist_grant   (bist_grant),

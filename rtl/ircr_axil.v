@@ -82,19 +82,29 @@ module ircr_axil (
                     end
                 end
 
+                // The handshake edge. A master in reset withdraws its offer
+                // while the readies are high, and nothing is taken then.
                 TAKE_W: begin
-                    state        <= WAIT;
-                    awready_q    <= 1'b0;
-                    wready_q     <= 1'b0;
-                    access       <= 1'b1;
-                    access_write <= 1'b1;
+                    awready_q <= 1'b0;
+                    wready_q  <= 1'b0;
+                    if (s_axil_awvalid && s_axil_wvalid) begin
+                        state        <= WAIT;
+                        access       <= 1'b1;
+                        access_write <= 1'b1;
+                    end else begin
+                        state <= IDLE;
+                    end
                 end
 
                 TAKE_R: begin
-                    state        <= WAIT;
-                    arready_q    <= 1'b0;
-                    access       <= 1'b1;
-                    access_write <= 1'b0;
+                    arready_q <= 1'b0;
+                    if (s_axil_arvalid) begin
+                        state        <= WAIT;
+                        access       <= 1'b1;
+                        access_write <= 1'b0;
+                    end else begin
+                        state <= IDLE;
+                    end
                 end
 
                 WAIT: begin
@@ -139,6 +149,8 @@ module ircr_axil (
             preamble_write_held <= 1'b0;
         end else if ((state == IDLE) && s_axil_awvalid && s_axil_wvalid) begin
             preamble_write_held <= preamble_address;
+        end else if ((state == TAKE_W) && !(s_axil_awvalid && s_axil_wvalid)) begin
+            preamble_write_held <= 1'b0;
         end else if ((state == WAIT) && reply) begin
             preamble_write_held <= 1'b0;
         end

@@ -5,7 +5,8 @@
 // collar but the residual's port B, then port B alone, and holds done and the
 // fail flags until the next start, while a falling grant stops the collars at
 // once. Done and running go back to tck through synchronizers, and the fail
-// flags are taken into tck on the first tck edge that sees done.
+// flags are taken into tck on the first tck edge that sees done. The TAP side
+// hides an old run's done and flags from a new start request on.
 
 module ircr_bist (
     input  wire        clk,
@@ -13,6 +14,7 @@ module ircr_bist (
     input  wire        core_reset,
     input  wire        tck,
     input  wire        trst_n,
+    output wire        tap_reset,
     input  wire        tap_start,
     output wire        bist_request,
     input  wire        bist_grant,
@@ -45,6 +47,19 @@ module ircr_bist (
         .data_in  (tap_start),
         .data_out (bist_request)
     );
+
+    // TAP reset on the always-on clock, for the engine's power-up clear of PRE_LOST
+    wire trst_n_clk;
+
+    ircr_sync #(
+        .WIDTH (1)
+    ) u_tap_reset_sync (
+        .clk      (clk),
+        .data_in  (trst_n),
+        .data_out (trst_n_clk)
+    );
+
+    assign tap_reset = ~trst_n_clk;
 
     reg [1:0] state;
     reg       running;
@@ -122,6 +137,25 @@ module ircr_bist (
         .data_out ({done_tck, tap_running})
     );
 
+    // The controller clears done only when the engine grants it the macros,
+    // which can be a whole pass after the request. Until done_tck has fallen,
+    // a new request keeps the old run's done and flags out of BIST_STAT.
+    reg start_seen;
+    reg stale;
+
+    wire new_request = tap_start & ~start_seen;
+    wire hidden      = new_request | (stale & done_tck);
+
+    always @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            start_seen <= 1'b0;
+            stale      <= 1'b0;
+        end else begin
+            start_seen <= tap_start;
+            stale      <= hidden;
+        end
+    end
+
     // The fail flags are loaded on the edge that takes done, and both clear
     // together, so the TAP never reads done with fail flags still moving.
     always @(posedge tck or negedge trst_n) begin
@@ -129,8 +163,8 @@ module ircr_bist (
             tap_done <= 1'b0;
             tap_fail <= 10'd0;
         end else begin
-            tap_done <= done_tck;
-            if (!done_tck) begin
+            tap_done <= done_tck & ~hidden;
+            if (!done_tck || hidden) begin
                 tap_fail <= 10'd0;
             end else if (!tap_done) begin
                 tap_fail <= fail;

@@ -80,6 +80,7 @@ module ircr_engine #(
 
     input  wire         bist_request,
     input  wire         bist_running,
+    input  wire         tap_reset,
     output reg          bist_select,
     output reg          bist_grant
 );
@@ -422,7 +423,6 @@ module ircr_engine #(
         if (core_reset) begin
             valid         <= 1'b0;
             release_seen  <= 1'b0;
-            preamble_lost <= 1'b0;
             run_clear     <= 1'b0;
         end else begin
             release_seen <= release_request;
@@ -433,14 +433,21 @@ module ircr_engine #(
                 valid <= 1'b0;
             end
 
-            if (state == BIST_END) begin
-                preamble_lost <= 1'b1;
-            end else if (preamble_written) begin
-                preamble_lost <= 1'b0;
-            end
-
             // Two cycles long, so the register clock sees it exactly once
             run_clear <= (state == BIST_SWITCH_2) || (state == BIST_END);
+        end
+    end
+
+    // The table keeps what BIST wrote over a core reset, so PRE_LOST does too.
+    // Only a core reset inside a TAP reset clears it, which the chip gives at
+    // power-up, when the table holds nothing that software wrote.
+    always @(posedge clk) begin
+        if (core_reset && tap_reset) begin
+            preamble_lost <= 1'b0;
+        end else if (state == BIST_END) begin
+            preamble_lost <= 1'b1;
+        end else if (preamble_written) begin
+            preamble_lost <= 1'b0;
         end
     end
 

@@ -117,7 +117,7 @@ module ircr_regs #(
     always @(*) begin
         reply_rdata = 32'd0;
         if (window_reply) begin
-            reply_rdata = window_rdata;
+            reply_rdata = window_error ? 32'd0 : window_rdata;
         end else if (low_page) begin
             case (index)
                 ID:         reply_rdata = ID_VALUE;
@@ -231,7 +231,9 @@ module ircr_regs #(
                 irq_enable <= access_wdata[1];
             end
 
-            release_request <= release_write;
+            // A release acts only on results that this edge saw frozen. A completion at the
+            // same edge would otherwise be released before DONE could see VALID.
+            release_request <= release_write & valid;
 
             if (done_set) begin
                 done <= 1'b1;

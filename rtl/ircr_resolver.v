@@ -57,6 +57,7 @@ module ircr_resolver #(
 
     input  wire         bist_request,
     input  wire         bist_running,
+    input  wire         tap_reset,
     output wire         bist_select,
     output wire         bist_grant,
 
@@ -163,6 +164,7 @@ module ircr_resolver #(
         .enable_bist                   (enable_bist),
         .bist_request                  (bist_request),
         .bist_running                  (bist_running),
+        .tap_reset                     (tap_reset),
         .bist_select                   (bist_select),
         .bist_grant                    (bist_grant)
     );

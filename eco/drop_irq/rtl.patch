@@ -59,7 +59,7 @@ diff --git a/rtl/ircr_capture.v b/rtl/ircr_capture.v
 diff --git a/rtl/ircr_regs.v b/rtl/ircr_regs.v
 --- a/rtl/ircr_regs.v
 +++ b/rtl/ircr_regs.v
-@@ -43,6 +43,7 @@ module ircr_regs #(
+@@ -43,6 +43,7 @@
      input  wire         preamble_lost,
      input  wire         resync,
      input  wire [7:0]   dropped,
@@ -67,7 +67,7 @@ diff --git a/rtl/ircr_regs.v b/rtl/ircr_regs.v
      input  wire [2:0]   result_count,
      input  wire [1:0]   result_buffer,
      input  wire [19:0]  cycles,
-@@ -51,7 +52,7 @@ module ircr_regs #(
+@@ -51,7 +52,7 @@
  );
  
      localparam [31:0] ID_VALUE      = 32'h4952_4352;
@@ -76,7 +76,7 @@ diff --git a/rtl/ircr_regs.v b/rtl/ircr_regs.v
  
      localparam [6:0] ID         = 7'h00;
      localparam [6:0] VERSION    = 7'h01;
-@@ -68,6 +69,8 @@ module ircr_regs #(
+@@ -68,6 +69,8 @@
  
      reg irq_enable;
      reg done;
@@ -85,7 +85,7 @@ diff --git a/rtl/ircr_regs.v b/rtl/ircr_regs.v
      reg valid_seen;
      reg window_waiting;
  
-@@ -122,10 +125,10 @@ module ircr_regs #(
+@@ -122,10 +125,10 @@
              case (index)
                  ID:         reply_rdata = ID_VALUE;
                  VERSION:    reply_rdata = {16'd0, VERSION_VALUE, LANES[7:0]};
@@ -98,7 +98,7 @@ diff --git a/rtl/ircr_regs.v b/rtl/ircr_regs.v
                  THRESHOLD:  reply_rdata = threshold;
                  PHASE:      reply_rdata = {step, base};
                  WINDOW:     reply_rdata = {29'd0, window};
-@@ -208,6 +211,7 @@ module ircr_regs #(
+@@ -208,6 +211,7 @@
      wire release_write = (index == RELEASE) && byte_write[0] && access_wdata[0];
      wire done_clear    = (index == IRQ_STATUS) && byte_write[0] && access_wdata[0];
      wire done_set      = valid && !valid_seen;
@@ -106,7 +106,7 @@ diff --git a/rtl/ircr_regs.v b/rtl/ircr_regs.v
  
      always @(posedge aclk) begin
          valid_seen <= valid;
-@@ -217,8 +221,10 @@ module ircr_regs #(
+@@ -217,8 +221,10 @@
          if (bus_reset) begin
              run             <= 1'b0;
              irq_enable      <= 1'b0;
@@ -117,7 +117,7 @@ diff --git a/rtl/ircr_regs.v b/rtl/ircr_regs.v
              irq             <= 1'b0;
          end else begin
              if (core_reset_mark || run_clear) begin
-@@ -228,7 +234,8 @@ module ircr_regs #(
+@@ -228,7 +234,8 @@
              end
  
              if (ctrl_write) begin
@@ -126,8 +126,8 @@ diff --git a/rtl/ircr_regs.v b/rtl/ircr_regs.v
 +                drop_enable <= access_wdata[2];
              end
  
-             release_request <= release_write;
-@@ -239,7 +246,14 @@ module ircr_regs #(
+             // A release acts only on results that this edge saw frozen. A completion at the
+@@ -241,7 +248,14 @@
                  done <= 1'b0;
              end
  
