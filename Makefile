@@ -10,10 +10,11 @@ DESIGN_NAME := ircr
 LANES ?= 4
 
 # Builds on release 1.2's RTL
-# GRADE=130 builds the 130 MHz grade, GRADE=lp the low-power build, GRADE=compact the compact
-# derivative and GRADE=mem the memory derivative, each into its own folder: release 1.2's RTL with the build's changes, from a
-# patched copy, and the build's constraints and settings, which grades/ircr_GRADE/grade.mk
-# names. Without GRADE, the flow builds release 1.1.
+# GRADE=drop_irq builds release 1.2, GRADE=130 the 130 MHz grade, GRADE=lp the low-power build,
+# GRADE=compact the compact derivative and GRADE=mem the memory derivative, each into its own
+# folder: release 1.2's RTL with the build's changes, from a patched copy, and the build's
+# constraints and settings, which grades/ircr_GRADE/grade.mk names. Without GRADE, the flow
+# builds release 1.1.
 GRADE ?=
 ifneq ($(GRADE),)
 GRADE_NAME = ircr_$(GRADE)
@@ -324,8 +325,9 @@ signoff-function:
 # the sign-off command on each configuration, one at a time, while our own checks of the
 # three layouts run beside it; every part runs, and any failure fails the target
 signoff:
-	$(MAKE) --no-print-directory final fill handoff-views eco-views eco-handoff
-	$(MAKE) --no-print-directory -j 4 grade-130-build grade-lp-build grade-compact-build grade-mem-build
+	$(MAKE) --no-print-directory final fill handoff-views
+	$(MAKE) --no-print-directory -j 4 grade-drop_irq-build grade-130-build grade-lp-build grade-compact-build \
+	  grade-mem-build
 	$(MAKE) --no-print-directory -j 2 signoff-commands signoff-own-checks
 
 .PHONY: signoff-commands signoff-own-checks
@@ -344,7 +346,7 @@ signoff-own-checks:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	$(MAKE) --no-print-directory check-tm2 check-tm2-bad || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k GRADE=drop_irq grade-own-checks grade-equivalence grade-dropin || status=1; \
 	$(MAKE) --no-print-directory -k GRADE=130 grade-own-checks grade-equivalence grade-dropin grade-dropin-bad || status=1; \
 	$(MAKE) --no-print-directory -k GRADE=lp grade-own-checks grade-own-checks-bad grade-equivalence grade-dropin \
 	  grade-dropin-bad check-synth-log check-synth-log-bad || status=1; \
@@ -356,8 +358,8 @@ signoff-own-checks:
 
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS = model-check model-rebuilt test-faults signoff-function eco-function grade-130-function grade-lp-function \
-  grade-compact-function grade-mem-function ci-place grade-compact-ci-place grade-mem-ci-place \
+CI_STEPS = model-check model-rebuilt test-faults signoff-function grade-drop_irq-function grade-130-function \
+  grade-lp-function grade-compact-function grade-mem-function ci-place grade-compact-ci-place grade-mem-ci-place \
   check-floorplan-bad check-tm2-bad atpg-test check-redundant-test dft-harness-test \
   equivalence early
 
@@ -610,7 +612,8 @@ $(HANDOFF)/README.rst: flow/handoff_readme.rst $(HANDOFF_VIEWS)
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 	ls -l $(HANDOFF_VIEWS) $(HANDOFF)/README.rst
 
-handoff: handoff-views eco-handoff
+handoff: handoff-views
+	$(MAKE) --no-print-directory GRADE=drop_irq grade-handoff
 	$(MAKE) --no-print-directory GRADE=130 grade-handoff
 	$(MAKE) --no-print-directory GRADE=lp grade-handoff
 	$(MAKE) --no-print-directory GRADE=compact grade-handoff
@@ -653,111 +656,20 @@ check-tm2: $(FINAL_DIR)/final.gds
 check-tm2-bad:
 	$(GDS_PYTHON) tests/test_check_tm2_spacing.py
 
-# Release 1.2: the dropped-zone interrupt, a metal-only ECO on release 1.1's final database
-# The frozen RTL and scripts rebuild release 1.1. The ECO's RTL and testbench changes are
-# patches applied to a copy of the project, in which the simulations and our own checks of
-# the ECO run; its layout stages start from release 1.1's final database and change only
-# the wiring of spare cells.
-ECO_BUILD = build/drop_irq
-ECO_SRC = $(ECO_BUILD)/src
+# Release 1.2's RTL and testbench changes, the dropped-zone interrupt, which every build applies
+# first to its copy of the project. Up to release 1.7 (commit 32218e0) release 1.2 was a
+# metal-only ECO on release 1.1's final database, made by the scripts in eco/drop_irq. They
+# name nets and cells of that database, which the mended RTL of release 1.8 no longer gives,
+# so release 1.2 is now laid out as a build (GRADE=drop_irq) and the scripts run only at that
+# commit.
 ECO_PATCHES = eco/drop_irq/rtl.patch eco/drop_irq/tb.patch
-ECO_LAYOUT = eco/drop_irq/settings.tcl $(SETTINGS)
-ECO_ENV = ECO_START_DB=$(BUILD)/final.odb ECO_RESULTS_DIR=$(ECO_BUILD) ECO_REPORTS_DIR=$(ECO_BUILD)/reports
 # The copy is made again when a file that it builds or runs changes, not for records and documents
 PROJECT_FILES := $(shell find . \( -path ./build -o -path ./.git -o -path ./runs -o -path ./doc \) -prune -o -type f \
   ! -name '*.md' -print | sort)
-ECO_COPY = $(CURDIR)/$(ECO_BUILD)
-ECO_RUN ?= a local build
 
-.PHONY: eco-sources eco-synth eco-layout eco-views eco-handoff eco-own-checks eco-signoff eco-function mask-changes \
-  eco-power-estimate
-eco-views eco-handoff eco-own-checks: THREADS = 4
-
-$(STAMPS)/eco_sources.sha256: $(PROJECT_FILES) FORCE
-	$(call stamp)
-
-$(ECO_SRC)/.patched: $(STAMPS)/eco_sources.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-eco-sources: $(ECO_SRC)/.patched
-
-# The patched RTL, synthesized as the equivalence reference
-$(ECO_BUILD)/synth/1_synth.v: $(ECO_SRC)/.patched
-	@mkdir -p $(ECO_BUILD)/logs
-	cd $(ECO_SRC) && $(SYNTH) tools/synth.tcl ../synth $(LANES) 2>&1 | tee ../logs/1_synth.log
-
-eco-synth: $(ECO_BUILD)/synth/1_synth.v
-
-# Spares joined, touched nets routed again, every mode timed, final views
-$(ECO_BUILD)/1_connect.odb: eco/drop_irq/connect.tcl $(ECO_LAYOUT) $(BUILD)/final.odb
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	$(ECO_ENV) $(LAYOUT) eco/drop_irq/connect.tcl 2>&1 | tee $(ECO_BUILD)/logs/1_connect.log
-
-$(ECO_BUILD)/2_route.odb: eco/drop_irq/route.tcl $(ECO_LAYOUT) $(ECO_BUILD)/1_connect.odb
-	$(ECO_ENV) $(LAYOUT) eco/drop_irq/route.tcl 2>&1 | tee $(ECO_BUILD)/logs/2_route.log
-
-$(ECO_BUILD)/reports/3_timing.rpt: eco/drop_irq/timing.tcl flow/extraction.tcl $(ECO_LAYOUT) $(CONSTRAINTS) \
-    $(ECO_BUILD)/2_route.odb
-	$(ECO_ENV) $(LAYOUT) eco/drop_irq/timing.tcl 2>&1 | tee $(ECO_BUILD)/logs/3_timing.log
-
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: eco/drop_irq/final.tcl $(ECO_LAYOUT) \
-    $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/reports/3_timing.rpt
-	$(ECO_ENV) $(LAYOUT) eco/drop_irq/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/4_final.log
-
-eco-layout: $(ECO_BUILD)/final.def $(ECO_BUILD)/synth/1_synth.v
-
-# Wiring and mask layers against release 1.1
-$(ECO_BUILD)/reports/route_changes.txt: scripts/route_changes.py $(BUILD)/final.def $(ECO_BUILD)/final.def
-	$(PYTHON) scripts/route_changes.py $(BUILD)/final.def $(ECO_BUILD)/final.def \
-	  --touched $(ECO_BUILD)/touched_nets.txt --out $@
-
-$(ECO_BUILD)/reports/mask_changes.txt: scripts/mask_changes.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds
-	$(GDS_PYTHON) scripts/mask_changes.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --threads $(THREADS) --out $@
-
-mask-changes: $(ECO_BUILD)/reports/route_changes.txt $(ECO_BUILD)/reports/mask_changes.txt
-	cat $^
-
-# GDS, fill and the TopMetal2 check of the ECO, by this Makefile run on its layout
-eco-views: eco-layout fill
-	$(MAKE) --no-print-directory fill check-tm2 FINAL_DIR=$(ECO_BUILD)
-	$(MAKE) --no-print-directory mask-changes
-
-# Hand-off views of the ECO, made in the patched copy, whose testbench gives the activity
-eco-handoff: eco-views eco-sources
-	$(MAKE) -C $(ECO_SRC) --no-print-directory handoff-views FINAL_DIR=$(ECO_COPY) \
-	  FINAL_NETLIST=$(ECO_COPY)/final.v HANDOFF_COMMIT="$(HANDOFF_COMMIT)" HANDOFF_RUN="$(ECO_RUN)" \
-	  HANDOFF_RELEASE="release 1.2, register map version 2, a metal-only ECO on release 1.1"
-
-# Our own checks on the ECO's layout, run in the patched copy: the spares left, the scan
-# shift and the four-state reset check on its netlist, and the rest as for release 1.1
-eco-own-checks: eco-views eco-sources
-	$(MAKE) -C $(ECO_SRC) --no-print-directory own-checks OWN=$(ECO_COPY)/own_checks \
-	  FINAL_DB=$(ECO_COPY)/final.odb FINAL_DEF=$(ECO_COPY)/final.def FINAL_NETLIST=$(ECO_COPY)/final.v \
-	  STITCHED_NETLIST=$(CURDIR)/$(BUILD)/3_2_scan_stitch.v \
-	  RESET_X_FILES="$(ECO_COPY)/final.v scripts/sg13g2_slgcp_1.v"
-
-# Sign-off of the ECO: the sign-off command on its configuration, then our own checks
-eco-signoff: eco-views eco-handoff
-	@status=0; \
-	signoff run signoff/ircr_drop_irq.toml --out build/signoff/ircr_drop_irq -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
-# Power of the ECO's layout, in the patched copy, whose testbench gives the activity
-eco-power-estimate: eco-views eco-sources
-	$(MAKE) -C $(ECO_SRC) --no-print-directory power-estimate FINAL_DIR=$(ECO_COPY) FINAL_NETLIST=$(ECO_COPY)/final.v
-
-# The ECO's bench and design in CI
-eco-function: eco-sources
-	signoff run signoff/ircr_drop_irq.toml --only lock,design,bench --out build/signoff-eco-function -j $(THREADS)
-
-# Builds in release 1.1's outline and pins: the 130 MHz grade (release 1.3, GRADE=130) and the
-# low-power build (release 1.4, GRADE=lp); the grade-130-* and grade-lp-* targets below set
-# GRADE. The RTL is release 1.2's, patched as the ECO patches it and then by the build's own
+# Builds in release 1.1's outline and pins: release 1.2 (GRADE=drop_irq), the 130 MHz grade
+# (release 1.3, GRADE=130) and the low-power build (release 1.4, GRADE=lp); the grade-*-*
+# targets below set GRADE. The RTL is release 1.2's, patched as the ECO patches it and then by the build's own
 # patches, in a copy of the project under the build folder, in which its testbench, hand-off
 # views and our own checks run too; its layout runs this flow with the build's constraints
 # and settings.
@@ -858,6 +770,9 @@ grade-function: grade-sources
 	  -j $(THREADS)
 endif
 
+grade-drop_irq-%:
+	$(MAKE) --no-print-directory GRADE=drop_irq grade-$*
+
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 grade-$*
 
@@ -953,7 +868,7 @@ atpg-test: build/dft/atpg
 # Each build's final netlist gives its patterns, fault list and coverage report in build/<build>/dft, with the
 # test protocol of the design specification (Manufacturing test): test_mode, trst_n, tck, tms and tdi held, the
 # resets high while the chains shift, inputs at 2 ns and strobes at 39 ns of a 40 ns cycle.
-DFT_BUILDS = ircr drop_irq ircr_130 ircr_lp ircr_compact ircr_mem
+DFT_BUILDS = ircr ircr_drop_irq ircr_130 ircr_lp ircr_compact ircr_mem
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_MODELS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
   RM_IHPSG13_1P_64x64_c2_bm_bist

@@ -39,6 +39,9 @@ set target_utilization 0.52
 set utilization_range {0.42 0.52}
 set final_cell_growth 1.10
 set aspect_ratio 1.30
+# The outline was frozen at RTL freeze (die 1988.16 x 1538.46 um). A later netlist keeps it, and
+# the floorplan still reports the core that it would derive.
+set fixed_core_size {1968.00 1515.78}
 # Die margins stay on the site, row and track grids.
 set core_space_x 10.08
 set core_space_y 11.34

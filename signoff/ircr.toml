@@ -114,7 +114,7 @@ reason = "in test mode the resets bypass their synchronizers; the tester drives 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "TAP reset, asynchronous as IEEE 1149.1 asks. From Test-Logic-Reset the controller can move only to Run-Test/Idle, one state bit away, so a release near a tck edge leaves no illegal state"
+reason = "TAP reset, asynchronous as IEEE 1149.1 asks. From Test-Logic-Reset the controller can move only to Run-Test/Idle, one state bit away, so a release near a tck edge leaves no illegal state. Into clk it passes only a two-flop synchronizer (u_bist.u_tap_reset_sync), whose level clears PRE_LOST with a core reset"
 
 # BIST handshake
 [[crossing]]

@@ -1,13 +1,13 @@
 include = "signoff/ircr.limits.toml"
-design = "eco/drop_irq/design.json"
+design = "grades/ircr_drop_irq/design.json"
 
 # clk and aclk come from one source outside, aclk at half the rate with rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/drop_irq/synth/1_synth.v"
-def = "build/drop_irq/final.def"
-gds = "build/drop_irq/final.gds"
+synth = "build/ircr_drop_irq/1_synth.v"
+def = "build/ircr_drop_irq/final.def"
+gds = "build/ircr_drop_irq/final.gds"
 
 # Modes
 [[mode]]
@@ -114,7 +114,7 @@ reason = "in test mode the resets bypass their synchronizers; the tester drives 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "TAP reset, asynchronous as IEEE 1149.1 asks. From Test-Logic-Reset the controller can move only to Run-Test/Idle, one state bit away, so a release near a tck edge leaves no illegal state"
+reason = "TAP reset, asynchronous as IEEE 1149.1 asks. From Test-Logic-Reset the controller can move only to Run-Test/Idle, one state bit away, so a release near a tck edge leaves no illegal state. Into clk it passes only a two-flop synchronizer (u_bist.u_tap_reset_sync), whose level clears PRE_LOST with a core reset"
 
 # BIST handshake
 [[crossing]]
@@ -139,30 +139,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after the first global placement, and scan_out is tied low until then"
 
-# Release 1.2 is a metal-only ECO on release 1.1's final database: every cell stays
-# where it is, and only the wiring of spare cells changes
+# Release 1.2 is laid out again in release 1.1's place on the chip: its outline, pins and pin
+# order stay, and so do the chip's TopMetal2 straps and the via stacks that feed the grid from them
 [frozen]
 start = "build/ircr/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_flop_*"]
-reason = "the ECO's four new registers are spare flops, joined to clock-tree leaves that had room for one more sink; every other sink, buffer and place of the tree must stay"
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopVia2", "TopMetal2"]
+reason = "release 1.2 replaces release 1.1 in the same place on the chip, so its boundary must not move"
