@@ -359,7 +359,9 @@ signoff-own-checks:
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_STEPS = model-check model-rebuilt test-faults signoff-function grade-drop_irq-function grade-130-function \
-  grade-lp-function grade-compact-function grade-mem-function ci-place grade-compact-ci-place grade-mem-ci-place \
+  grade-lp-function grade-compact-function grade-mem-function port-faults grade-drop_irq-port-faults \
+  grade-130-port-faults grade-lp-port-faults grade-compact-port-faults grade-mem-port-faults \
+  ci-place grade-compact-ci-place grade-mem-ci-place \
   check-floorplan-bad check-tm2-bad atpg-test check-redundant-test dft-harness-test \
   equivalence early
 
@@ -667,6 +669,36 @@ ECO_PATCHES = eco/drop_irq/rtl.patch eco/drop_irq/tb.patch
 PROJECT_FILES := $(shell find . \( -path ./build -o -path ./.git -o -path ./runs -o -path ./doc \) -prune -o -type f \
   ! -name '*.md' -print | sort)
 
+# Port runs of the bench (doc/checks.rst), on a copy of a build's rtl/, tb/ and design.json with
+# tests/port_faults.patch applied: $(call port_faults,SOURCE,FOLDER[,CLK PERIOD]), the period being
+# design.json's by default. PORT_FAULTS_NETLIST runs them on that netlist in place of the RTL.
+define port_faults
+	rm -rf $(2)/src
+	mkdir -p $(2)/src
+	cp -r $(1)/rtl $(1)/tb $(1)/design.json $(2)/src
+	patch -p1 -s --no-backup-if-mismatch -d $(2)/src < tests/port_faults.patch
+	$(if $(3),PERIOD_NS=$(3) )bash tests/port_faults.sh $(2)/src $(2) $(PORT_FAULTS_NETLIST)
+endef
+
+.PHONY: port-faults port-faults-netlists
+port-faults:
+	$(call port_faults,.,build/port_faults)
+
+# The port runs on every build's final netlist, which must exist; every build runs, and the last
+# line counts them
+PORT_FAULT_BUILDS = drop_irq 130 lp compact mem
+port-faults-netlists: $(CELL_MODELS)
+	@passed=0; failed=0; \
+	if $(MAKE) --no-print-directory port-faults PORT_FAULTS_NETLIST=$(CURDIR)/build/ircr/final.v; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL port runs on build/ircr/final.v"; fi; \
+	for grade in $(PORT_FAULT_BUILDS); do \
+	  if $(MAKE) --no-print-directory GRADE=$$grade grade-port-faults \
+	      PORT_FAULTS_NETLIST=$(CURDIR)/build/ircr_$$grade/final.v; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL port runs on build/ircr_$$grade/final.v"; fi; \
+	done; \
+	echo "port-faults-netlists: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Builds in release 1.1's outline and pins: release 1.2 (GRADE=drop_irq), the 130 MHz grade
 # (release 1.3, GRADE=130) and the low-power build (release 1.4, GRADE=lp); the grade-*-*
 # targets below set GRADE. The RTL is release 1.2's, patched as the ECO patches it and then by the build's own
@@ -680,7 +712,7 @@ GRADE_RUN ?= a local build
 RELEASE_LEF = build/ircr/handoff/ircr.lef
 
 .PHONY: grade-sources grade-views grade-build grade-handoff grade-own-checks grade-equivalence grade-dropin grade-dropin-bad grade-signoff \
-  grade-function grade-power-estimate grade-own-checks-bad grade-ci-place
+  grade-function grade-power-estimate grade-own-checks-bad grade-ci-place grade-port-faults
 grade-views grade-handoff grade-own-checks grade-own-checks-bad grade-dropin: THREADS = 4
 
 $(STAMPS)/grade_sources.sha256: $(PROJECT_FILES) FORCE
@@ -768,6 +800,10 @@ grade-gate-test-paths: grade-handoff
 grade-function: grade-sources
 	signoff run signoff/$(GRADE_NAME).toml --only lock,design,bench --out build/signoff-$(GRADE_NAME)-function \
 	  -j $(THREADS)
+
+# The port runs on the build's copy, at its clock
+grade-port-faults: grade-sources
+	$(call port_faults,$(GRADE_SRC),$(BUILD)/port_faults,$(CORE_PERIOD_NS))
 endif
 
 grade-drop_irq-%:

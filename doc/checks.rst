@@ -229,6 +229,81 @@ macro, the control run expects every macro to pass, the gating run holds every r
 still while the block is idle and moving while its unit works, and one run with a wrong expectation must end in
 a fail. ``make test-faults`` runs the same on the RTL, in CI.
 
+Port runs
+=========
+
+Five more runs of the testbench hold the block to rows of the interface specification where requests meet at
+the ports (Register bus, Requests that meet, ``STATUS``, TAP and BIST). ``tb/`` stays locked, so they come as
+``tests/port_faults.patch``, which adds ``tb/ircr_port_pkg.sv`` and makes the top build its ``PortBench`` in
+place of the ``Bench``. ``PortBench`` extends ``Bench`` and uses its drivers, monitors, checks and watchdog, and
+every other ``+test`` still goes to the bench's own runs. The patch applies to ``tb/`` and to the copies that
+the builds patch.
+
+``tests/port_faults.sh SRC BUILD [NETLIST]`` builds the patched bench from ``SRC`` (its ``rtl/``, ``tb/`` and
+``design.json``, which names the sources and macros) with Verilator and runs the five runs, four at a time. It
+prints a line for each run with its time and its first errors, then ``N passed, N failed``, and exits non-zero on
+a miss. A run passes when it ends in ``BENCH PASS`` with no error. With a netlist the runs go on it, with the
+cell models of the other netlist checks (``CELLS``), as ``tb/run_faults.sh`` does.
+
+==============================  ====================================  ==============
+make target                     copy that is patched                  ``clk`` period
+==============================  ====================================  ==============
+``port-faults``                 ``rtl/`` and ``tb/`` of the checkout  8.695 ns
+``grade-drop_irq-port-faults``  ``build/ircr_drop_irq/src``           8.695 ns
+``grade-130-port-faults``       ``build/ircr_130/src``                7.692 ns
+``grade-lp-port-faults``        ``build/ircr_lp/src``                 8.695 ns
+``grade-compact-port-faults``   ``build/ircr_compact/src``            8.695 ns
+``grade-mem-port-faults``       ``build/ircr_mem/src``                8.695 ns
+==============================  ====================================  ==============
+
+Each target copies ``rtl/``, ``tb/`` and ``design.json`` into ``port_faults/src`` under its build folder and
+leaves the logs there. ``PORT_FAULTS_NETLIST=FILE`` on the command line runs them on that netlist, and
+``make port-faults-netlists`` runs them on every build's final netlist. CI runs them on the RTL of every build.
+
+=========================  ===========================================================  ======================================
+run                        drives                                                       checks
+=========================  ===========================================================  ======================================
+``release_at_completion``  ``CTRL`` 0x3, ``THRESHOLD`` 0xFFFF_FFFF and a zone at one    every trial ends with ``DONE`` set,
+                           beat a cycle, whose last beat is taken at a ``clk`` edge     one rising ``irq`` edge and ``STATUS``
+                           with a rising ``aclk`` edge or between two. A first          0x0000_0200 (``RELEASE`` first, no
+                           opportunity in each phase gives the time from that beat to   effect) or 0 (``RELEASE`` after
+                           ``irq``. Then 46 trials write 1 to ``RELEASE``, with the     ``VALID`` rose). Each phase must show
+                           handshake from 28 ``clk`` cycles before the expected         both, so that the sweep spans the
+                           ``irq`` edge to 16 after, one ``aclk`` cycle apart, in both  completion
+                           phases
+``withdrawn_write``        the AXI4-Lite pins directly: a write or read is offered,     the preamble word keeps its value, no
+                           and in the cycle in which the slave raises its ready         ``bvalid`` or ``rvalid`` from the
+                           ``aresetn`` falls, the valids go low and ``wdata`` turns     offer until 12 cycles after the reset,
+                           to 0xDEAD_BEEF or keeps the offer. ``aresetn`` stays low 4   the next read answers normally, and
+                           to 7 ``aclk`` cycles. Eight preamble writes (0x228 and       the frozen results stay valid until a
+                           random words), six reads (``ID``, a preamble and an          ``RELEASE`` that is taken
+                           estimate word), two ``RELEASE`` writes with results frozen
+``bist_status_request``    one BIST run to done and handed back, then a four-modem      no fail flag at any capture, done never
+                           opportunity (``RUN`` 1, ``THRESHOLD`` 0) and during it a     with running, and done only after
+                           new request (IR 0x8, DR 1) followed by ``BIST_STAT`` scans   running was seen and no sooner after
+                           back to back until done                                      the request than the first run was
+                                                                                        seen running (about 10,100 cycles)
+``refused_window_read``    BIST straight after power-up, with no window access before,  each read answers SLVERR with
+                           and again after 0x1111_1111 is written to 0x200 and read     ``rdata`` 0, and ``STATUS.BIST`` is
+                           back. While ``STATUS.BIST`` is 1, reads of 0x200, 0x204,     still 1 after the reads
+                           0x3FC, 0x1000, 0x1400 and 0x1FFC
+``pre_lost_core_reset``    BIST to done and handed back, then bus resets of 4 and 7     ``PRE_LOST`` is 1 20 ``clk`` cycles
+                           ``aclk`` cycles, a TAP reset and core resets of 4 to 7       after each reset alone, 0 after the
+                           ``clk`` cycles, each alone (BIST again first wherever        preamble write and after the core
+                           ``PRE_LOST`` was lost), then a preamble write and one more   reset that follows it
+                           core reset
+=========================  ===========================================================  ======================================
+
+``refused_window_read`` starts every flop that no reset reaches at a random value
+(``+verilator+rand+reset+2``, seed 7). Started at zero, the window's read register would hold 0 after power-up,
+and a refused read that returns it would pass. At power-up, when the chip holds ``trst_n`` low with ``rst_n``,
+``pre_lost_core_reset`` accepts either value of ``PRE_LOST``, so it does not judge a core reset together with a
+TAP reset.
+
+On the RTL each run takes under a second of Verilator time, and ``release_at_completion`` 3 to 7 seconds, after
+a build of about 15 seconds. On the synthesized netlist the build took 2.5 to 3 minutes and
+``release_at_completion`` 16 to 22 seconds, with four runs at a time.
+
 Fill coupling, an estimate
 ==========================
 

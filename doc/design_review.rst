@@ -533,10 +533,9 @@ floorplan's figures and the power grid's connection held. The fault-injection te
        then runs every opportunity on a zero table and finds no modem. The locked testbench passes. The
        behaviour is release 1.1's and every later release's.
      - medium
-     - Not changed in this release, which keeps release 1.5's register map and reset behaviour. The design
-       specification's reset table now says that a core reset clears ``PRE_LOST`` and that software reloads
-       the table after any BIST, and the fault is listed for a later release.
-     - a case run on the derivative's RTL in a copy of the testbench during the review; no committed test
+     - Mended in release 1.8 in every build: ``PRE_LOST`` keeps its value over a core, bus or TAP reset
+       alone, and only a core reset during a TAP reset, as at power-up, clears it.
+     - the port run ``pre_lost_core_reset`` on the RTL of every build and on every final netlist
    * - M3
      - The specification said that a driver for release 1.5 sees no change in ``BIST_STAT``. A fault in the
        estimate macro's shared read path of one data bit fails every read of that bit and sets flags 5 to 8
