@@ -5,8 +5,8 @@
 // collar but the residual's port B, then port B alone, and holds done and the
 // fail flags until the next start, while a falling grant stops the collars at
 // once. Done and running go back to tck through synchronizers, and the fail
-// flags are taken into tck on the first tck edge that sees done. The TAP side
-// hides an old run's done and flags from a new start request on.
+// flags are taken into tck on the first tck edge that sees done. An old run's
+// done and flags are hidden from a new start request on, on both sides.
 
 module ircr_bist (
     input  wire        clk,
@@ -126,6 +126,29 @@ module ircr_bist (
         end
     end
 
+    // Done as the TAP sees it. From the request's rising edge until the grant,
+    // when the controller clears done, an old run's done stays hidden. This
+    // holds after a TAP reset during the drain too, which clears the tck side.
+    reg request_seen;
+    reg result_stale;
+    reg done_visible;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            request_seen <= 1'b0;
+            result_stale <= 1'b0;
+            done_visible <= 1'b0;
+        end else begin
+            request_seen <= bist_request;
+            if (bist_request && !request_seen) begin
+                result_stale <= 1'b1;
+            end else if (bist_grant) begin
+                result_stale <= 1'b0;
+            end
+            done_visible <= done & ~result_stale;
+        end
+    end
+
     // Status into tck
     wire done_tck;
 
@@ -133,7 +156,7 @@ module ircr_bist (
         .WIDTH (2)
     ) u_status_sync (
         .clk      (tck),
-        .data_in  ({done, running}),
+        .data_in  ({done_visible, running}),
         .data_out ({done_tck, tap_running})
     );
 

@@ -440,11 +440,13 @@ module ircr_engine #(
 
     // The table keeps what BIST wrote over a core reset, so PRE_LOST does too.
     // Only a core reset inside a TAP reset clears it, which the chip gives at
-    // power-up, when the table holds nothing that software wrote.
+    // power-up, when the table holds nothing that software wrote. It is set at
+    // the grant, before any collar touches a macro, because a core reset during
+    // BIST goes straight to IDLE and never reaches BIST_END.
     always @(posedge clk) begin
         if (core_reset && tap_reset) begin
             preamble_lost <= 1'b0;
-        end else if (state == BIST_END) begin
+        end else if ((state == BIST_OPEN) || (state == BIST_END)) begin
             preamble_lost <= 1'b1;
         end else if (preamble_written) begin
             preamble_lost <= 1'b0;

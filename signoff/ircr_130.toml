@@ -138,7 +138,7 @@ reason = "BIST start level from the TAP into the always-on clk branch"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.done", "u_bist.running"]
+from = ["u_bist.done_visible", "u_bist.running"]
 reason = "BIST done and running levels back into tck"
 
 [[crossing]]
