@@ -11,8 +11,9 @@ specification (*Haddock-IRCR design specification*).
 
 Unless another run is named, figures here come from the final layout of release 1.1, signed off in run s7
 (commit 37ca5d3) and rebuilt from a clean clone in run v2. Release 1.0 (runs s4 and v1) had the same placement,
-pins and scan chains, and a clock tree, routing and figures that differ slightly. Release 1.2, a metal-only ECO
-on release 1.1, and the 130 MHz grade, release 1.3, are described in their own sections below.
+pins and scan chains, and a clock tree, routing and figures that differ slightly. Release 1.8 lays every build out
+again from the mended RTL, in the same outlines and pins, and its figures, which differ slightly from those here,
+are in run v10. Release 1.2 and the 130 MHz grade, release 1.3, are described in their own sections below.
 
 Outline and pins
 ================
@@ -73,7 +74,8 @@ Resets
 
 Each domain has its own reset, and the three are independent. ``rst_n`` and ``aresetn`` pass through two-flop
 synchronizers that synchronize both assertion and release, so the clock of each must run while it is low.
-``trst_n`` resets the TAP asynchronously and needs no clock.
+``trst_n`` resets the TAP asynchronously and needs no clock. At power-up the chip must hold ``trst_n`` low together
+with ``rst_n``, because the TAP has no power-on reset of its own.
 
 =============  ============  ==================  =======================================================
 reset          clock         minimum low time    at the ports
@@ -271,8 +273,8 @@ service meanwhile. The testbench runs it as follows:
 5. Reload the preamble table and the settings over AXI4-Lite and set ``CTRL.RUN`` again, because BIST overwrote
    the macros (``STATUS.PRE_LOST`` is 1) and cleared ``RUN``.
 
-Done and the flags stay until the next start. A TAP reset during BIST stops it, and the block comes back as after
-BIST.
+Done and the flags stay until the next start request, and from that request on ``BIST_STAT`` shows neither until
+the new run has finished. A TAP reset during BIST stops it, and the block comes back as after BIST.
 
 Views
 =====
@@ -419,24 +421,11 @@ Release 1.2
 
 Release 1.2 carries version 2 of the register map, which adds an interrupt for dropped zones (``CTRL.DROP_EN``,
 ``IRQ_STATUS.DROP``, ``VERSION`` 2), as the interface specification gives it. Software should clear ``DROP``
-before it reads ``STATUS.DROPPED``. For the chip, release 1.2 is a metal-only change of release 1.1: the same
-cells in the same places, the same outline, pins, LEF and supply, and the same scan chains and port budgets.
-Four spare flops and 29 spare gates of six clusters near the register block and capture now carry the new logic,
-so the layers from Metal2 to Metal5 and Via1 to Via4 differ from release 1.1, and every base layer, Metal1,
-TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged (run e2). ``make handoff`` writes release 1.2's views
-into ``build/drop_irq/handoff/``, in the same form as release 1.1's.
-
-The four new flops are plain flip-flops outside the scan chains, clocked from ``clknet_leaf_26_clk`` and
-``clknet_leaf_27_clk`` (the always-on core clock near capture) and ``clknet_leaf_5_aclk`` and
-``clknet_leaf_6_aclk``. In scan shift and capture they take functional values, so ``irq`` may change during a
-test, and the chip should reset the block after one. The spare map marks the 33 used spares with ``used`` and the
-nets of their pins instead of their tie cells::
-
-     73 spare_73_flop_0          sg13g2_dfrbpq_1     1349.760  1243.620 R0  used
-        RESET_B=net560 D=net9549 CLK=clknet_leaf_26_clk Q=eco_drop_event_q
-
-895 spares are left, 1.49% of the instances, and every point of the core still lies within 142.8 um of a cluster
-with a free cell.
+before it reads ``STATUS.DROPPED``. For the chip, release 1.2 drops into release 1.1's place: the same outline,
+pins, pin order, LEF and supply pins, and the same port budgets. It is laid out by the flow from its own RTL
+(``make GRADE=drop_irq``), so its cells, clock tree, scan chains and wiring are its own, and every flip-flop of
+the new interrupt is on a scan chain. ``make handoff`` writes its views into ``build/ircr_drop_irq/handoff/``, in
+the same form as release 1.1's, with its own spare map.
 
 The 130 MHz grade (release 1.3)
 ===============================
@@ -480,7 +469,7 @@ so one tester period of 40 ns still covers it.
 The reset synchronizers' test-mode bypass is an instance of ``sg13g2_mux2_1`` in the grade (the design
 specification gives the reason), and the scan chains are stitched anew on the grade's placement, with the same
 counts of chains as release 1.1: seven of 667 or 668 flops on ``clk`` and one of 191 on ``aclk``. The grade's
-four dropped-zone registers are scan flops, unlike release 1.2's spares, so nothing is left out of scan.
+four dropped-zone registers are scan flops, as in release 1.2.
 
 The low-power build (release 1.4)
 =================================
@@ -689,10 +678,6 @@ Known weaknesses
   shows. The fault-injection testbench catches all six (run b3).
 * ``test_mode`` is held in every mode, so its paths are not timed against a clock. Its settling time is reported
   (6.867 ns at the slow corner) and the chip must leave one tester period for it.
-* Release 1.2's four new flops are outside the scan chains, so 129 faults that reach only them or lie behind their
-  unknown state have no scan test (run v8, against release 1.1 with the same 413,814 faults), and the chip's
-  production test should run a dropped-zone pattern. Release 1.2 also changes Metal4, Metal5, Via3 and Via4, which
-  its new wires do not use, because the router routed anew parts of touched nets that ran there (run e2).
 * The hand-off's IR reports read 6 to 7% more drop than sign-off at 13% less power, because the two tools read
   the flops' clock-pin power and the cells' ties to the rails differently (run i1). The notes quote sign-off's
   figures. For the 130 MHz grade the hand-off's report reads 7.4% less drop than sign-off on ``VDD`` (0.528%
@@ -712,9 +697,8 @@ Known weaknesses
   336.46 um tall: 128 points of our spare check's 10 um grid inside it are farther, at worst 190.5 um, while
   outside the macros every point is within 135.6 um (run n2). An ECO that needs a spare gate there takes one from
   the clusters around the macro.
-* In every release a core reset clears ``PRE_LOST`` although the preamble table keeps what BIST wrote into it, so
-  software must reload the table after every BIST run, whatever ``PRE_LOST`` reads after a reset (design review
-  M2).
+* ``PRE_LOST`` cannot tell power-up from a core reset during a TAP reset, so such a pair after BIST clears it while
+  the table still holds BIST's pattern. Software that resets the core and the TAP together reloads the table.
 * The locked fault-injection testbench's alias fault forced the SRAM model's address from the previous access,
   so an alias case made about 2,000 reads wrong instead of a few, and passed only because the check named the
   flagged macro. The memory derivative's patch of that testbench re-forces the address on every change and

@@ -90,16 +90,18 @@ Register bus
 
 The slave handles one transaction at a time. It accepts a write when ``s_axil_awvalid`` and ``s_axil_wvalid`` are
 both high, raising ``s_axil_awready`` and ``s_axil_wready`` together for one cycle, and a read when
-``s_axil_arvalid`` is high. When a write and a read are both pending in the same cycle, the write is accepted
-first. A response is held until the master takes it, and no new transaction is accepted meanwhile. A register
-access responds two to three ``aclk`` cycles after it is accepted. A window access waits for the core, at most 12
-``aclk`` cycles while the engine runs.
+``s_axil_arvalid`` is high. The transfer takes place at the ``aclk`` edge at which the ready is high, and only if
+the valids are still high there. An offer withdrawn in that cycle, as by a master entering reset, is not carried
+out and gets no response. A response is held until the master takes it, and no new transaction is accepted
+meanwhile. ``s_axil_bvalid`` or ``s_axil_rvalid`` of a register access is high at the second or third ``aclk``
+edge after the handshake. A window access waits for the core, at most 12 ``aclk`` cycles while the engine runs.
 
 Writes honour ``s_axil_wstrb`` byte by byte. A write with no strobe set changes nothing. It answers OKAY at a
-writable register or the preamble window (even while ``BUSY``, and it leaves ``PRE_LOST`` alone) and SLVERR at a
-read-only or unmapped address. An access to an address that no row below names answers SLVERR, and a read of it
-returns 0. While ``STATUS.BIST`` is 1, accesses to the preamble and estimate windows answer SLVERR and reads
-return 0, because BIST owns the macros.
+writable register or the preamble window (even while ``BUSY`` or ``STATUS.BIST`` is 1, and it leaves
+``PRE_LOST`` alone) and SLVERR at a read-only or unmapped address. An access to an address that no row below
+names answers SLVERR, and a read of it returns 0. While ``STATUS.BIST`` is 1, accesses to the preamble and
+estimate windows, other than a write with no strobe, answer SLVERR and reads return 0, because BIST owns the
+macros.
 
 Register map
 ============
@@ -121,8 +123,10 @@ address     name            access  contents
 0x024       ``RECIP``       RW      [17:0] ``round(2^17 / M)``. Reset 0
 0x028       ``RESULT``      RO      [2:0] modem count, [5:4] capture buffer that was resolved
 0x02C       ``CYCLES``      RO      [19:0] core cycles from the engine taking the buffer to ``VALID`` rising
-0x040+8m    ``DELAY[m]``    RO      [5:0] hypothesis of modem ``m`` (0 to 3)
-0x044+8m    ``MAG[m]``      RO      [31:0] peak magnitude of modem ``m``
+0x040+8m    ``DELAY[m]``    RO      [5:0] hypothesis of modem ``m`` (0 to 3). For ``m`` at or above the count,
+                                    the older value (0 after a core reset)
+0x044+8m    ``MAG[m]``      RO      [31:0] peak magnitude of modem ``m``. For ``m`` at or above the count, the
+                                    older value (0 after a core reset)
 0x200       preamble        RW      128 words: table word ``j`` at 0x200 + 8j (bits [31:0]) and 0x204 + 8j
  to 0x3FF   window                  (bits [63:32])
 0x1000      estimate        RO      four windows of 256 words: word ``i`` of estimate RAM ``m`` at
@@ -142,7 +146,8 @@ bits     name          meaning
 [8]      ``BUSY``      the engine is resolving an opportunity
 [9]      ``VALID``     results are frozen and valid until released
 [10]     ``BIST``      a BIST request is being served (from the request until the engine resumes)
-[11]     ``PRE_LOST``  BIST has overwritten the preamble table since the last preamble write
+[11]     ``PRE_LOST``  BIST has overwritten the preamble table since the last preamble write. A core, bus or
+                       TAP reset alone keeps it, and a core reset during a TAP reset, as at power-up, clears it
 [12]     ``RESYNC``    capture is discarding beats up to the next ``tlast``
 [23:16]  ``DROPPED``   zones dropped by capture, saturating at 255, cleared by a core reset
 =======  ============  =====================================================================================
@@ -154,13 +159,18 @@ The engine latches ``THRESHOLD``, ``PHASE``, ``WINDOW`` and ``RECIP`` when it ta
 during a resolution is allowed and affects the next opportunity only.
 
 The engine takes the oldest full buffer when ``RUN`` is 1, no results are waiting (``VALID`` = 0), no BIST
-request is pending, and no preamble write is in flight. ``RUN`` is cleared by a core reset, a bus reset and the
-end of BIST, so no opportunity is resolved until software has loaded the table and settings and set ``RUN``.
+request is pending, and no preamble write is in flight. It takes the buffer within 8 ``clk`` cycles of the last of
+these conditions. ``RUN`` is cleared by a core reset, a bus reset and the end of BIST, so no opportunity is
+resolved until software has loaded the table and settings and set ``RUN``.
 
 When the opportunity ends, ``RESULT``, ``DELAY``, ``MAG``, ``CYCLES`` and the estimate RAMs hold its results,
-``VALID`` rises, the capture buffer is freed, and ``DONE`` is set. ``irq`` is ``DONE`` AND ``IRQ_EN``, from a
-register, so it follows a change of either one ``aclk`` cycle later. Writing 1 to ``RELEASE`` clears ``VALID`` and
-lets the engine take the next buffer, but it does not clear ``DONE``.
+``VALID`` rises, the capture buffer is freed, and ``DONE`` is set at the first ``aclk`` edge at which ``VALID``
+is 1. ``irq`` is ``DONE`` AND ``IRQ_EN``, from a register, so it follows a change of either one ``aclk`` cycle
+later. Writing 1 to ``RELEASE`` clears ``VALID`` and lets the engine take the next buffer, but it does not clear
+``DONE``. The register block carries the write out at the ``aclk`` edge after its handshake, and it has no
+effect unless ``VALID`` is 1 at that edge. ``DONE`` is set for every completion, so a ``RELEASE`` that reaches
+that edge after an opportunity completed releases the new results with ``DONE`` set. Software should write
+``RELEASE`` only for results that it has read.
 
 Dropped-zone interrupt
 ======================
@@ -196,7 +206,9 @@ During BIST capture accepts no beat, so nothing is dropped or counted, and ``DRO
 values, as ``DONE`` does. A zone cut by the BIST request is dropped without counting, and if the source goes on
 sending it, its remainder arrives after BIST as a fragment whose ``tlast`` comes early, which counts one drop and
 sets ``DROP``. Estimate RAMs of modems beyond the count keep
-older contents. Results read while ``VALID`` is 0 are those of the last opportunity or of the one in progress.
+older contents. ``RESULT``, ``CYCLES``, ``DELAY`` and ``MAG`` read while ``VALID`` is 0 are those of the last
+opportunity or of the one in progress, or 0 after a core reset. BIST leaves them as they are, including an
+abandoned opportunity's partial results, and overwrites the estimate RAMs.
 
 Preamble window
 ===============
@@ -225,12 +237,15 @@ Setting written during a resolution             Accepted, and used from the next
 ``RELEASE`` while a buffer fills                Results are released. The filling buffer is taken once full, when
                                                 ``RUN`` is 1.
 ``RELEASE`` while ``VALID`` is 0                No effect.
+``RELEASE`` carried out at the                  No effect: that edge sees ``VALID`` 0. ``VALID`` stays 1 and ``DONE``
+``aclk`` edge at which ``VALID`` rises          is set.
 All four buffers full or resolving              ``s_axis_tready`` stays low until the engine frees a buffer at the end
                                                 of the resolution in progress.
 ``tlast`` early or late                         The zone is dropped as the bin stream section says.
 A peak equal to ``THRESHOLD``                   Does not count as a modem, and the opportunity ends.
 Equal peaks at two hypotheses                   The lower hypothesis wins.
-Write and read accepted in the same cycle       The write is carried out first.
+Write and read pending in the same cycle        The write is accepted first, and the read after the write's
+                                                response.
 BIST request in mid-zone                        The partial zone is dropped, ``s_axis_tready`` stays low until BIST
                                                 ends.
 BIST request during a resolution                The opportunity is abandoned with no results and no ``DONE``. Its
@@ -266,21 +281,18 @@ instruction    code    DR      contents
 Fail flag ``i`` belongs to macro ``i``: 0 to 3 the capture RAMs, 4 the residual (either port), 5 to 8 the
 estimate RAMs, 9 the preamble table. To run BIST, shift 1 into ``BIST_CTRL``, poll ``BIST_STAT`` until done is
 1, read the flags, and shift 0 into ``BIST_CTRL`` to hand the block back. Done and the flags stay until the next
-start. A whole run takes about 10,300 ``clk`` cycles plus the synchronizers and the drain.
+start request. From the Update-DR of a request on, ``BIST_STAT`` reads done and the flags as 0 until this run's
+March test has finished. ``BIST_STAT`` captures done at most 11,200 ``clk`` cycles plus three ``tck`` cycles
+after the request's Update-DR.
 
-The block is unavailable during BIST, and comes back as the design specification's BIST section says: every
-buffer free, capture starting again at buffer 0, results invalid, ``RUN`` = 0 and ``PRE_LOST`` = 1. Once the
-engine has seen a request it always runs the whole entry, so ``PRE_LOST`` is set even if the request is withdrawn
-while the engine drains. The engine acts on the request level, so a request still set after a core reset starts
-BIST again. A capture resync in progress continues after BIST.
-
-Scan and test modes
-===================
-
-``DROP``, ``DROP_EN`` and the two capture registers that hold a drop for ``aclk`` are plain flip-flops outside the
-scan chains, because release 1.2 builds them from spare cells. In scan shift and capture they keep taking their
-functional inputs on every clock, so ``irq`` can change during a test. After a test the bus and core resets return
-them to 0 (the capture registers empty within two ``clk`` cycles of the core reset).
+During BIST, ``BUSY`` reads 0, ``VALID`` keeps its value and each buffer keeps its state, except that a filling
+buffer becomes free. The end of BIST frees them all. The block is unavailable during BIST, and comes back as the
+design specification's BIST section says: every buffer free, capture starting again at buffer 0, results
+invalid, ``RUN`` = 0 and ``PRE_LOST`` = 1. ``PRE_LOST`` rises when the engine grants BIST the macros, before any
+collar writes, so a core reset that ends BIST leaves it at 1 too. A request withdrawn while the engine drains
+ends BIST after the drain, with no March test and no done, and the block comes back as after BIST. The engine
+acts on the request level, so a request still set after a core reset starts BIST again. A capture resync in
+progress continues after BIST.
 
 Version 1
 =========
@@ -290,7 +302,6 @@ Releases 1.0 and 1.1 carry version 1 of the register map. It differs from versio
 - ``VERSION[15:8]`` reads 1.
 - ``CTRL[2]`` reads 0 and ignores writes, and ``IRQ_STATUS[1]`` reads 0 and ignores writes.
 - ``irq`` is ``DONE`` AND ``IRQ_EN`` alone, and dropped zones are seen only by polling ``STATUS.DROPPED``.
-- Every ``clk`` and ``aclk`` flip-flop is on a scan chain.
 
 Software written for version 1 runs unchanged on version 2 if it writes 0 to the bits that version 1 does not
 name, because ``DROP_EN`` resets to 0. Version 1 ignored those bits, so a driver that writes ``CTRL`` as

@@ -46,6 +46,10 @@ correlation passes plus estimation and regeneration, 18 x 512 = 9,216 cycles, so
 cycles, which leaves about 3,600 cycles, or about 50 a pass, for turnarounds. Three lanes would need
 3 x 24 x 512 + 23 x 512 = 48,640 cycles and miss the bound, so ``LANES`` is 4 or 5.
 
+With P = ceil(64/``LANES``), an opportunity that ends after n < 4 modems runs (n + 1)P + 2n passes and one with
+four modems 4P + 7. ``CYCLES`` is 512 a pass plus at most 16 cycles of turnaround a pass (the workload run's four
+modems take 37,043 cycles, 71 passes).
+
 Arithmetic
 ==========
 
@@ -294,20 +298,25 @@ synchronized bus reset.
 =============  ============  ===========================================================================
 reset          minimum       what it does alone
 =============  ============  ===========================================================================
-``rst_n``      4 ``clk``     Clears the capture stage (all buffers free, a partial zone is dropped), the
-               cycles        engine (idle, results invalid, BIST select off) and the BIST controller. It
-                             also clears ``CTRL.RUN`` and the ``DONE`` and ``DROP`` interrupt status in
-                             the register block, so ``irq`` falls. Register settings, the preamble table and the estimate
-                             RAMs keep their contents. A window access in flight completes or is refused as
-                             a whole. It clears ``PRE_LOST`` too, although the table keeps what a BIST run
-                             left in it, so software reloads the table after every BIST run.
+``rst_n``      4 ``clk``     Clears the capture stage (all buffers free, capture starting again at buffer
+               cycles        0, a partial zone is dropped), the engine (idle, results invalid, ``RESULT``,
+                             ``CYCLES``, ``DELAY`` and ``MAG`` at 0, BIST select off) and the BIST
+                             controller. It also clears ``CTRL.RUN`` and the ``DONE`` and ``DROP`` interrupt
+                             status in the register block, so ``irq`` falls. Register settings, the
+                             preamble table, the estimate RAMs and ``PRE_LOST`` keep their values. A window
+                             access in flight completes or is refused as a whole.
 ``aresetn``    4 ``aclk``    Resets the AXI4-Lite slave and every register to its reset value, including
                cycles        ``RUN`` = 0 and ``IRQ_EN`` = 0. An opportunity being resolved finishes with the
                              settings latched at its start and its results are frozen, but no new one starts
                              until software sets ``RUN`` again. The core side of a window access in flight
-                             completes whole.
+                             completes whole. ``PRE_LOST`` keeps its value. ``DONE`` is cleared, also for an
+                             opportunity that completes while the synchronized reset is asserted, so
+                             software reads ``STATUS.VALID`` after a bus reset.
 ``trst_n``     1 ``tck``     Resets the TAP to Test-Logic-Reset and drops a BIST request. BIST in progress
-               period        stops, and the engine returns to functional operation as after BIST.
+               period        stops, and the engine returns to functional operation as after BIST. At
+                             power-up the chip must hold ``trst_n`` low together with ``rst_n``, because the
+                             TAP has no power-on reset of its own. A core reset during a TAP reset clears
+                             ``PRE_LOST``, which the chip's power-up gives.
 =============  ============  ===========================================================================
 
 The minimum lengths cover the two synchronizer stages, the cycle in which the synchronized reset is applied, and
@@ -343,11 +352,22 @@ closes the gates, clears the select, frees every buffer, invalidates the results
 set ``RUN`` again. The synchronizers for the request sit on the always-on branch, so BIST starts from a fully
 idle block (R6).
 
+The controller clears done and the fail flags when the engine grants it the macros, which can be a whole pass
+after the request. They are therefore hidden from a new start request on, on both sides. On ``tck`` the TAP side
+hides them until the controller's done, synchronized into ``tck``, has fallen. On the always-on ``clk`` the
+controller sends done into ``tck`` only while no request has risen since the last grant, which also covers a
+TAP reset during the drain, since that resets the ``tck`` side. So ``BIST_STAT`` never shows an earlier run's
+result for this one. ``PRE_LOST`` is set when the engine grants BIST the macros, before any collar writes, and
+again at the end of BIST, so a core reset that ends BIST keeps it too. A preamble write that is carried out
+clears it. It keeps its value
+over a core reset alone, because the table keeps what BIST wrote. A core reset during a TAP reset clears it,
+which the chip gives at power-up, when the table holds nothing that software wrote. The TAP reset reaches
+``clk`` through a two-flop synchronizer on the always-on branch for this.
+
 Test
 ====
 
-Every flip-flop in the ``clk`` and ``aclk`` domains is a muxed-D scan flop, except the four that release 1.2
-builds from spare cells (see the dropped-zone interrupt below). The TAP's own flops are left out,
+Every flip-flop in the ``clk`` and ``aclk`` domains is a muxed-D scan flop. The TAP's own flops are left out,
 because they run on ``tck`` and are the access path to BIST. Eight chains, balanced within each domain and never
 mixing two clocks, are stitched by placement after the first global placement, and no chain ends on a
 synchronizer's first stage. ``test_mode`` makes every clock gate transparent and hands the resets to the reset
@@ -462,11 +482,12 @@ above the images or a software check of the reported delays. The figures depend 
 Dropped-zone interrupt (release 1.2)
 ====================================
 
-Release 1.2 adds an interrupt for dropped zones, register map version 2 of the interface specification. The base
-layers of release 1.1 count as taped out, so the change is a metal-only ECO on release 1.1's final routed
-database. It is built from the spare clusters that the layout carries, and no cell is added, removed, moved or
-resized, filler cells included. The frozen RTL and scripts stay as they are and still rebuild release 1.1, and
-the RTL and testbench changes are patches in ``eco/drop_irq/`` that make applies to a copy.
+Release 1.2 adds an interrupt for dropped zones, register map version 2 of the interface specification. The RTL
+and testbench changes are patches in ``eco/drop_irq/`` that make applies to a copy of the project, as every later
+build does first. Release 1.2 is laid out by the same flow with ``GRADE=drop_irq`` into ``build/ircr_drop_irq``,
+in release 1.1's core and pins (``grades/ircr_drop_irq/settings.tcl``), so it drops into release 1.1's place. Up to
+release 1.7 it was a metal-only ECO that joined spare cells on release 1.1's final database. The ECO's scripts in
+``eco/drop_irq/`` name nets and cells of that database, so they run only at commit 32218e0.
 
 Logic
 -----
@@ -491,68 +512,12 @@ edge, and since ``aclk`` rises on every second ``clk`` edge, exactly one ``aclk`
 ``drop_pulse_q`` to ``drop`` is an ordinary ``clk`` to ``aclk`` path of the related clocks, timed with one core
 period.
 
-Mapping onto spares
--------------------
+Sign-off
+--------
 
-Each cluster holds two ``nand2``, two ``nor2``, two ``inv``, one ``buf`` and one ``dfrbpq`` flop, all inputs tied
-low. The patch is written in those cell types, with inputs taken from nets that the released netlist already
-has, found by tracing the named registers' input cones:
-
-==============================  =========================================================================
-net                             carries
-==============================  =========================================================================
-``net9549``, ``_030968_``       ``early | late`` and its inverse, the drop that counts ``DROPPED``
-``net7147``, ``net1558``        the synchronized bus reset and its inverse (buffered copies)
-``_027819_``                    neither a ``CTRL`` write nor a bus reset, the hold term of ``IRQ_EN``
-``_012874_``                    ``access_wdata[1]`` without a bus reset
-``net7496``                     a low-page write with byte 0 strobed
-``_012031_``, ``_012032_``      the index decodes of ``CTRL`` and ``IRQ_STATUS``, on every page
-``_012035_``, ``net10009``      the inverted ``VERSION`` index decode and the inverted low-page select of
-                                the read multiplexer
-``_020716_``, ``_020726_``      reply bits 1 and 2 of the low page, ahead of the gate that selects them
-``_026949_``, ``_026956_``      reply bits 8 and 9, window replies included
-``_012915_``                    ``done & irq_enable`` without a bus reset, the old ``irq`` input
-==============================  =========================================================================
-
-The index decodes hold for every page, so each new read term is added where the low-page select still
-follows: bits 1 and 2 ahead of that select, and the ``VERSION`` change through a select made from the index
-decode and the low-page select together. A read of the preamble window at 0x204 or 0x208 therefore still
-returns the table word. The ECO script lists these nets with the cell that must drive each, and stops if one
-differs. The sign-off command's equivalence check then compares the ECO's netlist with the patched RTL,
-synthesized afresh, register by register.
-
-=====================================  =====  =====  =====  =====
-function                               nand2  nor2   inv    flop
-=====================================  =====  =====  =====  =====
-drop hold in capture                   1             1      2
-``DROP_EN``                            3      1      1      1
-``DROP``                               3      3      1      1
-``irq``                                1      2      1
-``CTRL[2]``, ``IRQ_STATUS[1]``         4             2
-``VERSION[15:8]``                             3      2
-total                                  12     9      8      4
-=====================================  =====  =====  =====  =====
-
-Every gate and flop goes to the nearest free spare of its type. A gate's place is judged from the pins that it
-joins, and gates that join only other new gates are placed after those. A flop's clock comes from the nearest
-leaf of its domain's tree that has fewer than eight sinks, because eight is the cells' fanout limit, and the
-same limit holds for every net that gains a load. Every ``aclk`` leaf is ungated, and the capture registers take
-an ungated ``clk`` leaf, since a drop can happen in any cycle in which capture accepts a beat. The spare flop's
-reset pin joins the constant-high net of the nearest register with room for a load, as its reset is synchronous
-in logic like every other register's.
-
-Only the touched nets are routed again, on Metal2 and Metal3, and every mode is timed at both corners as
-sign-off times it. Repairs would use spare buffers and inverter pairs, or the router's layers, and nothing else.
-
-The new flops are not scan flops, so they stay outside the chains, which still shift as before. Scan loads no value
-into them, so a single-capture stuck-at pattern sees them as unknown, and faults behind them (for example
-``DROP_EN`` stuck at 0) are left to functional patterns such as the testbench's dropped-zone runs. The ECO's own
-cells carry 95 pins, so at most 190 of the 409,712 stuck-at faults on the pins of the ECO's final netlist (0.05%,
-fill, decap, tie and antenna cells left out) lose their scan test. That bound came before any fault simulation. Our
-fault simulator later measured 129 more untestable faults than in release 1.1, out of the same 413,814 (run v8),
-since the new flops' unknown state also hides some logic behind them. The ECO has its own sign-off configuration,
-with the locked limits, a frozen table that holds the base layers, pins and outline to release 1.1's database, and
-goals of no cell added, removed, moved or resized.
+Release 1.2 has its own sign-off configuration, ``signoff/ircr_drop_irq.toml``, with the locked limits and a
+frozen table that holds its ports, pins, pin order and outline, and the chip's TopMetal2 straps and via stacks,
+to release 1.1's database.
 
 The 130 MHz grade (release 1.3)
 ===============================
@@ -585,7 +550,7 @@ change is in the reset synchronizers.
 Build
 -----
 
-The grade is built by the same flow with ``GRADE=130``. Its RTL is release 1.2's, made by applying the ECO's
+The grade is built by the same flow with ``GRADE=130``. Its RTL is release 1.2's, made by applying release 1.2's
 patches to a copy under ``build/ircr_130/src``. Every change that the grade makes to that RTL is one more patch there,
 ``grades/ircr_130/rtl.patch``, which gives each change with its reason. The grade has its own constraints in
 ``constraints/ircr_130/``, which set the periods and port budgets and share the clock and port files with
@@ -819,7 +784,7 @@ fault-injection testbench probes the eight root gates and the macros' clock pins
 Build
 -----
 
-The build runs the same flow with ``GRADE=lp`` into ``build/ircr_lp``. Its RTL is release 1.2's with the ECO's
+The build runs the same flow with ``GRADE=lp`` into ``build/ircr_lp``. Its RTL is release 1.2's with its
 patches, ``grades/ircr_130/rtl.patch`` and ``grades/ircr_lp/rtl.patch``, in a copy under ``build/ircr_lp/src``. It
 uses release 1.1's constraints in ``constraints/`` and its own settings in ``grades/ircr_lp/settings.tcl``, which
 fix the core and take release 1.1's pins, as the 130 MHz grade's do. Synthesis buffers the reset synchronizers'
@@ -1176,8 +1141,8 @@ What stays unknown
 
 A macro's outputs are unknown in every capture, because one capture pulse can read a macro but cannot first write
 it, and the shifts before it write the macros at random. The flops outside the chains are unknown too: the TAP's 46
-and BIST's 15 on ``tck``, and the spare flops. Releases 1.1, 1.3 and 1.4 have 116 spare flops, release 1.2 has 112
-left beside the four that its ECO uses, and the compact derivative has 108. The TAP is in its reset state on the
+and BIST's 17 on ``tck``, and the spare flops: 115 in release 1.1, 116 in releases 1.2 to 1.4, 108 in the compact
+derivative and 113 in the memory derivative (run v10). The TAP is in its reset state on the
 chip, but the patterns do not rely on it. A fault whose effect reaches only a macro's inputs or such a flop is
 therefore AU. The read-data registers at the macros' pin edges are on chains, so they capture unknown values, which
 the tester masks.
