@@ -546,3 +546,56 @@ floorplan's figures and the power grid's connection held. The fault-injection te
        and that a test program reads them as one macro for this derivative. ``IDCODE`` and ``VERSION`` stay,
        because the locked functional testbench checks both exactly and must run unchanged.
      - the fault-injection testbench's alias on address bit 8, which must set flags 5 and 6 together
+
+The port mend (release 1.8)
+===========================
+
+The RTL mend of five faults seen at the ports (a ``RELEASE`` at a completion, an offer withdrawn at a bus reset,
+``BIST_STAT`` after a new request, refused window reads and ``PRE_LOST`` over a core reset) was reviewed with the
+RTL of all six builds and the new specification text. The review worked cases through the RTL cycle by cycle and
+in simulation, looked for the same causes elsewhere (one-cycle ``aclk`` requests acting on changed core state,
+core levels shorter than an ``aclk`` period, both AXI channels, stale BIST status, stale refused data, and
+``PRE_LOST`` over every reset and every way into and out of BIST), and found the five mends correct in every
+build. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - BIST runs to done, a core reset reaches the engine while BIST is granted or stopping, and the request is
+       withdrawn during the reset. The engine goes straight to IDLE, never reaches the end of BIST, and
+       ``PRE_LOST`` reads 0 while preamble word 0x200 reads 0 instead of the 0x1111_1111 written before.
+     - high
+     - ``PRE_LOST`` is set at the grant too, before any collar writes.
+     - the port run ``pre_lost_core_reset``
+   * - P2
+     - After a finished run, a new request during an opportunity and a TAP reset during the drain:
+       ``BIST_STAT`` read 0x002 for about 300 ``clk`` cycles, because the TAP reset clears the ``tck`` side's
+       hide while the controller's done stays until the grant.
+     - medium
+     - The controller sends done into ``tck`` only while no request has risen since the last grant, from a
+       register on the always-on clock.
+     - the port run ``bist_status_request``
+   * - P3
+     - The new interface sentence said that a ``RELEASE`` never frees results that became valid after
+       software read ``VALID`` as 0, and the new row placed it at the handshake edge. The write is carried
+       out one edge after the handshake, at least five edges after a ``STATUS`` read, so a sweep released the
+       new results (with ``DONE`` set) at five offsets.
+     - medium
+     - The interface now says when the write is carried out, that ``DONE`` is set for every completion, and
+       that software releases only results that it has read; the row names the edge at which it is carried out.
+     - the port run ``release_at_completion``, which accepts both outcomes and requires ``DONE``
+   * - P4
+     - The new sentence on results after a core reset and after BIST followed the estimate RAMs' sentence and
+       read as covering them. A core reset keeps the estimate RAMs and BIST overwrites them.
+     - low
+     - The sentence names ``RESULT``, ``CYCLES``, ``DELAY`` and ``MAG`` and says that BIST overwrites the
+       estimate RAMs.
+     - the locked testbench's ``resets`` run reads the estimate RAMs back after a core reset; no run reads
+       them after BIST
