@@ -281,8 +281,15 @@ run                        drives                                               
 ``bist_status_request``    one BIST run to done and handed back, then a four-modem      no fail flag at any capture, done never
                            opportunity (``RUN`` 1, ``THRESHOLD`` 0) and during it a     with running, and done only after
                            new request (IR 0x8, DR 1) followed by ``BIST_STAT`` scans   running was seen and no sooner after
-                           back to back until done                                      the request than the first run was
-                                                                                        seen running (about 10,100 cycles)
+                           back to back until done. Once that run is handed back with   the request than the first run was
+                           ``BIST_STAT`` 0x002, a third request during another such     seen running (about 10,100 cycles).
+                           opportunity, ``trst_n`` low for one ``tck`` period 12        After the TAP reset no capture shows
+                           ``clk`` cycles after its Update-DR, while the engine         done or a fail flag, ``STATUS.BIST``
+                           drains, then IR 0x9 and ``BIST_STAT`` scans back to back     falls within 20,000 cycles,
+                           until four scans after ``STATUS.BIST`` was read 0            ``BIST_STAT`` then reads 0 and
+                                                                                        ``PRE_LOST`` 1, and the first capture
+                                                                                        comes before the second run was seen
+                                                                                        running
 ``refused_window_read``    BIST straight after power-up, with no window access before,  each read answers SLVERR with
                            and again after 0x1111_1111 is written to 0x200 and read     ``rdata`` 0, and ``STATUS.BIST`` is
                            back. While ``STATUS.BIST`` is 1, reads of 0x200, 0x204,     still 1 after the reads
@@ -290,8 +297,14 @@ run                        drives                                               
 ``pre_lost_core_reset``    BIST to done and handed back, then bus resets of 4 and 7     ``PRE_LOST`` is 1 20 ``clk`` cycles
                            ``aclk`` cycles, a TAP reset and core resets of 4 to 7       after each reset alone, 0 after the
                            ``clk`` cycles, each alone (BIST again first wherever        preamble write and after the core
-                           ``PRE_LOST`` was lost), then a preamble write and one more   reset that follows it
-                           core reset
+                           ``PRE_LOST`` was lost), then a preamble write and one more   reset that follows it. After each
+                           core reset. Then 13 times a write to 0x200 (``PRE_LOST``     hand-back in a core reset
+                           0), BIST to done (``BIST_STAT`` 0x002) and the hand-back     ``STATUS.BIST`` is 0 in back-to-back
+                           (DR 0) with ``rst_n`` low for 4 to 7 ``clk`` cycles. For     reads over 60 cycles, ``PRE_LOST`` is
+                           each length ``rst_n`` falls 0 to 1 cycle before the          1 and 0x200 no longer reads the value
+                           update, 2 to 3 (length 4) up to 5 to 6 (length 7) cycles     written
+                           before it, and 1 to 2 cycles after it. Once more it falls
+                           for 5 cycles at the rising ``tck`` edge into Update-DR
 =========================  ===========================================================  ======================================
 
 ``refused_window_read`` starts every flop that no reset reaches at a random value
@@ -300,9 +313,25 @@ and a refused read that returns it would pass. At power-up, when the chip holds 
 ``pre_lost_core_reset`` accepts either value of ``PRE_LOST``, so it does not judge a core reset together with a
 TAP reset.
 
-On the RTL each run takes under a second of Verilator time, and ``release_at_completion`` 3 to 7 seconds, after
-a build of about 15 seconds. On the synthesized netlist the build took 2.5 to 3 minutes and
-``release_at_completion`` 16 to 22 seconds, with four runs at a time.
+The core reset in ``pre_lost_core_reset`` meets BIST after done, while the engine still holds the macros.
+``BIST_CTRL`` takes the 0 on the falling ``tck`` edge in Update-DR. The engine acts on the request level, so a
+request still set when the reset ends starts BIST again, and that short entry would set ``PRE_LOST`` by itself.
+To avoid this, the run fails a hand-back whose update should lie inside the reset and does not, and it reads
+``STATUS`` back to back after the reset. Those reads caught the entry in a trial whose reset ended before the
+update. Where ``rst_n`` falls after the update, the
+engine has already seen the request fall and is stopping the collars when the reset arrives. A probe of the
+engine's state in a copy of the bench showed the reset meeting ``BIST_STOP`` in those trials and ``BIST_RUN`` in
+the others.
+
+The TAP reset in ``bist_status_request`` clears the TAP side and the request, but the engine still runs the
+entry that it has seen, so the run before must not reappear in ``BIST_STAT``. At a ``clk`` period of 8.695 ns
+the second request was seen running 552 cycles after its Update-DR, and the first capture after the TAP reset
+came after 81 cycles (624 and 91 at 7.692 ns).
+
+On the RTL each run takes under a second of Verilator time, except ``release_at_completion`` (3 to 7 seconds)
+and ``pre_lost_core_reset`` (1 to 2.5 seconds), after a build of about 15 seconds. On the synthesized netlist the
+build took 2.5 to 3 minutes and ``release_at_completion`` 16 to 22 seconds, with four runs at a time. Those
+netlist figures predate the hand-back and TAP reset cases, which have not yet been run on a netlist.
 
 Fill coupling, an estimate
 ==========================
