@@ -353,11 +353,11 @@ set ``RUN`` again. The synchronizers for the request sit on the always-on branch
 idle block (R6).
 
 The controller clears done and the fail flags when the engine grants it the macros, which can be a whole pass
-after the request. They are therefore hidden from a new start request on, on both sides. On ``tck`` the TAP side
-hides them until the controller's done, synchronized into ``tck``, has fallen. On the always-on ``clk`` the
-controller sends done into ``tck`` only while no request has risen since the last grant, which also covers a
-TAP reset during the drain, since that resets the ``tck`` side. So ``BIST_STAT`` never shows an earlier run's
-result for this one. ``PRE_LOST`` is set when the engine grants BIST the macros, before any collar writes, and
+after the request. They are therefore hidden from a new start request on: on the always-on ``clk`` the
+controller sends done into ``tck`` only while no request has risen since the last grant, which holds after a
+TAP reset during the drain too. The hide reaches ``BIST_STAT`` within four ``clk`` and three ``tck`` cycles of
+the request, and the TAP needs eleven ``tck`` cycles from the request's Update-DR to the next capture of
+``BIST_STAT``, so ``BIST_STAT`` never shows an earlier run's result for this one. ``PRE_LOST`` is set when the engine grants BIST the macros, before any collar writes, and
 again at the end of BIST, so a core reset that ends BIST keeps it too. A preamble write that is carried out
 clears it. It keeps its value
 over a core reset alone, because the table keeps what BIST wrote. A core reset during a TAP reset clears it,

@@ -6,7 +6,7 @@
 // fail flags until the next start, while a falling grant stops the collars at
 // once. Done and running go back to tck through synchronizers, and the fail
 // flags are taken into tck on the first tck edge that sees done. An old run's
-// done and flags are hidden from a new start request on, on both sides.
+// done and flags are hidden from a new start request on.
 
 module ircr_bist (
     input  wire        clk,
@@ -127,8 +127,10 @@ module ircr_bist (
     end
 
     // Done as the TAP sees it. From the request's rising edge until the grant,
-    // when the controller clears done, an old run's done stays hidden. This
-    // holds after a TAP reset during the drain too, which clears the tck side.
+    // when the controller clears done, an old run's done stays hidden, also
+    // after a TAP reset during the drain. The hide reaches tck within four clk
+    // and three tck cycles, and the TAP needs eleven tck cycles from the
+    // request's Update-DR to the next capture of BIST_STAT.
     reg request_seen;
     reg result_stale;
     reg done_visible;
@@ -160,25 +162,6 @@ module ircr_bist (
         .data_out ({done_tck, tap_running})
     );
 
-    // The controller clears done only when the engine grants it the macros,
-    // which can be a whole pass after the request. Until done_tck has fallen,
-    // a new request keeps the old run's done and flags out of BIST_STAT.
-    reg start_seen;
-    reg stale;
-
-    wire new_request = tap_start & ~start_seen;
-    wire hidden      = new_request | (stale & done_tck);
-
-    always @(posedge tck or negedge trst_n) begin
-        if (!trst_n) begin
-            start_seen <= 1'b0;
-            stale      <= 1'b0;
-        end else begin
-            start_seen <= tap_start;
-            stale      <= hidden;
-        end
-    end
-
     // The fail flags are loaded on the edge that takes done, and both clear
     // together, so the TAP never reads done with fail flags still moving.
     always @(posedge tck or negedge trst_n) begin
@@ -186,8 +169,8 @@ module ircr_bist (
             tap_done <= 1'b0;
             tap_fail <= 10'd0;
         end else begin
-            tap_done <= done_tck & ~hidden;
-            if (!done_tck || hidden) begin
+            tap_done <= done_tck;
+            if (!done_tck) begin
                 tap_fail <= 10'd0;
             end else if (!tap_done) begin
                 tap_fail <= fail;
