@@ -330,15 +330,14 @@ signoff:
 	  grade-mem-build
 	$(MAKE) --no-print-directory -j 2 signoff-commands signoff-own-checks
 
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from these runs, after a change that moves the figures
+SIGNOFF_OPTIONS ?=
 .PHONY: signoff-commands signoff-own-checks
 signoff-commands:
 	@status=0; \
-	signoff run signoff/ircr.toml --out build/signoff/ircr -j $(THREADS) || status=1; \
-	signoff run signoff/ircr_drop_irq.toml --out build/signoff/ircr_drop_irq -j $(THREADS) || status=1; \
-	signoff run signoff/ircr_130.toml --out build/signoff/ircr_130 -j $(THREADS) || status=1; \
-	signoff run signoff/ircr_lp.toml --out build/signoff/ircr_lp -j $(THREADS) || status=1; \
-	signoff run signoff/ircr_compact.toml --out build/signoff/ircr_compact -j $(THREADS) || status=1; \
-	signoff run signoff/ircr_mem.toml --out build/signoff/ircr_mem -j $(THREADS) || status=1; \
+	for name in ircr ircr_drop_irq ircr_130 ircr_lp ircr_compact ircr_mem; do \
+	  signoff run signoff/$$name.toml --out build/signoff/$$name -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	done; \
 	exit $$status
 
 signoff-own-checks:
@@ -354,6 +353,7 @@ signoff-own-checks:
 	  check-floorplan check-synth-log compact-equivalence grade-gate-test-paths || status=1; \
 	$(MAKE) --no-print-directory -k GRADE=mem grade-own-checks grade-own-checks-bad grade-equivalence \
 	  check-floorplan check-synth-log grade-gate-test-paths || status=1; \
+	$(MAKE) --no-print-directory port-faults-netlists || status=1; \
 	exit $$status
 
 # Continuous integration
