@@ -13,7 +13,7 @@ Unless another run is named, figures here come from the final layout of release 
 (commit 37ca5d3) and rebuilt from a clean clone in run v2. Release 1.0 (runs s4 and v1) had the same placement,
 pins and scan chains, and a clock tree, routing and figures that differ slightly. Release 1.8 lays every build out
 again from the mended RTL, in the same outlines and pins, and its figures, which differ slightly from those here,
-are in run v10. Release 1.2 and the 130 MHz grade, release 1.3, are described in their own sections below.
+are in run v12. Release 1.2 and the 130 MHz grade, release 1.3, are described in their own sections below.
 
 Outline and pins
 ================

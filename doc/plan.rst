@@ -1141,8 +1141,8 @@ What stays unknown
 
 A macro's outputs are unknown in every capture, because one capture pulse can read a macro but cannot first write
 it, and the shifts before it write the macros at random. The flops outside the chains are unknown too: the TAP's 46
-and BIST's 17 on ``tck``, and the spare flops: 115 in release 1.1, 116 in releases 1.2 to 1.4, 108 in the compact
-derivative and 113 in the memory derivative (run v10). The TAP is in its reset state on the
+and BIST's 15 on ``tck``, and the spare flops: 115 in release 1.1, 116 in releases 1.2 to 1.4, 108 in the compact
+derivative and 113 in the memory derivative (run v12). The TAP is in its reset state on the
 chip, but the patterns do not rely on it. A fault whose effect reaches only a macro's inputs or such a flop is
 therefore AU. The read-data registers at the macros' pin edges are on chains, so they capture unknown values, which
 the tester masks.
