@@ -31,6 +31,10 @@ GRADE_INPUTS = $(GRADE_DIR)/settings.tcl $(GRADE_PINS)
 NETLIST = $(BUILD)/1_synth.v
 SDC_FILE = $(CONSTRAINTS_DIR)/ircr_func.sdc
 export CONSTRAINTS_DIR RTL_DIR CORE_PERIOD_NS
+else
+# Release 1.1 keeps its frozen pins. A copy's make that a grade calls keeps the grade's settings.
+export GRADE_SETTINGS ?= $(CURDIR)/flow/release_pins.tcl
+GRADE_INPUTS = flow/release_pins.tcl grades/ircr_130/pins.tcl
 endif
 BUILD ?= build/ircr
 CONSTRAINTS_DIR ?= constraints
