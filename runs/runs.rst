@@ -489,3 +489,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.459
      - ``v9_release.rst``
+   * - q1
+     - 742a7b5
+     - the port mend: five port runs failing before it (0 of 5) and passing after it on every build's RTL; its review (P1 to P4); runs v10 (c1390df, every layout built, ircr's mutant check 25 of 30) and v11 (007b13e) stopped; the mutant check 26 of 30 on every build once the TAP side's hide went
+     - +1.277 (v10)
+     - 0
+     - +0.093 (v10)
+     - n/a
+     - n/a
+     - n/a
+     - ``q1_port_mend.rst``
