@@ -34,7 +34,7 @@ def main():
     # Two register-bus pins on the north edge trade places
     places = {}
     for name in ("s_axil_araddr[2]", "s_axil_araddr[3]"):
-        found = re.search(r"^ *- %s .*?\+ PLACED \( (-?\d+ -?\d+) \)" % re.escape(name), text, re.M | re.S)
+        found = re.search(r"^ *- %s .*?\+ (?:PLACED|FIXED) \( (-?\d+ -?\d+) \)" % re.escape(name), text, re.M | re.S)
         if found is None:
             print("%s has no placed pin in %s, so the test has no pins to swap" % (name, layout_def))
             return 1
