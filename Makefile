@@ -766,8 +766,9 @@ grade-own-checks: grade-views grade-sources
 	  STITCHED_NETLIST=$(GRADE_COPY)/3_2_scan_stitch.v \
 	  RESET_X_FILES="$(GRADE_COPY)/final.v scripts/sg13g2_slgcp_1.v"
 
-# Our own checks on damaged inputs, each of which must fail, run in the copy on the build's layout
-grade-own-checks-bad: grade-views grade-sources
+# Our own checks on damaged inputs, each of which must fail, run in the copy on the build's layout,
+# after the checks themselves, since the power case damages their activity dumps
+grade-own-checks-bad: grade-views grade-sources grade-own-checks
 	$(MAKE) -C $(GRADE_SRC) --no-print-directory own-checks-bad OWN=$(GRADE_COPY)/own_checks \
 	  FINAL_DB=$(GRADE_COPY)/final.odb FINAL_DEF=$(GRADE_COPY)/final.def FINAL_NETLIST=$(GRADE_COPY)/final.v \
 	  STITCHED_NETLIST=$(GRADE_COPY)/3_2_scan_stitch.v
