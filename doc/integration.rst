@@ -601,7 +601,7 @@ Every build comes with stuck-at test patterns for its chains, in ``ircr_patterns
 with the class of every fault in ``ircr_faults.txt`` and the coverage in ``ircr_coverage.rpt``. The design
 specification (Manufacturing test) gives the protocol, the fault classes and how the patterns are made. The
 four-state simulator played every pattern of every build on that build's final netlist, through the ports and
-chains, with every strobe matching (run v8, and run n2 for release 1.7).
+chains, with every strobe matching (run v12).
 
 What the chip must hold during the whole test session:
 
@@ -627,12 +627,12 @@ then a load, which unloads the pattern before, and a two-cycle capture for each 
 ===========  ================  ========  =============  ==============
 build        chains (flops)    patterns  tester cycles  time at 25 MHz
 ===========  ================  ========  =============  ==============
-release 1.1  7 x 667/668, 189  1,260     846,204        33.85 ms
-release 1.2  7 x 667/668, 189  1,262     847,544        33.90 ms
-release 1.3  7 x 667/668, 191  1,374     922,584        36.90 ms
-release 1.4  7 x 668/669, 191  1,300     874,307        34.97 ms
-release 1.5  7 x 668/669, 191  1,362     915,909        36.64 ms
-release 1.7  7 x 624/625, 191  1,368     859,611        34.38 ms
+release 1.1  7 x 668/669, 189  1,228     825,995        33.04 ms
+release 1.2  7 x 668/669, 191  1,492     1,003,139      40.13 ms
+release 1.3  7 x 668/669, 191  1,395     938,052        37.52 ms
+release 1.4  7 x 669, 191      1,469     987,706        39.51 ms
+release 1.5  7 x 669, 191      1,593     1,070,910      42.84 ms
+release 1.7  7 x 625/626, 191  1,293     813,882        32.55 ms
 ===========  ================  ========  =============  ==============
 
 Coverage of each build's final netlist by class, with faults collapsed by equivalence (uncollapsed in the
@@ -641,12 +641,12 @@ coverage reports):
 ===========  =======  =======  ===  ======  =====  =====  =============  ==============
 build        faults   DT       PT   UD      AU     ND     test coverage  fault coverage
 ===========  =======  =======  ===  ======  =====  =====  =============  ==============
-release 1.1  293,988  276,182  430  11,221  5,784  371    97.67%         93.94%
-release 1.2  293,926  276,188  434  11,089  5,840  375    97.65%         93.97%
-release 1.3  302,694  285,092  419  11,123  5,767  293    97.78%         94.18%
-release 1.4  293,697  275,564  446  11,135  6,218  334    97.52%         93.83%
-release 1.5  293,843  273,010  457  13,315  6,246  815    97.32%         92.91%
-release 1.7  285,530  266,503  332  12,582  5,004  1,109  97.64%         93.34%
+release 1.1  293,819  275,995  430  11,176  5,760  458    97.65%         93.93%
+release 1.2  292,368  274,736  411  11,138  5,746  337    97.69%         93.97%
+release 1.3  302,183  284,596  441  11,046  5,727  373    97.75%         94.18%
+release 1.4  294,190  276,005  471  11,084  6,242  388    97.49%         93.82%
+release 1.5  293,223  272,521  461  13,281  6,188  772    97.35%         92.94%
+release 1.7  284,996  265,986  341  12,742  5,020  907    97.70%         93.33%
 ===========  =======  =======  ===  ======  =====  =====  =============  ==============
 
 Test coverage counts DT against every fault but the undetectable (UD) ones, and fault coverage against all. What is
@@ -669,6 +669,8 @@ Known weaknesses
 * The SRAM macros are the kit's black boxes in DRC and LVS.
 * The Liberty views leave out the four exceptions between clocks listed under Views. BIST has no view of its own,
   and the test-mode views give the recovery and removal of ``trst_n`` as setup and hold arcs.
+* The fill coupling estimates (runs f1 to f3) were made on the layouts before release 1.8 and not repeated on its
+  layouts.
 * The fill's effect on timing is an estimate (run f1), not part of the signed-off timing, and IR drop was not
   estimated with fill, since the fill touches neither rail.
 * Glitch power is not counted, and 1,045 of 16,644 points of the sign-off command's RTL comparison rest on
@@ -694,8 +696,8 @@ Known weaknesses
 * The 130 MHz grade's fill coupling is an estimate too (run f2): with every fill shape grounded, the worst of the
   100 worst setup ends reads +0.117 ns and of the 100 worst hold ends +0.038 ns.
 * In the memory derivative no spare cluster lies within 150 um of the middle of the estimate macro, which is
-  336.46 um tall: 128 points of our spare check's 10 um grid inside it are farther, at worst 190.5 um, while
-  outside the macros every point is within 135.6 um (run n2). An ECO that needs a spare gate there takes one from
+  336.46 um tall: 128 points of our spare check's 10 um grid inside it are farther, at worst 190.4 um, while
+  outside the macros every point is within 134.6 um (run v12). An ECO that needs a spare gate there takes one from
   the clusters around the macro.
 * ``PRE_LOST`` cannot tell power-up from a core reset during a TAP reset, so such a pair after BIST clears it while
   the table still holds BIST's pattern. Software that resets the core and the TAP together reloads the table.

@@ -485,7 +485,10 @@ Dropped-zone interrupt (release 1.2)
 Release 1.2 adds an interrupt for dropped zones, register map version 2 of the interface specification. The RTL
 and testbench changes are patches in ``eco/drop_irq/`` that make applies to a copy of the project, as every later
 build does first. Release 1.2 is laid out by the same flow with ``GRADE=drop_irq`` into ``build/ircr_drop_irq``,
-in release 1.1's core and pins (``grades/ircr_drop_irq/settings.tcl``), so it drops into release 1.1's place. Up to
+in release 1.1's core and pins (``grades/ircr_drop_irq/settings.tcl``), so it drops into release 1.1's place. It
+takes the 130 MHz grade's patch that makes the reset synchronizers' test-mode bypass a kit multiplexer, because its
+synthesis otherwise built the bypass from gates through which ``rst_n`` reaches the core registers past the
+synchronizer. Up to
 release 1.7 it was a metal-only ECO that joined spare cells on release 1.1's final database. The ECO's scripts in
 ``eco/drop_irq/`` name nets and cells of that database, so they run only at commit 32218e0.
 
