@@ -499,3 +499,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - n/a
      - ``q1_port_mend.rst``
+   * - v12
+     - 742a7b5, fb160d7, 8610bd6
+     - release 1.8: every build laid out again from the mended RTL; own checks (7 of 8 on the memory derivative, spare reach), port runs on every final netlist, stuck-at patterns of every build; sign-off with --record on ircr, drop_irq and mem (SIGNOFF PASS); compact, 130 and lp not run
+     - +1.124 (ircr)
+     - 0
+     - +0.062 (ircr)
+     - n/a
+     - 0
+     - 1.551
+     - ``v12_release.rst``

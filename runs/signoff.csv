@@ -4,19 +4,19 @@ ircr,bench_idle_to_ns,1.50126e+06
 ircr,bench_peak_from_ns,31023
 ircr,bench_peak_to_ns,35466
 ircr,bench_resolve_cycles,37043
-ircr,cell_area_um2,832238
+ircr,cell_area_um2,832570
 ircr,core_area_um2,2.98306e+06
 ircr,die_area_um2,3.0587e+06
-ircr,excepted_endpoints,352
+ircr,excepted_endpoints,364
 ircr,exceptions,16
-ircr,hold_slack_ns,0.061652
+ircr,hold_slack_ns,0.061672
 ircr,max_delays_ns,48.695
 ircr,period_ns,8.695
-ircr,power_mw,49.0751
-ircr,setup_slack_ns,1.16159
-ircr,synth_cells,52241
-ircr,timed_endpoints,48638
-ircr,wire_length_um,2.95373e+06
+ircr,power_mw,48.9089
+ircr,setup_slack_ns,1.12403
+ircr,synth_cells,52129
+ircr,timed_endpoints,48683
+ircr,wire_length_um,2.92075e+06
 ircr_130,bench_idle_from_ns,1.32562e+06
 ircr_130,bench_idle_to_ns,1.32822e+06
 ircr_130,bench_peak_from_ns,27426
@@ -58,19 +58,19 @@ ircr_drop_irq,bench_idle_to_ns,1.50126e+06
 ircr_drop_irq,bench_peak_from_ns,31023
 ircr_drop_irq,bench_peak_to_ns,35466
 ircr_drop_irq,bench_resolve_cycles,37043
-ircr_drop_irq,cell_area_um2,832238
+ircr_drop_irq,cell_area_um2,837380
 ircr_drop_irq,core_area_um2,2.98306e+06
 ircr_drop_irq,die_area_um2,3.0587e+06
-ircr_drop_irq,excepted_endpoints,352
+ircr_drop_irq,excepted_endpoints,360
 ircr_drop_irq,exceptions,16
-ircr_drop_irq,hold_slack_ns,0.061652
+ircr_drop_irq,hold_slack_ns,0.118134
 ircr_drop_irq,max_delays_ns,48.695
 ircr_drop_irq,period_ns,8.695
-ircr_drop_irq,power_mw,49.1015
-ircr_drop_irq,setup_slack_ns,1.16159
-ircr_drop_irq,synth_cells,51862
-ircr_drop_irq,timed_endpoints,48654
-ircr_drop_irq,wire_length_um,2.96182e+06
+ircr_drop_irq,power_mw,49.1832
+ircr_drop_irq,setup_slack_ns,0.897985
+ircr_drop_irq,synth_cells,52098
+ircr_drop_irq,timed_endpoints,48717
+ircr_drop_irq,wire_length_um,2.9345e+06
 ircr_lp,bench_idle_from_ns,1.49866e+06
 ircr_lp,bench_idle_to_ns,1.50126e+06
 ircr_lp,bench_peak_from_ns,31023
@@ -94,16 +94,16 @@ ircr_mem,bench_idle_to_ns,1.50126e+06
 ircr_mem,bench_peak_from_ns,31023
 ircr_mem,bench_peak_to_ns,35466
 ircr_mem,bench_resolve_cycles,37043
-ircr_mem,cell_area_um2,799071
+ircr_mem,cell_area_um2,800635
 ircr_mem,core_area_um2,2.13372e+06
 ircr_mem,die_area_um2,2.19777e+06
-ircr_mem,excepted_endpoints,348
+ircr_mem,excepted_endpoints,360
 ircr_mem,exceptions,16
-ircr_mem,hold_slack_ns,0.098423
+ircr_mem,hold_slack_ns,0.097455
 ircr_mem,max_delays_ns,48.695
 ircr_mem,period_ns,8.695
-ircr_mem,power_mw,40.0003
-ircr_mem,setup_slack_ns,0.546424
-ircr_mem,synth_cells,51202
-ircr_mem,timed_endpoints,45044
-ircr_mem,wire_length_um,2.37269e+06
+ircr_mem,power_mw,40.2966
+ircr_mem,setup_slack_ns,0.510235
+ircr_mem,synth_cells,51419
+ircr_mem,timed_endpoints,45089
+ircr_mem,wire_length_um,2.3952e+06

@@ -10,17 +10,81 @@ with ten SRAM macros. Release 1.3 is a 130 MHz grade of it and release 1.4 a low
 outline and pins, and release 1.5 a compact derivative of release 1.4 in a die a quarter smaller. Release 1.6 adds
 stuck-at test patterns and their fault coverage to every one of these builds, without changing a layout. Release
 1.7 is a memory derivative of release 1.5, with the four channel-estimate RAMs in one 1,024-word macro (seven
-macros) in a die 3.9% smaller.
+macros) in a die 3.9% smaller. Release 1.8 mends five faults seen at the ports in the RTL that all six builds
+share, and lays every build out again.
 
 <img src="doc/ircr_routed.png" width="480" alt="ircr after routing: capture RAMs in the west column, estimate RAMs in the east column, the residual RAM on the south edge and the preamble table on the north edge">
 
-The picture is the routed layout of release 1.1, which release 1.2 changes only in a few wires. The 130 MHz
-grade's layout is in `doc/ircr_130_routed.png`, the low-power build's in `doc/ircr_lp_routed.png`, the compact
-derivative's in `doc/ircr_compact_routed.png` and the memory derivative's in `doc/ircr_mem_routed.png`. Releases
-1.1 to 1.6 are signed off. The memory derivative gives `SIGNOFF PASS` but misses one target of our own, the spare
-cells' reach inside its estimate macro, which no layout can meet with that macro; it is listed below.
+The picture is the routed layout of release 1.1 in release 1.8 (run v12). The 130 MHz grade's layout is in
+`doc/ircr_130_routed.png`, the low-power build's in `doc/ircr_lp_routed.png`, the compact derivative's in
+`doc/ircr_compact_routed.png` and the memory derivative's in `doc/ircr_mem_routed.png`.
+
+In release 1.8, releases 1.1 and 1.2 and the memory derivative give `SIGNOFF PASS` on their new layouts (run
+v12). The 130 MHz grade, the low-power build and the compact derivative were laid out again and pass our own
+checks, but the sign-off command did not run on their new layouts in the time of this release, so they are not
+signed off in release 1.8; their last `SIGNOFF PASS` is that of release 1.7's layouts (run v9), from the RTL
+before the mend. The memory derivative misses one target of our own, the spare cells' reach inside its estimate
+macro, which no layout can meet with that macro; it is listed below.
 
 ## Releases
+
+Release 1.8 mends five faults that were seen at the ports, in the RTL that every build shares, and lays all six
+builds out again from the mended RTL in their own outlines and pins. The register map, `VERSION` and `IDCODE`
+stay as they were in each build.
+
+- A write of 1 to `RELEASE` acts only if `VALID` is 1 at the `aclk` edge that carries it out. A release written
+  as an opportunity completed used to clear `VALID` between two `aclk` edges, so `DONE` and `irq` never came and
+  the results were freed unread.
+- The AXI4-Lite slave takes a transfer only at an edge at which its valids are still high, on both channels. An
+  offer that a master withdrew at a bus reset used to be carried out with whatever lay on the bus.
+- From a new BIST start request on, `BIST_STAT` shows no done or flags of an earlier run, also after a TAP reset
+  during the drain. It used to report a pass for a March test that had not run.
+- Window reads refused during BIST return 0 with SLVERR, not the last word that the window read.
+- `PRE_LOST` keeps its value over a core, bus or TAP reset alone and is set at the BIST grant, so a core reset
+  that ends BIST keeps it too (design review M2 and P1). A core reset during a TAP reset, as at power-up, clears
+  it, so the chip must hold `trst_n` low with `rst_n` at power-up.
+- Five port runs, a patch to a copy of the locked testbench (`tests/port_faults.patch`), fail on the RTL before
+  the mend, each on its own fault, and pass on every build's RTL and final netlist. CI runs them on the RTL.
+- A review of the mend found P1 to P4 (design review), two in the RTL and two in the new text, all mended.
+- Release 1.2 is now laid out by the flow (`GRADE=drop_irq`) in release 1.1's outline and pins. Up to
+  release 1.7 it was a metal-only ECO whose scripts, in `eco/drop_irq/`, name nets of release 1.1's old netlist;
+  they stay in the tree, outside the build and CI, and run at commit 32218e0. Every flip-flop of release 1.2 is
+  now on a scan chain, and it takes the 130 MHz grade's kit multiplexer for the reset bypass, since its own
+  synthesis otherwise builds the bypass so that `rst_n` passes the synchronizer.
+- Release 1.1's core is fixed at its frozen 1968.00 x 1515.78 um in the settings, since the floorplan would
+  derive 1965.12 x 1512.00 um from the new netlist, and its pins come from its frozen pin file, since the pin
+  placer had moved 109 of them.
+- The interface and design specifications close thirteen places where a reader had to guess (the power-up of
+  the TAP, register latency, the take, `DONE` against `VALID`, results after a core reset and after BIST,
+  `CYCLES` for fewer modems, the BIST run-time bound, the status during BIST, and others), and state the mended
+  behaviour.
+
+Release 1.8 is the commit that adds run v12's record. Its figures come from run v12, in a clean clone:
+`make signoff` built every layout (restarted once, after release 1.1's pins were frozen in the flow, which rebuilt
+release 1.1 alone, and release 1.2 was built again after it took the reset multiplexer), and then, because the mend moved one recorded figure of every configuration (the SDC's excepted endpoints, 352 to
+364, with the new synchronizer), the sign-off command ran with `--record` one configuration at a time, for
+releases 1.1 and 1.2 and the memory derivative in the time of this release. Later commits change only
+documents and records.
+
+| build | layout (flow, slow setup / fast hold) | sign-off command | our own checks | port runs on the final netlist | stuck-at patterns |
+|---|---|---|---|---|---|
+| 1.1 | +1.222 / +0.098 | SIGNOFF PASS (29 passed) | 8 of 8 | 5 of 5 | 97.65%, 1,228 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.2 | +0.948 / +0.107 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.69%, 1,492 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.3 | +0.312 / +0.092 | not run on the new layout | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.75%, 1,395 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.4 | +1.341 / +0.094 | not run on the new layout | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.49%, 1,469 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.5 | +0.856 / +0.106 | not run on the new layout | 8 of 8, floorplan, capture case 22 of 22 | 5 of 5 | 97.35%, 1,593 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.7 | +0.599 / +0.105 | SIGNOFF PASS (29 passed) | 7 of 8 (spare reach, listed), floorplan, capture case 22 of 22 | 5 of 5 | 97.70%, 1,293 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+
+- `ircr` first ran without `--record`: 29 checks passed and only the record check failed, on the excepted
+  endpoints (364 against 352 recorded). Its `--record` run then gave `SIGNOFF PASS`.
+- Release 1.2's first layout failed the crossing check: synthesis had built the reset synchronizer's test-mode
+  bypass from gates that take `rst_n` past the synchronizer. Release 1.2 now takes the 130 MHz grade's kit
+  multiplexer there, and its second layout passes the crossing and frozen checks and `SIGNOFF PASS`.
+- The sign-off command's frozen check passed for release 1.2, the 130 MHz grade and the low-power build against
+  release 1.1's new database (`--only frozen`), and their drop-in checks passed, so they still fit release 1.1's
+  place. The mutant check passed on every build's RTL (`--only mutants`, 26 of 30, and 17 or 18 of 20).
+- The sections below describe each earlier release as it was made, at its own commit and on its own layouts;
+  release 1.8 builds every one of them anew from the mended RTL.
 
 Release 1.7 is the memory derivative: release 1.5's function (register map version 2, the bank gates' test input
 on the scan enable) with the four channel-estimate windows in one `RM_IHPSG13_1P_1024x32_c2_bm_bist` instead of
@@ -278,93 +342,37 @@ is open".
 
 ## Targets and results
 
-Figures come from run s7 (commit a700573, on the layout built from commit 37ca5d3) unless another run is named;
-runs v2 and v3 rebuilt the same layout from clean clones.
-`runs/runs.rst` lists the runs.
+Figures come from run v12, on the layouts that release 1.8 built from the mended RTL (commit 742a7b5's RTL, with
+release 1.1's frozen pins from commit fb160d7 and release 1.2's reset multiplexer from commit 8610bd6). Sign-off
+figures are given only for a configuration whose sign-off run passed; "not run" marks a configuration that the
+sign-off command did not run in full on its final layout (see below). The figures of the earlier layouts are in
+their run records (s7, s8, g3, w2, k4, n2 and v9). `runs/runs.rst` lists the runs.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, every mode, slow corner (1.08 V, 125 C) | 8.695 ns, setup uncertainty 0.26 ns, 5% OCV | worst setup +1.162 ns (func and bist), +3.620 ns (shift and capture at 40 ns) | s7 |
-| hold, slow and fast corners, every mode | uncertainty 0.05 ns | worst hold +0.062 ns (fast corner) | s7 |
-| port budgets | stream 3.5 ns, AXI4-Lite 7.8 ns, irq 4.3 ns, TAP 20 ns; in test modes `scan_en` and the resets 20 ns | met, port-register skew 0.108 ns | s7 |
-| capture: `scan_en` switching, test-mode resets | timed at slow and fast | `scan_en` setup +12.776 / +17.147 ns, hold +0.660 / +0.254 ns; `trst_n` removal +0.528 / +0.230 ns (slow / fast, hand-off reports) | s7 |
-| skew over `clk` and `aclk`, SRAM clock pins included | 0.6 ns | 0.245 ns slow, 0.148 ns fast (own check), 0.203 ns at the registers (sign-off) | s7 |
-| four modems resolved | 40,000 cycles | 37,043 cycles (bench, `workload`) | s7 |
-| idle standard-cell power | 15% of full load | 10.2% (3.316 of 32.427 mW, typical corner) | s7 |
-| static IR drop | 1.6% at peak power (2% at 1.25 times) | VDD 0.433%, VSS 0.437% (sign-off), 0.456% and 0.460% in the hand-off's own IR reports (run i1 explains the difference) | s7, i1 |
-| utilization, aspect, die | 52%, about 1.3:1, die at most 3,058,800 um2 | 51.97%, core 1968.00 x 1515.78 um (1.30:1), die 3,058,705 um2 | s7 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, with no TopMetal2 drawn but fill | s7 |
-| antenna, fill density, DRC, LVS | clean, no waivers | 0 antenna violations, density met on every layer, DRC (main and extra rules) and LVS pass | s7 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation (own check) | s7 |
-| decap | 4% of standard-cell area | 4.20% | s7 |
-| spare cells | about 1.5%, every point within 150 um | 1.55%, farthest point 143.0 um | s7 |
-| placed size | about 31,000 cells planned | 59,937 placed cells, with the planned size corrected in the specification (run s1) | s1, s7 |
-| testbench, coverage, mutants | self-checking, 90% lines and branches, mutants 26 of 30 and 14 of 20 | nine runs pass on RTL and both netlists, coverage 98.85% lines and 97.48% branches, mutants 26 of 30 and 18 of 20 | b2, s7 |
-| equivalence | netlists equal to the RTL | equivalent (the equivalence check on the stitched netlist, and the sign-off command's `equiv` and `rtl`) | p1, s7 |
-| BIST on the final netlist | all ten macros pass | the `bist` and `bist_traffic` runs pass on the final netlist, and the fault testbench flags each injected SRAM fault on its own macro alone, on the RTL and the final netlist | s7, b3 |
-| metal fill coupling (estimate) | every slack positive | with every fill shape grounded, setup +0.969 ns at slow and hold +0.045 ns at fast | f1 |
-| stuck-at test coverage (collapsed faults) | at least 95% | 97.67% (93.94% fault coverage), 1,260 patterns, every pattern passing in the four-state simulator | v8 |
+| target | limit | 1.1 | 1.2 | 1.3 (130 MHz) | 1.4 (low power) | 1.5 (compact) | 1.7 (memory) |
+|---|---|---|---|---|---|---|---|
+| sign-off verdict (`signoff run`, run v12) | SIGNOFF PASS | PASS | PASS | not run | not run | not run | PASS |
+| setup, slow corner, func and bist (sign-off) | above 0; goals +0.10 ns (1.3), +0.30 ns (1.4, 1.5, 1.7) | +1.124 | +0.898 | not run | not run | not run | +0.510 |
+| setup, slow corner, shift and capture at 40 ns (sign-off) | above 0 | +3.796 | +3.554 | not run | not run | not run | +3.140 |
+| hold, every mode and corner (sign-off) | above 0, uncertainty 50 ps | +0.062 | +0.118 | not run | not run | not run | +0.097 |
+| setup slow / hold fast, the flow's final stage | above 0 | +1.222 / +0.098 | +0.948 / +0.107 | +0.312 / +0.092 | +1.341 / +0.094 | +0.856 / +0.106 | +0.599 / +0.105 |
+| power at the peak window (sign-off) | reported; at most 44.0 mW for 1.4, 1.5 and 1.7 (goals) | 48.91 mW | 49.18 mW | not run | not run | not run | 40.30 mW |
+| static IR drop, VDD and VSS (sign-off) | 1.6% at the peak | 0.426% and 0.430% | 0.432% and 0.442% | not run | not run | not run | 0.327% and 0.323% |
+| skew over `clk` and `aclk` (own check slow / fast; sign-off at the registers) | 0.6 ns | 0.227 / 0.130 ns; 0.184 ns | 0.264 / 0.145 ns; 0.189 ns | 0.221 / 0.111 ns | 0.311 / 0.163 ns | 0.350 / 0.213 ns | 0.361 / 0.139 ns; 0.174 ns |
+| idle standard-cell power (own check, typical) | 15% of full load; 3.0 mW for 1.4, 1.5, 1.7 | 3.309 mW is 10.3% of 32.235 mW | 3.535 mW is 10.9% of 32.448 mW | 3.789 mW is 10.2% of 37.111 mW | 1.638 mW is 6.0% of 27.419 mW | 1.684 mW is 6.0% of 28.159 mW | 1.543 mW is 5.8% of 26.823 mW |
+| utilization (own check) | 52% (70% for 1.5, 68% for 1.7) | 52.0% | 52.1% | 52.0% | 52.1% | 70.4% | 68.5% |
+| decap (own check) | 4% of standard-cell area | 4.19% | 4.17% | 4.20% | 4.19% | 4.14% | 4.15% |
+| spare cells (own check) | about 1.5%, every point within 150 um | 1.54%, 149.0 um | 1.55%, 145.4 um | 1.53%, 149.6 um | 1.54%, 145.5 um | 1.45%, 147.6 um | 1.58%, 190.4 um |
+| placed cells (sign-off) | 62,000 (112,000 for 1.3) | 59,771 | 59,882 | not run | not run | not run | 57,894 |
+| mutants (sign-off) | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | not run | not run | not run | 26 of 30, 17 of 20 |
 
-Release 1.2 (run s8) reads the same figures in every row above, except power (49.10 mW), idle power (10.3%, 3.332
-of 32.443 mW), the spares (895 free, 1.49%, every point within 142.8 um of a cluster with a free cell), and the
-bench's twelve runs with the dropped-zone runs among them (coverage 98.86% lines and 97.49% branches). Its own
-targets:
-
-| ECO target | limit | measured | run |
-|---|---|---|---|
-| cells added, removed, moved, resized | 0 each, filler cells included | 0, 0, 0, 0 (sign-off's frozen check); 75 nets routed again | s8 |
-| release 1.1's database held | ports, placement, base layers, pins, pin order, outline, clock tree but the new sinks, TopVia1 to TopMetal2 | unchanged | s8 |
-| mask layers | only what the change needs | Metal2 to Metal5 and Via1 to Via4 differ from release 1.1's filled GDS; Metal1 and every layer from TopVia1 up, and every base layer, do not | e2 |
-| equivalence | the ECO's netlist equal to the patched RTL | equivalent (sign-off's `equiv` against the resynthesized patched RTL, and `rtl`) | s8 |
-| scan | every chain shifts | all eight chains shift on the ECO's netlist; four new flops outside them | s8 |
-
-The 130 MHz grade against release 1.2, at the grade's own limits (run g3; run v4 rebuilt the same layouts):
-
-| target | limit for the grade | release 1.2 (s8) | 130 MHz grade (g3) |
-|---|---|---|---|
-| core clock | 7.692 ns (8.695 ns for 1.2) | 8.695 ns | 7.692 ns |
-| setup, slow corner, func and bist | above 0, and +0.10 ns as the grade's own goal | +1.162 ns | +0.308 ns |
-| setup, slow corner, shift and capture (40 ns) | above 0 | +3.620 ns | +3.686 ns |
-| hold, fast corner, every mode | above 0 | +0.062 ns | +0.064 ns |
-| port budgets in func and bist | stream 3.1 ns, AXI4-Lite 6.9 ns, irq 3.81 ns, TAP 20 ns | 3.5, 7.8, 4.3, 20 ns, met | met, port-register skew 0.114 ns |
-| skew over `clk` and `aclk` | 0.6 ns | 0.245 / 0.148 ns (own, slow / fast), 0.203 ns (sign-off) | 0.268 / 0.116 ns (own), 0.160 ns (sign-off) |
-| four modems resolved | 40,000 cycles | 37,043 | 37,043 (308 us at 130 MHz is the bound) |
-| power at the peak window (sign-off, cells and macros) | reported | 49.10 mW | 56.27 mW |
-| standard cells at full load and idle (own check, typical) | idle at most 15% | 32.443 and 3.332 mW, 10.3% | 37.481 and 3.770 mW, 10.1% |
-| static IR drop, VDD and VSS | 1.6% at the peak | 0.433% and 0.437% | 0.571% and 0.500% |
-| cells (sign-off: logic cells, buffers and ties aside; synthesized; placed) | 112,000 planned (62,000 for 1.2) | 50,432; 51,862; 59,937 | 49,286; 52,842; 60,867 |
-| cell area and utilization in the same core | reported | 832,238 um2, 51.97% | 839,193 um2, 52.20% |
-| wire length | reported | 2,961,820 um | 2,903,386 um |
-| decap, spares | 4%; about 1.5%, 150 um | 4.20%; 895 free (1.49%), 142.8 um | 4.19%; 928 (1.52%), 143.2 um |
-| antenna, density, DRC, LVS, TM2.bR | clean, no waivers | clean | clean |
-| drop-in | release 1.1's outline, pins, pin order, TopMetal layers | unchanged (frozen check) | unchanged (frozen check, and our LEF check 11 of 11) |
-| testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 |
-| equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass; eight chains shift (7 x 667/668 on `clk`, 191 on `aclk`) |
-
-The low-power build (run w2), the compact derivative (run k4) and the memory derivative (run n2) against releases
-1.2 and 1.3, at the 115 MHz limits and their own goals:
-
-| target | limit for the build | release 1.2 (s8) | release 1.3 (g3, 130 MHz) | low-power build (w2) | compact derivative (k4) | memory derivative (n2) |
-|---|---|---|---|---|---| --- |
-| power at the peak window (sign-off) | at most 44.0 mW, a goal | 49.10 mW | 56.27 mW | 40.59 mW | 40.83 mW | 40.00 mW |
-| of which sequential, combinational, clock tree, macros | reported | 18.10, 13.89, 6.73, 10.39 mW | 20.41, 16.43, 7.70, 11.74 mW | 12.40, 13.64, 4.63, 9.92 mW | 12.29, 14.06, 4.55, 9.93 mW | 12.26, 13.39, 4.42, 9.93 mW |
-| standard cells at full load and idle (own check, typical) | idle at most 3.0 mW and 15% | 32.443 and 3.332 mW, 10.3% | 37.481 and 3.770 mW, 10.1% | 27.115 and 1.657 mW, 6.1% | 27.386 and 1.657 mW, 6.1% | 26.560 and 1.508 mW, 5.7% |
-| setup, slow corner, func and bist | at least +0.30 ns, goals | +1.162 ns | +0.308 ns at 7.692 ns | +1.242 ns | +0.846 ns | +0.546 ns |
-| setup, slow corner, shift and capture (40 ns) | above 0 | +3.620 ns | +3.686 ns | +3.738 ns | +3.404 ns | +3.663 ns |
-| hold, fast corner, every mode | above 0 | +0.062 ns | +0.064 ns | +0.110 ns | +0.096 ns | +0.098 ns |
-| skew over `clk` and `aclk` | 0.6 ns | 0.245 / 0.148 ns (own), 0.203 ns (sign-off) | 0.268 / 0.116 ns, 0.160 ns | 0.329 / 0.154 ns, 0.213 ns | 0.431 / 0.216 ns, 0.276 ns | 0.280 / 0.132 ns, 0.158 ns |
-| static IR drop, VDD and VSS, at the build's own peak | 1.6% | 0.433% and 0.437% | 0.571% and 0.500% | 0.37% and 0.38% | 0.361% and 0.368% | 0.314% and 0.334% |
-| cells (sign-off's logic cells; synthesized; placed) | 112,000 planned | 50,432; 51,862; 59,937 | 49,286; 52,842; 60,867 | 50,775; 52,616; 60,170 | 50,845; 52,892; 60,626 | 49,636; 51,202; 58,026 |
-| die, core | at most 2,290,000 um2 for the derivative, a goal; core about 1.3:1 | 3,058,705 um2; 1968.00 x 1515.78 um | the same | the same | 2,287,712 um2; 1699.20 x 1307.88 um (1.30:1) | 2,197,774 um2 (goal 2,230,000); 1665.12 x 1281.42 um (1.30:1) |
-| cell area and utilization in the same core | reported | 832,238 um2, 51.97% | 839,193 um2, 52.20% | 839,361 um2, 52.21% | 845,852 um2, 70.4% in its own core | 799,071 um2, 68.4% in its own core |
-| wire length | reported | 2,961,820 um | 2,903,386 um | 2,944,468 um | 2,699,593 um | 2,372,687 um |
-| decap, spares | 4%; about 1.5%, 150 um | 4.20%; 895 free, 142.8 um | 4.19%; 928, 143.2 um | 4.17%; 928 (1.54%), 142.7 um | 4.15%; 864 (1.44%), 146.1 um | 4.15%; 904 (1.56%), 190.5 um inside the estimate macro (missed, 128 points), 135.6 um outside the macros |
-| antenna, density, DRC, LVS, TM2.bR | clean, no waivers | clean | clean | clean | clean | clean |
-| drop-in | release 1.1's outline, pins, pin order, TopMetal layers | unchanged | unchanged | unchanged (frozen check, and our LEF check 11 of 11) | not asked: its own outline and pins, in release 1.1's pin order (floorplan check) | not asked: its own outline and pins, in release 1.1's pin order (floorplan check) |
-| testbench, coverage, mutants | the twelve locked runs; 90%; 85% and 70% | pass; 98.86% and 97.49%; 26 of 30, 18 of 20 | pass; 98.86% and 97.48%; 26 of 30, 18 of 20 | pass; 98.87% and 97.18%; 26 of 30, 18 of 20 | pass; 98.87% and 95.77%; 26 of 30, 18 of 20 | pass; 98.88% and 95.59%; 26 of 30, 17 of 20 |
-| equivalence, BIST, scan | netlists equal to the RTL; BIST on the final netlist; chains shift | pass | pass | pass; eight chains shift (7 x 668/669 on `clk`, 191 on `aclk`) | pass, and equal to release 1.4's RTL in functional mode; eight chains shift, and the capture case passes all 22 bank gates | pass; eight chains shift (7 x 624/625, 191), and the capture case passes all 22 bank gates at 20,000 patterns |
-| synthesis against the full clock | the log check | not checked | fails (clock relaxed) | met with 0.19 ns to spare by synthesis's estimate | met (log check) | met (log check) |
-| stuck-at test coverage (collapsed faults; patterns) | at least 95% | 97.65%; 1,262 | 97.78%; 1,374 | 97.52%; 1,300 | 97.32%; 1,362 | 97.64%; 1,368 |
+Every layout keeps its outline: releases 1.1 to 1.4 a die of 1988.16 x 1538.46 um (3,058,705 um2, limit
+3,058,800 um2), the compact derivative 1719.36 x 1330.56 um (2,287,712 um2, goal 2,290,000) and the memory
+derivative 1685.28 x 1304.10 um (2,197,774 um2, goal 2,230,000). Signals use Metal1 to Metal5 and the grid Metal5
+and TopMetal1 in every build. The four modems resolve in 37,043 cycles (bound 40,000) in the workload run (the
+sign-off runs of v12, and every build's function check in run q1). Every
+build's stuck-at patterns reach 97.35% to 97.70% test coverage of the collapsed faults (bar 95%); the
+integration notes give each build's figures. The memory derivative's spare reach is missed inside its estimate
+macro, as listed below.
 
 Where a figure rests on models, it says so here. The SRAM macros are the kit's black boxes in DRC and LVS. The
 RC extraction rules of the kit are nominal only, and sign-off scales them by 1.12 and 0.88 for the slow and fast
@@ -417,27 +425,56 @@ Done:
   own checks (run n2), its fill coupling estimated and its manufacturing test run (run n2), with its hand-off
   views, pin table (`doc/pins_mem.rst`), picture and integration notes; release 1.5's hold logic behind its bank
   gates counted (run n3)
+- release 1.8: five faults seen at the ports mended in the shared RTL of all six builds, with five port runs
+  that fail before the mend and pass after it, a review of the mend (P1 to P4, two of them mended in the RTL),
+  release 1.2 laid out by the flow instead of the ECO, every build laid out again with our own checks, release 1.1, release 1.2 and the memory derivative (release 1.7)
+  signed off on the new layouts (run v12), and thirteen gaps in the specifications closed
 
-The RTL in `rtl/` has been frozen since commit da1b601; release 1.2's RTL is the frozen RTL with
+The RTL in `rtl/` was frozen at commit da1b601 and mended in release 1.8 (commits e38e3a4, 007b13e and 742a7b5);
+release 1.2's RTL is the frozen RTL with
 `eco/drop_irq/rtl.patch`, release 1.3's is release 1.2's with `grades/ircr_130/rtl.patch`, and release 1.4's is
 release 1.3's with `grades/ircr_lp/rtl.patch`, and release 1.5's is release 1.4's with
-`grades/ircr_compact/rtl.patch`, and release 1.7's is release 1.5's with `grades/ircr_mem/rtl.patch`. The outline of releases 1.1 to 1.4 is frozen at a die of 1988.16 x 1538.46 um
-and a core of 1968.00 x 1515.78 um, and the limits hold the die area. The compact derivative's core is frozen at
+`grades/ircr_compact/rtl.patch`, and release 1.7's is release 1.5's with `grades/ircr_mem/rtl.patch`. The outline
+of releases 1.1 to 1.4 is frozen at a die of 1988.16 x 1538.46 um and a core of 1968.00 x 1515.78 um, which the
+settings fix, and the limits hold the die area. The compact derivative's core is frozen at
 1699.20 x 1307.88 um (a die of 1719.36 x 1330.56 um) in its settings, and its configuration's goal holds the die.
 The memory derivative's core is frozen at 1665.12 x 1281.42 um (a die of 1685.28 x 1304.10 um) in its settings,
 and its configuration's goal holds the die.
 
 Open:
 
+- Release 1.8 is not signed off for the 130 MHz grade (release 1.3), the low-power build (release 1.4) and the
+  compact derivative (release 1.5): the sign-off command did not run on their new layouts in the time of this
+  release (each run takes about 35 minutes, one at a time). Their layouts, own checks, drop-in or
+  floorplan checks, port runs on the final netlist and stuck-at patterns passed (run v12), and the frozen check
+  passed for the 130 MHz grade and the low-power build; their last `SIGNOFF PASS` is that of release 1.7's
+  layouts (run v9), from the RTL before the mend.
+- Run v12 is not one uninterrupted `make signoff`: it built the layouts, was restarted after release 1.1's pins
+  were frozen and rebuilt release 1.2 after its reset multiplexer, and ran the sign-off command with `--record`
+  configuration by configuration, since the mend moved the recorded count of excepted endpoints.
+- On release 1.2's first layout in run v12, the cross-check of the stuck-at patterns disagreed with our pattern
+  generator on 1 of 403 sampled faults: `u_resolver.u_datapath.lanes[0].u_lane.sum_i[1]$_DFF_P_/SCE` stuck at 0,
+  called ATPG-untestable under the test-mode constraint, was detected in the four-state simulator by 126 strobes
+  of the 32-pattern subset. The generator's constraint classification is pessimistic there, and it is not mended;
+  that layout was replaced, and the second layout's cross-check agreed on 403 of 403.
+- The fill coupling estimates (runs f1 to f3), the hand-off IR traces (runs i1 and i2) and the power
+  estimates by unit were made on the layouts before release 1.8 and were not repeated.
 - The memory derivative misses the spare cells' reach: the middle of its estimate macro, 336.46 um tall, lies
   168 um from the macro's edges, and 128 points of our spare check's 10 um grid inside the macro lie beyond
-  150 um of a cluster, at worst 190.5 um (run n2). No placement can meet the target with that macro (design
-  review M1); outside the macros every point is within 135.6 um. Our spare check fails on this build, so
+  150 um of a cluster, at worst 190.4 um (run v12). No placement can meet the target with that macro (design
+  review M1); outside the macros every point is within 134.6 um. Our spare check fails on this build, so
   `make signoff`'s own checks fail on it, and the miss stands in `signoff/pending` with its figure. The sign-off
   command itself gives `SIGNOFF PASS`, since it does not judge spares.
-- A core reset clears `PRE_LOST` in every release, although the preamble table keeps what a BIST run wrote into
-  it (design review M2). The specification now says so and asks software to reload the table after every BIST
-  run; the RTL is unchanged, as the derivative keeps release 1.5's register map, and no committed test covers it.
+- `PRE_LOST` cannot tell power-up from a core reset during a TAP reset, so such a pair after BIST clears it while
+  the table still holds BIST's pattern; the integration notes ask software that resets both to reload the table.
+- A `RELEASE` written after software read `VALID` as 0 releases an opportunity that completes before the write is
+  carried out (with `DONE` set, so the interrupt is not lost). The interface states it; only naming the buffer
+  in the write would close it, which would change the register map.
+- The port run `refused_window_read` sees a stale read word after power-up only because its flops start at
+  random values (`+verilator+rand+reset`); from a start of zeros that part could not fail.
+- The scripts of release 1.2's ECO in `eco/drop_irq/` (and `tools/layout_hooks.tcl`, `scripts/route_changes.py`,
+  `scripts/mask_changes.py`) name nets of release 1.1's netlist before the mend, so they run only at commit
+  32218e0; nothing in the build or CI runs them now.
 - In the memory derivative, one fault in the estimate macro's shared logic can set several of `BIST_STAT`'s
   flags 5 to 8, and `IDCODE` and `VERSION` do not tell it from release 1.5, because the locked testbench checks
   both (M3).
@@ -498,13 +535,6 @@ Open:
   quotes its message). Since the activity dumps moved to the team's simulator, the low-power build's own-check
   figures come from its dumps, while those of releases 1.2 and 1.3 above were measured with Verilator's; the
   windows differ by a few nanoseconds, and the idle figures of releases 1.1 to 1.3 read the same in both.
-- Release 1.2 changes Metal4, Metal5, Via3 and Via4 as well as the layers that its new wires need, because the
-  router routes anew the part of a touched net near its new pin, and 15 touched nets had routes on Metal4 (run e2
-  lists what was tried). Our own equivalence script did not decide the ECO's routed netlist within its 1,500 s
-  budget (530 points open); sign-off's equivalence check passed.
-- The four flops of release 1.2 are outside the scan chains. The fault simulator counts 129 more faults AU than
-  in release 1.1 out of the same 413,814 (102 that reach only those flops and 27 behind their unknown state; 56
-  collapsed), where the bound had been 190.
 - Release 1.6's `make signoff` ran on commit 5bd63d8 (run v7), not on the release commit bac7655 itself. The
   commits between add only the manufacturing test's files, make targets, CI steps and documents, and the hand-off
   README's rows, which `make signoff` writes but does not judge; run v8 rebuilt the layouts from bac7655 byte for
@@ -544,8 +574,9 @@ checks that the generated tables and cases match the committed ones, runs the fa
 RTL, runs the sign-off command on the lock,
 design, bench, mutants and coverage, and on the lock, design and bench of the configurations of release 1.2, the
 130 MHz grade, the low-power build and the compact and memory derivatives (with the patched copies that `make
-eco-sources` and `make grade-130-sources`, `grade-lp-sources`, `grade-compact-sources` and `grade-mem-sources`
-make), takes release 1.1 and the two derivatives through synthesis, floorplan, grid, global placement and scan stitching with the placement and
+grade-drop_irq-sources`, `grade-130-sources`, `grade-lp-sources`, `grade-compact-sources` and `grade-mem-sources`
+make), runs the five port runs on the RTL of every build (`make port-faults` and `make grade-*-port-faults`),
+takes release 1.1 and the two derivatives through synthesis, floorplan, grid, global placement and scan stitching with the placement and
 floorplan checks, runs the floorplan and TopMetal2 checks once on damaged inputs, proves the stitched netlist equal
 to the RTL, runs the early sign-off on the placed layout, and builds the pattern generator and runs it, the pattern
 run, the fault cross-check and the redundancy proof on a small netlist with known answers, damaged inputs among
@@ -554,20 +585,22 @@ them (`make atpg-test`, `make dft-harness-test`, `make check-redundant-test`).
 `make final` continues through routing and the post-route ECO stage to the final database, `make fill` and
 `make handoff` to the filled GDS and the hand-off views (LEF, Liberty and SPEF for each corner, Liberty of the
 test modes, LVS netlist, SDC and timing reports of each mode, IR reports, spare-cell map) of release 1.1 and of
-release 1.2. `make eco-layout` builds release 1.2's database from release 1.1's, and `make eco-views` its filled
-GDS with the record of changed nets and mask layers. `make signoff` rebuilds all of it and runs the sign-off
-command on the six configurations, one at a time, and our own checks on the six layouts beside it (`make
-own-checks`, `make check-tm2`, `make eco-own-checks`, and `make grade-130-own-checks`, `grade-lp-own-checks` and
+every other build. `make signoff` rebuilds all of it and runs the sign-off command on the six configurations, one
+at a time (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` from those runs), and our own checks on the six
+layouts beside it (`make own-checks`, `make check-tm2`, `make grade-drop_irq-own-checks`, the port runs on every
+final netlist, `make port-faults-netlists`, and `make grade-130-own-checks`, `grade-lp-own-checks` and
 `grade-compact-own-checks` and `grade-mem-own-checks` with each build's equivalence and drop-in checks, the low-power build's and the
 compact derivative's damage tests and synthesis log checks, and the compact derivative's floorplan check and its
 equivalence with release 1.4's RTL, `make compact-equivalence`, and the memory derivative's floorplan, synthesis log
 and gate-test-path checks). `make test` and `make test-fourstate` run the testbench alone,
-`make test-faults` the fault-injection testbench, and `make fill-coupling` the fill estimate. The 130 MHz grade
-is built by the same targets with `GRADE=130` (for example `make GRADE=130 final`) into `build/ircr_130/`, and
+`make test-faults` the fault-injection testbench, `make port-faults` the port runs, and `make fill-coupling` the
+fill estimate. Release 1.2 is built by the same targets with `GRADE=drop_irq` into `build/ircr_drop_irq/`. The
+130 MHz grade is built by the same targets with `GRADE=130` (for example `make GRADE=130 final`) into `build/ircr_130/`, and
 `make grade-130-signoff` signs it off alone; `tools/README.rst` lists its targets. The low-power build works the
 same way with `GRADE=lp` (into `build/ircr_lp/`), the compact derivative with `GRADE=compact` (into
-`build/ircr_compact/`) and the memory derivative with `GRADE=mem` (into `build/ircr_mem/`), and `make grade-lp-power-estimate`, `make grade-compact-power-estimate`, `make
-eco-power-estimate` or `make power-estimate` give a layout's power at the peak and idle windows by group and by
+`build/ircr_compact/`) and the memory derivative with `GRADE=mem` (into `build/ircr_mem/`), and `make
+grade-lp-power-estimate`, `make grade-compact-power-estimate`, `make grade-drop_irq-power-estimate` or `make
+power-estimate` give a layout's power at the peak and idle windows by group and by
 unit. `make GRADE=compact fill-coupling` estimates the derivative's fill coupling, and `make GRADE=compact
 doc-pins` writes its pin table (the same with `GRADE=mem`). `make compact-hold-logic` counts the compact
 derivative's hold logic behind its bank gates (it needs z3). Once the layouts are built, `make scan-patterns` writes each build's
@@ -589,15 +622,15 @@ and the step each one runs are in `tools/README.rst`.
 | `tb/` | the testbench, the fault-injection testbench and their run scripts |
 | `model/` | the reference model, the case generator and the table generator |
 | `tests/cases/` | cases written by the model (generated, with their generator), and the pattern generator's small netlist with its expected fault classes |
-| `tests/` | tests of our own checks on damaged inputs, of the pattern generator and its checks, and the hand-applied survivors of the mutant check |
+| `tests/` | tests of our own checks on damaged inputs, of the pattern generator and its checks, the hand-applied survivors of the mutant check, and the port runs (`tests/port_faults.patch`, a patch to a copy of the locked testbench, and `tests/port_faults.sh`) |
 | `constraints/` | SDC by mode (releases 1.1, 1.2 and the low-power build), and the 130 MHz grade's in `constraints/ircr_130/` |
 | `flow/` | layout scripts, one a stage, and their settings |
-| `scripts/` | our own checks, and the records of an ECO's changed nets and mask layers |
-| `signoff/` | the sign-off configurations of release 1.1, of the ECO, of the 130 MHz grade, of the low-power build and of the two derivatives, the specification's limits, and the pending list |
-| `eco/` | release 1.2's patches and ECO scripts |
+| `scripts/` | our own checks, and the records of an ECO's changed nets and mask layers (used by release 1.2's ECO up to release 1.7) |
+| `signoff/` | the sign-off configurations of releases 1.1 and 1.2, of the 130 MHz grade, of the low-power build and of the two derivatives, the specification's limits, and the pending list |
+| `eco/` | release 1.2's RTL and testbench patches, and the scripts of its metal-only ECO up to release 1.7, which run only at commit 32218e0 and are outside the build and CI |
 | `formal/` | module proofs of the low-power build's gates against release 1.3 |
 | `dft/` | the stuck-at pattern generator and fault simulator (`dft/atpg/`, C++), the STIL reader and pattern testbench, the fault cross-check and the redundancy proof |
-| `grades/` | for the 130 MHz grade, the low-power build and the two derivatives, each one's make settings, RTL patch, layout settings and design file (the memory derivative's fault testbench patch too), and release 1.1's pin placement |
+| `grades/` | for release 1.2, the 130 MHz grade, the low-power build and the two derivatives, each one's make settings, RTL patch, layout settings and design file (the memory derivative's fault testbench patch too), and release 1.1's pin placement |
 | `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tools/` | everything that names the tools |
