@@ -64,7 +64,8 @@ Release 1.8 is the commit that adds run v12's record. Its figures come from run 
 release 1.1 alone, and release 1.2 was built again after it took the reset multiplexer), and then, because the mend moved one recorded figure of every configuration (the SDC's excepted endpoints, 352 to
 364, with the new synchronizer), the sign-off command ran with `--record` one configuration at a time, for
 releases 1.1 and 1.2 and the memory derivative in the time of this release. Later commits change only
-documents and records.
+documents and records. CI passed on a clean clone of 1f20db0 (25 steps, 12.6 minutes), which differs from the
+head only in this sentence.
 
 | build | layout (flow, slow setup / fast hold) | sign-off command | our own checks | port runs on the final netlist | stuck-at patterns |
 |---|---|---|---|---|---|
