@@ -500,8 +500,8 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - n/a
      - ``q1_port_mend.rst``
    * - v12
-     - 742a7b5, fb160d7, 8610bd6
-     - release 1.8: every build laid out again from the mended RTL; own checks (7 of 8 on the memory derivative, spare reach), port runs on every final netlist, stuck-at patterns of every build; sign-off with --record on ircr, drop_irq and mem (SIGNOFF PASS); compact, 130 and lp not run
+     - 742a7b5, fb160d7, 8610bd6, c6bbb61
+     - release 1.8: every build laid out again from the mended RTL; own checks (7 of 8 on the memory derivative, spare reach), port runs on every final netlist, stuck-at patterns of every build; sign-off with --record on all six configurations, SIGNOFF PASS (130, lp and compact after pulling c6bbb61, documents only)
      - +1.124 (ircr)
      - 0
      - +0.062 (ircr)

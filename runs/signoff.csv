@@ -22,37 +22,37 @@ ircr_130,bench_idle_to_ns,1.32822e+06
 ircr_130,bench_peak_from_ns,27426
 ircr_130,bench_peak_to_ns,31356
 ircr_130,bench_resolve_cycles,37043
-ircr_130,cell_area_um2,839193
+ircr_130,cell_area_um2,833858
 ircr_130,core_area_um2,2.98306e+06
 ircr_130,die_area_um2,3.0587e+06
-ircr_130,excepted_endpoints,348
+ircr_130,excepted_endpoints,360
 ircr_130,exceptions,16
-ircr_130,hold_slack_ns,0.063915
+ircr_130,hold_slack_ns,0.06741
 ircr_130,max_delays_ns,47.692
 ircr_130,period_ns,7.692
-ircr_130,power_mw,56.2702
-ircr_130,setup_slack_ns,0.307929
-ircr_130,synth_cells,52842
-ircr_130,timed_endpoints,48672
-ircr_130,wire_length_um,2.90339e+06
+ircr_130,power_mw,55.9229
+ircr_130,setup_slack_ns,0.232482
+ircr_130,synth_cells,52587
+ircr_130,timed_endpoints,48717
+ircr_130,wire_length_um,2.948e+06
 ircr_compact,bench_idle_from_ns,1.49866e+06
 ircr_compact,bench_idle_to_ns,1.50126e+06
 ircr_compact,bench_peak_from_ns,31023
 ircr_compact,bench_peak_to_ns,35466
 ircr_compact,bench_resolve_cycles,37043
-ircr_compact,cell_area_um2,845852
+ircr_compact,cell_area_um2,845547
 ircr_compact,core_area_um2,2.22235e+06
 ircr_compact,die_area_um2,2.28771e+06
-ircr_compact,excepted_endpoints,348
+ircr_compact,excepted_endpoints,360
 ircr_compact,exceptions,16
-ircr_compact,hold_slack_ns,0.095962
+ircr_compact,hold_slack_ns,0.115769
 ircr_compact,max_delays_ns,48.695
 ircr_compact,period_ns,8.695
-ircr_compact,power_mw,40.8269
-ircr_compact,setup_slack_ns,0.846283
-ircr_compact,synth_cells,52892
-ircr_compact,timed_endpoints,48814
-ircr_compact,wire_length_um,2.69959e+06
+ircr_compact,power_mw,41.5974
+ircr_compact,setup_slack_ns,0.589443
+ircr_compact,synth_cells,52306
+ircr_compact,timed_endpoints,48859
+ircr_compact,wire_length_um,2.85353e+06
 ircr_drop_irq,bench_idle_from_ns,1.49866e+06
 ircr_drop_irq,bench_idle_to_ns,1.50126e+06
 ircr_drop_irq,bench_peak_from_ns,31023
@@ -76,19 +76,19 @@ ircr_lp,bench_idle_to_ns,1.50126e+06
 ircr_lp,bench_peak_from_ns,31023
 ircr_lp,bench_peak_to_ns,35466
 ircr_lp,bench_resolve_cycles,37043
-ircr_lp,cell_area_um2,839361
+ircr_lp,cell_area_um2,836565
 ircr_lp,core_area_um2,2.98306e+06
 ircr_lp,die_area_um2,3.0587e+06
-ircr_lp,excepted_endpoints,348
+ircr_lp,excepted_endpoints,360
 ircr_lp,exceptions,16
-ircr_lp,hold_slack_ns,0.110281
+ircr_lp,hold_slack_ns,0.053466
 ircr_lp,max_delays_ns,48.695
 ircr_lp,period_ns,8.695
-ircr_lp,power_mw,40.5928
-ircr_lp,setup_slack_ns,1.24193
-ircr_lp,synth_cells,52616
-ircr_lp,timed_endpoints,48792
-ircr_lp,wire_length_um,2.94447e+06
+ircr_lp,power_mw,40.9086
+ircr_lp,setup_slack_ns,1.23768
+ircr_lp,synth_cells,52264
+ircr_lp,timed_endpoints,48837
+ircr_lp,wire_length_um,2.98148e+06
 ircr_mem,bench_idle_from_ns,1.49866e+06
 ircr_mem,bench_idle_to_ns,1.50126e+06
 ircr_mem,bench_peak_from_ns,31023

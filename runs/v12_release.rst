@@ -26,13 +26,18 @@ run of the sign-off command on ``ircr`` read::
   fail excepted_endpoints: 364, recorded as 352 (within 0.02)
   SIGNOFF FAIL ircr (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-The sign-off command then ran with ``--record``, one configuration at a time, each about 35 minutes (the
-kit's extra DRC decks take most of it). ``runs/signoff.csv`` holds the figures of these three runs; the rows of
-the other three configurations are still those of release 1.7's layouts::
+The sign-off command then ran with ``--record``, one configuration at a time, each about 33 minutes (the
+kit's extra DRC decks take most of it). Releases 1.1 and 1.2 and the memory derivative ran at commit 8610bd6.
+The other three ran later in the same clone, on the layouts that it had built, after it had pulled c6bbb61,
+which changes only documents, records and the memory derivative's row of the pending list. ``runs/signoff.csv``
+holds the figures of all six runs::
 
   SIGNOFF PASS ircr: 29 passed (--record)
   SIGNOFF PASS ircr_drop_irq: 30 passed (--record)
   SIGNOFF PASS ircr_mem: 29 passed (--record)
+  SIGNOFF PASS ircr_130: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS ircr_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS ircr_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Release 1.2's first layout (before 8610bd6) failed the crossing check with every other check passing:
 synthesis had built the core reset synchronizer's test-mode bypass as a nand2, an o21ai and an a21oi that take
@@ -42,8 +47,15 @@ which release 1.2 now applies too. With it, ``--only crossings,frozen`` passed (
 full run.
 
 The frozen check of the 130 MHz grade and the low-power build against release 1.1's new database passed
-(``--only frozen``, 6 of 6 each), as it did for release 1.2. The sign-off command did not run in full on the new
-layouts of the 130 MHz grade (release 1.3), the low-power build (release 1.4) and the compact derivative (release 1.5) in the time of this release.
+(``--only frozen``, 6 of 6 each), as it did for release 1.2, and again within their full runs.
+
+The compact derivative's sign-off setup (+0.589 ns) is 0.267 ns under the flow's final stage (+0.856 ns), where
+the other builds differ by 0.08 to 0.10 ns. Sign-off's worst path is lane 1's accumulator (``first_product`` to
+``sum_i[31]``), which the flow's final stage reads at +0.900 ns (its own worst is lane 1's ``product_ic[32]``).
+On that path an ``a22oi_1`` and a ``nand2_1`` each drive about 0.1 pF (0.098 and 0.095 pF in the flow, 0.109 and
+0.105 pF in sign-off's slow extraction) with slews of 1.1 to 1.4 ns. The two cells take 2.446 ns in the flow and
+2.701 ns in sign-off, 0.255 ns of the path's 0.311 ns difference. The setup goal of +0.30 ns holds by 0.29 ns,
+so the layout was not changed.
 
 Layouts
 =======
@@ -54,10 +66,10 @@ build          flow's final stage (slow setup /     sign-off
 =============  ===================================  ==========================
 ircr           +1.222 / +0.098                      setup +1.124, hold +0.062
 drop_irq       +0.948 / +0.107                      setup +0.898, hold +0.118
-ircr_130       +0.312 / +0.092                      not run
-ircr_lp        +1.341 / +0.094                      not run
-ircr_compact   +0.856 / +0.106                      not run
-ircr_mem       +0.599 / +0.105                      not run
+ircr_130       +0.312 / +0.092                      setup +0.232, hold +0.067
+ircr_lp        +1.341 / +0.094                      setup +1.238, hold +0.053
+ircr_compact   +0.856 / +0.106                      setup +0.589, hold +0.116
+ircr_mem       +0.599 / +0.105                      setup +0.510, hold +0.097
 =============  ===================================  ==========================
 
 Release 1.1's pins equal release 1.1's first layout's (the pin table written from the new DEF is the committed

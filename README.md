@@ -19,12 +19,9 @@ The picture is the routed layout of release 1.1 in release 1.8 (run v12). The 13
 `doc/ircr_130_routed.png`, the low-power build's in `doc/ircr_lp_routed.png`, the compact derivative's in
 `doc/ircr_compact_routed.png` and the memory derivative's in `doc/ircr_mem_routed.png`.
 
-In release 1.8, releases 1.1 and 1.2 and the memory derivative give `SIGNOFF PASS` on their new layouts (run
-v12). The 130 MHz grade, the low-power build and the compact derivative were laid out again and pass our own
-checks, but the sign-off command did not run on their new layouts in the time of this release, so they are not
-signed off in release 1.8; their last `SIGNOFF PASS` is that of release 1.7's layouts (run v9), from the RTL
-before the mend. The memory derivative misses one target of our own, the spare cells' reach inside its estimate
-macro, which no layout can meet with that macro; it is listed below.
+In release 1.8 all six builds give `SIGNOFF PASS` on their new layouts (run v12). The memory derivative misses
+one target of our own, the spare cells' reach inside its estimate macro, which no layout can meet with that
+macro; it is listed below.
 
 ## Releases
 
@@ -59,21 +56,23 @@ stay as they were in each build.
   `CYCLES` for fewer modems, the BIST run-time bound, the status during BIST, and others), and state the mended
   behaviour.
 
-Release 1.8 is the commit that adds run v12's record. Its figures come from run v12, in a clean clone:
-`make signoff` built every layout (restarted once, after release 1.1's pins were frozen in the flow, which rebuilt
-release 1.1 alone, and release 1.2 was built again after it took the reset multiplexer), and then, because the mend moved one recorded figure of every configuration (the SDC's excepted endpoints, 352 to
-364, with the new synchronizer), the sign-off command ran with `--record` one configuration at a time, for
-releases 1.1 and 1.2 and the memory derivative in the time of this release. Later commits change only
-documents and records. CI passed on a clean clone of 1f20db0 (25 steps, 12.6 minutes), which differs from the
-head only in this sentence.
+Release 1.8 is the commit that adds the last sign-off records of run v12. Its figures come from run v12, in a
+clean clone: `make signoff` built every layout (restarted once, after release 1.1's pins were frozen in the flow,
+which rebuilt release 1.1 alone, and release 1.2 was built again after it took the reset multiplexer), and then,
+because the mend moved one recorded figure of every configuration (the SDC's excepted endpoints, 352 to 364, with
+the new synchronizer), the sign-off command ran with `--record` one configuration at a time. Releases 1.1 and 1.2
+and the memory derivative were signed off at commit 8610bd6; the 130 MHz grade, the low-power build and the
+compact derivative were signed off in the same clone and on the same layouts after it had pulled c6bbb61, which
+changes only documents, records and the pending list's memory row. CI passed on a clean clone of 1f20db0
+(25 steps, 12.6 minutes).
 
 | build | layout (flow, slow setup / fast hold) | sign-off command | our own checks | port runs on the final netlist | stuck-at patterns |
 |---|---|---|---|---|---|
 | 1.1 | +1.222 / +0.098 | SIGNOFF PASS (29 passed) | 8 of 8 | 5 of 5 | 97.65%, 1,228 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
 | 1.2 | +0.948 / +0.107 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.69%, 1,492 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
-| 1.3 | +0.312 / +0.092 | not run on the new layout | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.75%, 1,395 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
-| 1.4 | +1.341 / +0.094 | not run on the new layout | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.49%, 1,469 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
-| 1.5 | +0.856 / +0.106 | not run on the new layout | 8 of 8, floorplan, capture case 22 of 22 | 5 of 5 | 97.35%, 1,593 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.3 | +0.312 / +0.092 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.75%, 1,395 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.4 | +1.341 / +0.094 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.49%, 1,469 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.5 | +0.856 / +0.106 | SIGNOFF PASS (29 passed) | 8 of 8, floorplan, capture case 22 of 22 | 5 of 5 | 97.35%, 1,593 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
 | 1.7 | +0.599 / +0.105 | SIGNOFF PASS (29 passed) | 7 of 8 (spare reach, listed), floorplan, capture case 22 of 22 | 5 of 5 | 97.70%, 1,293 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
 
 - `ircr` first ran without `--record`: 29 checks passed and only the record check failed, on the excepted
@@ -344,27 +343,26 @@ is open".
 ## Targets and results
 
 Figures come from run v12, on the layouts that release 1.8 built from the mended RTL (commit 742a7b5's RTL, with
-release 1.1's frozen pins from commit fb160d7 and release 1.2's reset multiplexer from commit 8610bd6). Sign-off
-figures are given only for a configuration whose sign-off run passed; "not run" marks a configuration that the
-sign-off command did not run in full on its final layout (see below). The figures of the earlier layouts are in
-their run records (s7, s8, g3, w2, k4, n2 and v9). `runs/runs.rst` lists the runs.
+release 1.1's frozen pins from commit fb160d7 and release 1.2's reset multiplexer from commit 8610bd6), and from
+the sign-off command's runs with `--record` on them. The figures of the earlier layouts are in their run records
+(s7, s8, g3, w2, k4, n2 and v9). `runs/runs.rst` lists the runs.
 
 | target | limit | 1.1 | 1.2 | 1.3 (130 MHz) | 1.4 (low power) | 1.5 (compact) | 1.7 (memory) |
 |---|---|---|---|---|---|---|---|
-| sign-off verdict (`signoff run`, run v12) | SIGNOFF PASS | PASS | PASS | not run | not run | not run | PASS |
-| setup, slow corner, func and bist (sign-off) | above 0; goals +0.10 ns (1.3), +0.30 ns (1.4, 1.5, 1.7) | +1.124 | +0.898 | not run | not run | not run | +0.510 |
-| setup, slow corner, shift and capture at 40 ns (sign-off) | above 0 | +3.796 | +3.554 | not run | not run | not run | +3.140 |
-| hold, every mode and corner (sign-off) | above 0, uncertainty 50 ps | +0.062 | +0.118 | not run | not run | not run | +0.097 |
+| sign-off verdict (`signoff run`, run v12) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| setup, slow corner, func and bist (sign-off) | above 0; goals +0.10 ns (1.3), +0.30 ns (1.4, 1.5, 1.7) | +1.124 | +0.898 | +0.232 | +1.238 | +0.589 | +0.510 |
+| setup, slow corner, shift and capture at 40 ns (sign-off) | above 0 | +3.796 | +3.554 | +3.722 | +3.736 | +3.520 | +3.140 |
+| hold, every mode and corner (sign-off) | above 0, uncertainty 50 ps | +0.062 | +0.118 | +0.067 | +0.053 | +0.116 | +0.097 |
 | setup slow / hold fast, the flow's final stage | above 0 | +1.222 / +0.098 | +0.948 / +0.107 | +0.312 / +0.092 | +1.341 / +0.094 | +0.856 / +0.106 | +0.599 / +0.105 |
-| power at the peak window (sign-off) | reported; at most 44.0 mW for 1.4, 1.5 and 1.7 (goals) | 48.91 mW | 49.18 mW | not run | not run | not run | 40.30 mW |
-| static IR drop, VDD and VSS (sign-off) | 1.6% at the peak | 0.426% and 0.430% | 0.432% and 0.442% | not run | not run | not run | 0.327% and 0.323% |
-| skew over `clk` and `aclk` (own check slow / fast; sign-off at the registers) | 0.6 ns | 0.227 / 0.130 ns; 0.184 ns | 0.264 / 0.145 ns; 0.189 ns | 0.221 / 0.111 ns | 0.311 / 0.163 ns | 0.350 / 0.213 ns | 0.361 / 0.139 ns; 0.174 ns |
+| power at the peak window (sign-off) | reported; at most 44.0 mW for 1.4, 1.5 and 1.7 (goals) | 48.91 mW | 49.18 mW | 55.92 mW | 40.91 mW | 41.60 mW | 40.30 mW |
+| static IR drop, VDD and VSS (sign-off) | 1.6% at the peak | 0.426% and 0.430% | 0.432% and 0.442% | 0.500% and 0.502% | 0.384% and 0.393% | 0.389% and 0.355% | 0.327% and 0.323% |
+| skew over `clk` and `aclk` (own check slow / fast; sign-off at the registers) | 0.6 ns | 0.227 / 0.130 ns; 0.184 ns | 0.264 / 0.145 ns; 0.189 ns | 0.221 / 0.111 ns; 0.175 ns | 0.311 / 0.163 ns; 0.209 ns | 0.350 / 0.213 ns; 0.238 ns | 0.361 / 0.139 ns; 0.174 ns |
 | idle standard-cell power (own check, typical) | 15% of full load; 3.0 mW for 1.4, 1.5, 1.7 | 3.309 mW is 10.3% of 32.235 mW | 3.535 mW is 10.9% of 32.448 mW | 3.789 mW is 10.2% of 37.111 mW | 1.638 mW is 6.0% of 27.419 mW | 1.684 mW is 6.0% of 28.159 mW | 1.543 mW is 5.8% of 26.823 mW |
 | utilization (own check) | 52% (70% for 1.5, 68% for 1.7) | 52.0% | 52.1% | 52.0% | 52.1% | 70.4% | 68.5% |
 | decap (own check) | 4% of standard-cell area | 4.19% | 4.17% | 4.20% | 4.19% | 4.14% | 4.15% |
 | spare cells (own check) | about 1.5%, every point within 150 um | 1.54%, 149.0 um | 1.55%, 145.4 um | 1.53%, 149.6 um | 1.54%, 145.5 um | 1.45%, 147.6 um | 1.58%, 190.4 um |
-| placed cells (sign-off) | 62,000 (112,000 for 1.3) | 59,771 | 59,882 | not run | not run | not run | 57,894 |
-| mutants (sign-off) | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | not run | not run | not run | 26 of 30, 17 of 20 |
+| placed cells (sign-off) | 62,000 (112,000 for 1.3) | 59,771 | 59,882 | 60,166 | 60,182 | 60,292 | 57,894 |
+| mutants (sign-off) | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 17 of 20 |
 
 Every layout keeps its outline: releases 1.1 to 1.4 a die of 1988.16 x 1538.46 um (3,058,705 um2, limit
 3,058,800 um2), the compact derivative 1719.36 x 1330.56 um (2,287,712 um2, goal 2,290,000) and the memory
@@ -428,8 +426,8 @@ Done:
   gates counted (run n3)
 - release 1.8: five faults seen at the ports mended in the shared RTL of all six builds, with five port runs
   that fail before the mend and pass after it, a review of the mend (P1 to P4, two of them mended in the RTL),
-  release 1.2 laid out by the flow instead of the ECO, every build laid out again with our own checks, release 1.1, release 1.2 and the memory derivative (release 1.7)
-  signed off on the new layouts (run v12), and thirteen gaps in the specifications closed
+  release 1.2 laid out by the flow instead of the ECO, every build laid out again with our own checks, all six
+  builds signed off on the new layouts (run v12), and thirteen gaps in the specifications closed
 
 The RTL in `rtl/` was frozen at commit da1b601 and mended in release 1.8 (commits e38e3a4, 007b13e and 742a7b5);
 release 1.2's RTL is the frozen RTL with
@@ -444,15 +442,11 @@ and its configuration's goal holds the die.
 
 Open:
 
-- Release 1.8 is not signed off for the 130 MHz grade (release 1.3), the low-power build (release 1.4) and the
-  compact derivative (release 1.5): the sign-off command did not run on their new layouts in the time of this
-  release (each run takes about 35 minutes, one at a time). Their layouts, own checks, drop-in or
-  floorplan checks, port runs on the final netlist and stuck-at patterns passed (run v12), and the frozen check
-  passed for the 130 MHz grade and the low-power build; their last `SIGNOFF PASS` is that of release 1.7's
-  layouts (run v9), from the RTL before the mend.
 - Run v12 is not one uninterrupted `make signoff`: it built the layouts, was restarted after release 1.1's pins
   were frozen and rebuilt release 1.2 after its reset multiplexer, and ran the sign-off command with `--record`
-  configuration by configuration, since the mend moved the recorded count of excepted endpoints.
+  configuration by configuration, since the mend moved the recorded count of excepted endpoints. The last three
+  of those runs (the 130 MHz grade, the low-power build and the compact derivative) came after the clone had
+  pulled commits that change only documents, records and the pending list, on the layouts that it had built.
 - On release 1.2's first layout in run v12, the cross-check of the stuck-at patterns disagreed with our pattern
   generator on 1 of 403 sampled faults: `u_resolver.u_datapath.lanes[0].u_lane.sum_i[1]$_DFF_P_/SCE` stuck at 0,
   called ATPG-untestable under the test-mode constraint, was detected in the four-state simulator by 126 strobes
