@@ -115,3 +115,11 @@ Test coverage is of the collapsed faults. On release 1.2's first layout the cros
 constraint, detected by 126 strobes in the simulator), so ``make scan-test`` ended 5 passed, 1 failed; that
 layout was replaced and its patterns made again. The patterns, fault lists and coverage reports differ from runs
 t1 and n2, since every netlist is new.
+
+Hand-off
+========
+
+After the last sign-off run the clone pulled 1df363e, and ``make handoff HANDOFF_RUN="run v12" GRADE_RUN="run v12"``
+wrote every build's views with its stuck-at patterns, fault list and coverage report (41 files for each of the six
+builds). It made the simulation models of the cells again first, and with them the activity dumps and IR reports
+of the five builds other than release 1.1; no layout stage ran. CI passed on a clean clone of 1df363e (25 steps, 12.8 minutes).

@@ -56,15 +56,16 @@ stay as they were in each build.
   `CYCLES` for fewer modems, the BIST run-time bound, the status during BIST, and others), and state the mended
   behaviour.
 
-Release 1.8 is the commit that adds the last sign-off records of run v12. Its figures come from run v12, in a
+Release 1.8 is commit 1df363e, which adds the last sign-off records of run v12. Its figures come from run v12, in a
 clean clone: `make signoff` built every layout (restarted once, after release 1.1's pins were frozen in the flow,
 which rebuilt release 1.1 alone, and release 1.2 was built again after it took the reset multiplexer), and then,
 because the mend moved one recorded figure of every configuration (the SDC's excepted endpoints, 352 to 364, with
 the new synchronizer), the sign-off command ran with `--record` one configuration at a time. Releases 1.1 and 1.2
 and the memory derivative were signed off at commit 8610bd6; the 130 MHz grade, the low-power build and the
 compact derivative were signed off in the same clone and on the same layouts after it had pulled c6bbb61, which
-changes only documents, records and the pending list's memory row. CI passed on a clean clone of 1f20db0
-(25 steps, 12.6 minutes).
+changes only documents, records and the pending list's memory row. `make handoff` then wrote every build's views
+with its stuck-at patterns from 1df363e in the same clone (41 files each). CI passed on a clean clone of 1df363e
+(25 steps, 12.8 minutes). Later commits change only documents and records.
 
 | build | layout (flow, slow setup / fast hold) | sign-off command | our own checks | port runs on the final netlist | stuck-at patterns |
 |---|---|---|---|---|---|
