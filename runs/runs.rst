@@ -509,3 +509,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.551
      - ``v12_release.rst``
+   * - v13
+     - 21a3e74
+     - make signoff of release 1.8 from a clean clone in one run: all six layouts byte for byte run v12's, SIGNOFF PASS for all six configurations without --record (record 20 of 20 each), own checks as in v12 (7 of 8 on the memory derivative, spare reach)
+     - +1.124 (ircr)
+     - 0
+     - +0.062 (ircr)
+     - n/a
+     - 0
+     - 1.551
+     - ``v13_signoff.rst``

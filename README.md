@@ -65,7 +65,9 @@ and the memory derivative were signed off at commit 8610bd6; the 130 MHz grade, 
 compact derivative were signed off in the same clone and on the same layouts after it had pulled c6bbb61, which
 changes only documents, records and the pending list's memory row. `make handoff` then wrote every build's views
 with its stuck-at patterns from 1df363e in the same clone (41 files each). CI passed on a clean clone of 1df363e
-(25 steps, 12.8 minutes). Later commits change only documents and records.
+(25 steps, 12.8 minutes). Later commits change only documents and records. Run v13, `make signoff` from a clean
+clone of 21a3e74 (1df363e with README and record text) in one run, rebuilt all six layouts byte for byte as run
+v12's and gave `SIGNOFF PASS` for all six configurations without `--record`; our own checks ended as in run v12 (`runs/v13_signoff.rst`).
 
 | build | layout (flow, slow setup / fast hold) | sign-off command | our own checks | port runs on the final netlist | stuck-at patterns |
 |---|---|---|---|---|---|
@@ -443,11 +445,12 @@ and its configuration's goal holds the die.
 
 Open:
 
-- Run v12 is not one uninterrupted `make signoff`: it built the layouts, was restarted after release 1.1's pins
-  were frozen and rebuilt release 1.2 after its reset multiplexer, and ran the sign-off command with `--record`
-  configuration by configuration, since the mend moved the recorded count of excepted endpoints. The last three
-  of those runs (the 130 MHz grade, the low-power build and the compact derivative) came after the clone had
-  pulled commits that change only documents, records and the pending list, on the layouts that it had built.
+- Run v12 reached release 1.8 in steps (a restart, a rebuild of release 1.2, and the sign-off command with
+  `--record` configuration by configuration, the last three after pulling commits of documents only). Run v13
+  repeated it as one `make signoff` from a clean clone, with the results above.
+- In `make signoff`, the memory derivative's damage tests of our own checks do not run while its spare check
+  fails, since they wait for the build's own checks to pass (commit 0bd111c) and not only for the power dumps
+  that they need. Run v13 ran them by hand with the target's command: 8 of its cases passed before a 15-minute time limit of our own stopped the run in the scan case, so the scan, capture and reset cases did not finish there. The target is not mended yet.
 - On release 1.2's first layout in run v12, the cross-check of the stuck-at patterns disagreed with our pattern
   generator on 1 of 403 sampled faults: `u_resolver.u_datapath.lanes[0].u_lane.sum_i[1]$_DFF_P_/SCE` stuck at 0,
   called ATPG-untestable under the test-mode constraint, was detected in the four-state simulator by 126 strobes
