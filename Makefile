@@ -363,8 +363,9 @@ signoff-own-checks:
 # Continuous integration
 # Every step runs even after one fails, and the last line counts them.
 CI_STEPS = model-check model-rebuilt test-faults signoff-function grade-drop_irq-function grade-130-function \
-  grade-lp-function grade-compact-function grade-mem-function port-faults grade-drop_irq-port-faults \
-  grade-130-port-faults grade-lp-port-faults grade-compact-port-faults grade-mem-port-faults \
+  grade-lp-function grade-compact-function grade-mem-function port-faults port-faults-bad \
+  grade-drop_irq-port-faults grade-130-port-faults grade-lp-port-faults grade-compact-port-faults \
+  grade-mem-port-faults \
   ci-place grade-compact-ci-place grade-mem-ci-place \
   check-floorplan-bad check-tm2-bad atpg-test check-redundant-test dft-harness-test \
   equivalence early
@@ -684,9 +685,25 @@ define port_faults
 	$(if $(3),PERIOD_NS=$(3) )bash tests/port_faults.sh $(2)/src $(2) $(PORT_FAULTS_NETLIST)
 endef
 
-.PHONY: port-faults port-faults-netlists
+.PHONY: port-faults port-faults-bad port-faults-netlists
 port-faults:
 	$(call port_faults,.,build/port_faults)
+
+# The port runs on a copy of the RTL whose engine leaves the BIST clock gate closed in a core reset
+# (tests/cases/bist_gate_closed_in_reset.patch); bist_status_resets must fail there
+port-faults-bad:
+	rm -rf build/port_faults_bad
+	mkdir -p build/port_faults_bad/src
+	cp -r rtl tb design.json build/port_faults_bad/src
+	patch -p1 -s --no-backup-if-mismatch -d build/port_faults_bad/src < tests/cases/bist_gate_closed_in_reset.patch
+	patch -p1 -s --no-backup-if-mismatch -d build/port_faults_bad/src < tests/port_faults.patch
+	@bash tests/port_faults.sh build/port_faults_bad/src build/port_faults_bad > build/port_faults_bad/summary.log 2>&1; \
+	cat build/port_faults_bad/summary.log; \
+	if grep -q '^FAIL  bist_status_resets ' build/port_faults_bad/summary.log; then \
+	  echo "port-faults-bad: bist_status_resets fails on the damaged RTL, as it must"; \
+	else \
+	  echo "FAIL port-faults-bad: bist_status_resets did not fail on the damaged RTL"; exit 1; \
+	fi
 
 # The port runs on every build's final netlist, which must exist; every build runs, and the last
 # line counts them

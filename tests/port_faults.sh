@@ -22,14 +22,16 @@ fail_all() {
   exit 1
 }
 
-# name, plusargs. Flops that no reset reaches start random in refused_window_read, so that a refused read
-# straight after power-up cannot pass by returning a register that happens to hold 0.
+# name, plusargs. Flops that no reset reaches start random in refused_window_read and bist_status_resets, so
+# that a refused read or a BIST_STAT capture straight after power-up cannot pass on a register that happens to
+# hold 0.
 runs=(
   "release_at_completion|"
   "withdrawn_write|"
   "bist_status_request|"
   "refused_window_read|+verilator+rand+reset+2 +verilator+seed+7"
   "pre_lost_core_reset|"
+  "bist_status_resets|+verilator+rand+reset+2 +verilator+seed+11"
 )
 
 # Sources: the design's file list and macros from its design.json, relative to SRC
