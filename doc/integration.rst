@@ -274,7 +274,9 @@ service meanwhile. The testbench runs it as follows:
    the macros (``STATUS.PRE_LOST`` is 1) and cleared ``RUN``.
 
 Done and the flags stay until the next start request, and from that request on ``BIST_STAT`` shows neither until
-the new run has finished. A TAP reset during BIST stops it, and the block comes back as after BIST.
+the new run has finished. A core reset clears them too, so software that reads the result after resetting the core
+reads 0x000, while a bus reset or a TAP reset alone keeps them. A TAP reset during BIST stops it, and the block
+comes back as after BIST.
 
 Views
 =====

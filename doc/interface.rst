@@ -281,7 +281,9 @@ instruction    code    DR      contents
 Fail flag ``i`` belongs to macro ``i``: 0 to 3 the capture RAMs, 4 the residual (either port), 5 to 8 the
 estimate RAMs, 9 the preamble table. To run BIST, shift 1 into ``BIST_CTRL``, poll ``BIST_STAT`` until done is
 1, read the flags, and shift 0 into ``BIST_CTRL`` to hand the block back. Done and the flags stay until the next
-start request. From the Update-DR of a request on, ``BIST_STAT`` reads done and the flags as 0 until this run's
+start request or a core reset. A core reset clears them, so every capture of ``BIST_STAT`` from the fourth rising
+``tck`` edge after ``rst_n`` rises reads them as 0 until a run is done again. A bus reset or a TAP reset alone
+keeps them. From the Update-DR of a request on, ``BIST_STAT`` reads done and the flags as 0 until this run's
 March test has finished. ``BIST_STAT`` captures done at most 11,200 ``clk`` cycles plus three ``tck`` cycles
 after the request's Update-DR.
 

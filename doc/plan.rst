@@ -301,8 +301,9 @@ reset          minimum       what it does alone
 ``rst_n``      4 ``clk``     Clears the capture stage (all buffers free, capture starting again at buffer
                cycles        0, a partial zone is dropped), the engine (idle, results invalid, ``RESULT``,
                              ``CYCLES``, ``DELAY`` and ``MAG`` at 0, BIST select off) and the BIST
-                             controller. It also clears ``CTRL.RUN`` and the ``DONE`` and ``DROP`` interrupt
-                             status in the register block, so ``irq`` falls. Register settings, the
+                             controller, whose done and fail flags ``BIST_STAT`` then reads as 0. It also
+                             clears ``CTRL.RUN`` and the ``DONE`` and ``DROP`` interrupt status in the
+                             register block, so ``irq`` falls. Register settings, the
                              preamble table, the estimate RAMs and ``PRE_LOST`` keep their values. A window
                              access in flight completes or is refused as a whole.
 ``aresetn``    4 ``aclk``    Resets the AXI4-Lite slave and every register to its reset value, including
