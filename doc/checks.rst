@@ -232,15 +232,15 @@ a fail. ``make test-faults`` runs the same on the RTL, in CI.
 Port runs
 =========
 
-Five more runs of the testbench hold the block to rows of the interface specification where requests meet at
-the ports (Register bus, Requests that meet, ``STATUS``, TAP and BIST). ``tb/`` stays locked, so they come as
-``tests/port_faults.patch``, which adds ``tb/ircr_port_pkg.sv`` and makes the top build its ``PortBench`` in
-place of the ``Bench``. ``PortBench`` extends ``Bench`` and uses its drivers, monitors, checks and watchdog, and
-every other ``+test`` still goes to the bench's own runs. The patch applies to ``tb/`` and to the copies that
-the builds patch.
+Six more runs of the testbench hold the block to rows of the interface specification where requests meet at the
+ports, and to what each reset alone does there (Register bus, Requests that meet, ``STATUS``, TAP and BIST).
+``tb/`` stays locked, so they come as ``tests/port_faults.patch``, which adds ``tb/ircr_port_pkg.sv`` and makes
+the top build its ``PortBench`` in place of the ``Bench``. ``PortBench`` extends ``Bench`` and uses its drivers,
+monitors, checks and watchdog, and every other ``+test`` still goes to the bench's own runs. The patch applies
+to ``tb/`` and to the copies that the builds patch.
 
 ``tests/port_faults.sh SRC BUILD [NETLIST]`` builds the patched bench from ``SRC`` (its ``rtl/``, ``tb/`` and
-``design.json``, which names the sources and macros) with Verilator and runs the five runs, four at a time. It
+``design.json``, which names the sources and macros) with Verilator and runs the six runs, four at a time. It
 prints a line for each run with its time and its first errors, then ``N passed, N failed``, and exits non-zero on
 a miss. A run passes when it ends in ``BENCH PASS`` with no error. With a netlist the runs go on it, with the
 cell models of the other netlist checks (``CELLS``), as ``tb/run_faults.sh`` does.
@@ -305,13 +305,22 @@ run                        drives                                               
                            update, 2 to 3 (length 4) up to 5 to 6 (length 7) cycles     written
                            before it, and 1 to 2 cycles after it. Once more it falls
                            for 5 cycles at the rising ``tck`` edge into Update-DR
+``bist_status_resets``     IR 0x9 and a ``BIST_STAT`` capture after power-up, then      ``BIST_STAT`` is 0x000 after power-up,
+                           BIST to done and handed back, a bus reset of 4 ``aclk``      0x002 after each hand-back and after
+                           cycles and a TAP reset, each alone. Then core resets of 4    the bus and the TAP reset, and 0x000
+                           to 7 ``clk`` cycles, each alone, with BIST to done and       at both captures after each core
+                           handed back before each. After the bus reset and each core   reset. ``STATUS.BIST`` is 0 40 cycles
+                           reset the capture comes on the fourth rising ``tck`` edge    after each core reset
+                           after the reset ends (one cycle in Run-Test/Idle, then
+                           Select-DR and Capture-DR), and after each core reset once
+                           more 40 ``clk`` cycles on
 =========================  ===========================================================  ======================================
 
-``refused_window_read`` starts every flop that no reset reaches at a random value
-(``+verilator+rand+reset+2``, seed 7). Started at zero, the window's read register would hold 0 after power-up,
-and a refused read that returns it would pass. At power-up, when the chip holds ``trst_n`` low with ``rst_n``,
-``pre_lost_core_reset`` accepts either value of ``PRE_LOST``, so it does not judge a core reset together with a
-TAP reset.
+``refused_window_read`` and ``bist_status_resets`` start every flop that no reset reaches at a random value
+(``+verilator+rand+reset+2``, seeds 7 and 11). Started at zero, the window's read register would hold 0 after
+power-up, and a refused read that returns it would pass. At power-up, when the chip holds ``trst_n`` low with
+``rst_n``, ``pre_lost_core_reset`` accepts either value of ``PRE_LOST``, so it does not judge a core reset
+together with a TAP reset.
 
 The core reset in ``pre_lost_core_reset`` meets BIST after done, while the engine still holds the macros.
 ``BIST_CTRL`` takes the 0 on the falling ``tck`` edge in Update-DR. The engine acts on the request level, so a
@@ -323,15 +332,29 @@ engine has already seen the request fall and is stopping the collars when the re
 engine's state in a copy of the bench showed the reset meeting ``BIST_STOP`` in those trials and ``BIST_RUN`` in
 the others.
 
+The BIST controller and its collars run on the BIST clock gate, which is closed after every hand-back, so a core
+reset reaches them only because the engine holds every gate open in reset. ``bist_status_resets`` finds a
+controller that misses the reset at every length, since done then stays set and ``BIST_STAT`` reads 0x002 where
+0x000 is due. Flags show only together with done, so a fault-free run decides it through done alone.
+``make port-faults-bad`` applies ``tests/cases/bist_gate_closed_in_reset.patch``, which drops the line that
+opens that gate in reset, to a copy of the RTL and passes only if ``bist_status_resets`` fails there. It fails
+at all four core reset lengths, with seed 11 as well as with seeds 3 and 7, with every flop started at 1 and
+without a random start. From a random start the copy also goes wrong after power-up: with seed 3 ``BIST_STAT``
+reads 0x001 before any request and the first run ends with fail flags on fault-free macros (0x60E), and with
+seed 11 the first run does not start. We read both as the controller's random start state left in place by the
+missed reset (not probed). The other five runs pass on that copy. The target itself failed once as it must, on a
+copy of the patch that leaves the line in place. CI runs it.
+
 The TAP reset in ``bist_status_request`` clears the TAP side and the request, but the engine still runs the
 entry that it has seen, so the run before must not reappear in ``BIST_STAT``. At a ``clk`` period of 8.695 ns
 the second request was seen running 552 cycles after its Update-DR, and the first capture after the TAP reset
 came after 81 cycles (624 and 91 at 7.692 ns).
 
 On the RTL each run takes under a second of Verilator time, except ``release_at_completion`` (3 to 7 seconds)
-and ``pre_lost_core_reset`` (1 to 2.5 seconds), after a build of about 15 seconds. On the synthesized netlist the
-build took 2.5 to 3 minutes and ``release_at_completion`` 16 to 22 seconds, with four runs at a time. Those
-netlist figures predate the hand-back and TAP reset cases, which have not yet been run on a netlist.
+and ``pre_lost_core_reset`` (1 to 2.5 seconds), after a build of about 15 seconds. On the six final netlists of
+run q2 the build took 2.0 to 2.9 minutes, ``release_at_completion`` 31 to 59 seconds, ``pre_lost_core_reset`` 8
+to 19 seconds and each other run under 7 seconds, with four runs at a time, and ``make port-faults-netlists``
+took 20 minutes.
 
 Fill coupling, an estimate
 ==========================

@@ -519,3 +519,13 @@ repair will take. Area is standard cells plus macros, in mm2. The records beside
      - 0
      - 1.551
      - ``v13_signoff.rst``
+   * - q2
+     - d0e0a88
+     - port run bist_status_resets (BIST_STAT over each reset alone): fails on a copy of the RTL whose engine leaves the BIST gate closed in a core reset, which passed every earlier test; 6 of 6 port runs on every build's RTL and, after make final of all six layouts, on every final netlist
+     - +1.222 (ircr, flow)
+     - 0
+     - +0.098 (ircr, flow)
+     - n/a
+     - n/a
+     - 1.551
+     - ``q2_bist_status_resets.rst``

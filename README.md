@@ -65,18 +65,20 @@ and the memory derivative were signed off at commit 8610bd6; the 130 MHz grade, 
 compact derivative were signed off in the same clone and on the same layouts after it had pulled c6bbb61, which
 changes only documents, records and the pending list's memory row. `make handoff` then wrote every build's views
 with its stuck-at patterns from 1df363e in the same clone (41 files each). CI passed on a clean clone of 1df363e
-(25 steps, 12.8 minutes). Later commits change only documents and records. Run v13, `make signoff` from a clean
+(25 steps, 12.8 minutes). Later commits change only documents, records and tests: they add the port run
+`bist_status_resets` with its damage test and CI step, and say in the specifications what a core reset does to
+`BIST_STAT` (run q2, `runs/q2_bist_status_resets.rst`); no RTL, constraint or layout script changed. Run v13, `make signoff` from a clean
 clone of 21a3e74 (1df363e with README and record text) in one run, rebuilt all six layouts byte for byte as run
 v12's and gave `SIGNOFF PASS` for all six configurations without `--record`; our own checks ended as in run v12 (`runs/v13_signoff.rst`).
 
-| build | layout (flow, slow setup / fast hold) | sign-off command | our own checks | port runs on the final netlist | stuck-at patterns |
+| build | layout (flow, slow setup / fast hold) | sign-off command | our own checks | port runs on the final netlist (v12, q2) | stuck-at patterns |
 |---|---|---|---|---|---|
-| 1.1 | +1.222 / +0.098 | SIGNOFF PASS (29 passed) | 8 of 8 | 5 of 5 | 97.65%, 1,228 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
-| 1.2 | +0.948 / +0.107 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.69%, 1,492 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
-| 1.3 | +0.312 / +0.092 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.75%, 1,395 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
-| 1.4 | +1.341 / +0.094 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5 | 97.49%, 1,469 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
-| 1.5 | +0.856 / +0.106 | SIGNOFF PASS (29 passed) | 8 of 8, floorplan, capture case 22 of 22 | 5 of 5 | 97.35%, 1,593 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
-| 1.7 | +0.599 / +0.105 | SIGNOFF PASS (29 passed) | 7 of 8 (spare reach, listed), floorplan, capture case 22 of 22 | 5 of 5 | 97.70%, 1,293 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.1 | +1.222 / +0.098 | SIGNOFF PASS (29 passed) | 8 of 8 | 5 of 5, 6 of 6 | 97.65%, 1,228 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.2 | +0.948 / +0.107 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5, 6 of 6 | 97.69%, 1,492 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.3 | +0.312 / +0.092 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5, 6 of 6 | 97.75%, 1,395 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.4 | +1.341 / +0.094 | SIGNOFF PASS (30 passed) | 8 of 8, drop-in 11 of 11 | 5 of 5, 6 of 6 | 97.49%, 1,469 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.5 | +0.856 / +0.106 | SIGNOFF PASS (29 passed) | 8 of 8, floorplan, capture case 22 of 22 | 5 of 5, 6 of 6 | 97.35%, 1,593 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
+| 1.7 | +0.599 / +0.105 | SIGNOFF PASS (29 passed) | 7 of 8 (spare reach, listed), floorplan, capture case 22 of 22 | 5 of 5, 6 of 6 | 97.70%, 1,293 patterns, every one passing in the four-state simulator, cross-check 403 of 403 |
 
 - `ircr` first ran without `--record`: 29 checks passed and only the record check failed, on the excepted
   endpoints (364 against 352 recorded). Its `--record` run then gave `SIGNOFF PASS`.
@@ -431,6 +433,10 @@ Done:
   that fail before the mend and pass after it, a review of the mend (P1 to P4, two of them mended in the RTL),
   release 1.2 laid out by the flow instead of the ECO, every build laid out again with our own checks, all six
   builds signed off on the new layouts (run v12), and thirteen gaps in the specifications closed
+- a sixth port run, `bist_status_resets`, which reads `BIST_STAT` after power-up from a random start and after
+  each reset alone: a copy of the RTL whose engine leaves the BIST clock gate closed in a core reset had passed
+  every CI test and fails this run at every core reset length (`make port-faults-bad`, a CI step); it passes on
+  every build's RTL and final netlist (run q2)
 
 The RTL in `rtl/` was frozen at commit da1b601 and mended in release 1.8 (commits e38e3a4, 007b13e and 742a7b5);
 release 1.2's RTL is the frozen RTL with
@@ -574,7 +580,8 @@ RTL, runs the sign-off command on the lock,
 design, bench, mutants and coverage, and on the lock, design and bench of the configurations of release 1.2, the
 130 MHz grade, the low-power build and the compact and memory derivatives (with the patched copies that `make
 grade-drop_irq-sources`, `grade-130-sources`, `grade-lp-sources`, `grade-compact-sources` and `grade-mem-sources`
-make), runs the five port runs on the RTL of every build (`make port-faults` and `make grade-*-port-faults`),
+make), runs the six port runs on the RTL of every build (`make port-faults` and `make grade-*-port-faults`) and
+once on a damaged copy of the RTL, where `bist_status_resets` must fail (`make port-faults-bad`),
 takes release 1.1 and the two derivatives through synthesis, floorplan, grid, global placement and scan stitching with the placement and
 floorplan checks, runs the floorplan and TopMetal2 checks once on damaged inputs, proves the stitched netlist equal
 to the RTL, runs the early sign-off on the placed layout, and builds the pattern generator and runs it, the pattern
@@ -620,7 +627,7 @@ and the step each one runs are in `tools/README.rst`.
 | `rtl/` | Verilog, one module per file, with `ircr.v` as the top |
 | `tb/` | the testbench, the fault-injection testbench and their run scripts |
 | `model/` | the reference model, the case generator and the table generator |
-| `tests/cases/` | cases written by the model (generated, with their generator), and the pattern generator's small netlist with its expected fault classes |
+| `tests/cases/` | cases written by the model (generated, with their generator), the pattern generator's small netlist with its expected fault classes, and the one-line damage to the RTL that `make port-faults-bad` applies |
 | `tests/` | tests of our own checks on damaged inputs, of the pattern generator and its checks, the hand-applied survivors of the mutant check, and the port runs (`tests/port_faults.patch`, a patch to a copy of the locked testbench, and `tests/port_faults.sh`) |
 | `constraints/` | SDC by mode (releases 1.1, 1.2 and the low-power build), and the 130 MHz grade's in `constraints/ircr_130/` |
 | `flow/` | layout scripts, one a stage, and their settings |
