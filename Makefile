@@ -303,15 +303,15 @@ test-faults-survivors:
 model-check:
 	$(PYTHON) model/test_model.py
 
-# Regenerated cases and tables must equal the committed ones; the pattern generator's hand-written case is
-# not the model's
+# Regenerated cases and tables must equal the committed ones; the pattern generator's hand-written case and
+# the damaged RTL of the port runs are not the model's
 model-rebuilt:
 	rm -rf build/model && mkdir -p build/model/rtl build/model/cases
 	$(PYTHON) model/gen_tables.py build/model/rtl
 	diff -q build/model/rtl/ircr_sincos_table.v rtl/ircr_sincos_table.v
 	diff -q build/model/rtl/ircr_recip_table.v rtl/ircr_recip_table.v
 	$(PYTHON) model/gen_cases.py build/model/cases
-	diff -r -q -x README.rst -x 'atpg_small*' build/model/cases tests/cases
+	diff -r -q -x README.rst -x 'atpg_small*' -x '*.patch' build/model/cases tests/cases
 
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(BUILD)/3_2_scan_stitch.odb
