@@ -59,6 +59,12 @@ Their final slow setup and fast hold slacks equal run v12's in the README to the
 +0.098 ns, the memory derivative +0.599 / +0.105 ns). Their files were not compared byte for byte with run v12's,
 whose hashes are not kept. The bench's build on a final netlist took 121 to 176 seconds.
 
+CI on a clean clone of 0d23db8 failed one step of 26, ``model-rebuilt``, which compares the model's regenerated
+cases with ``tests/cases`` and took the new patch there for a stale case (``Only in tests/cases:
+bist_gate_closed_in_reset.patch``). That step now leaves ``*.patch`` out, and still fails on an altered case file.
+CI then passed on a clean clone of cf91b88 with an empty home folder, 26 of 26 steps in 12.9 minutes, with
+``port-faults-bad: bist_status_resets fails on the damaged RTL, as it must`` among them.
+
 Not run
 =======
 
