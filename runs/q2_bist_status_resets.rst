@@ -3,13 +3,14 @@ q2: BIST_STAT over each reset alone
 ======================================
 
 A copy of the RTL with one line of the engine removed, the one that opens the BIST clock gate during a core reset,
-passed every test that CI runs at commit cfaf94b. The BIST controller and its collars run on that gate, which the
+was found to pass every test that CI runs at commit cfaf94b. The BIST controller and its collars run on that gate, which the
 engine closes after every hand-back. Without the line a core reset after BIST never reaches them, so done and the
 fail flags stay set and ``BIST_STAT`` keeps reporting the last run. Nothing read ``BIST_STAT`` after a core reset:
 the locked testbench's runs do not, and the port run ``pre_lost_core_reset`` resets the core after BIST but reads
 only ``PRE_LOST``. A run started at 0 has the controller in its reset state from power-up on, and the runs that
 start at random (the testbench's resets run with seed 7 and the port run ``refused_window_read``) passed on the
-copy too. In this run the testbench's ten Verilator runs (``tb/run.sh verilator``) passed 10 of 10 on the copy.
+copy too. In this run the testbench's ten Verilator runs (``tb/run.sh verilator``) passed 10 of 10 on the copy,
+and the five earlier port runs 5 of 5. The rest of CI was not run on it.
 
 Fix
 ===
