@@ -274,9 +274,12 @@ service meanwhile. The testbench runs it as follows:
    the macros (``STATUS.PRE_LOST`` is 1) and cleared ``RUN``.
 
 Done and the flags stay until the next start request, and from that request on ``BIST_STAT`` shows neither until
-the new run has finished. A core reset clears them too, so software that reads the result after resetting the core
-reads 0x000, while a bus reset or a TAP reset alone keeps them. A TAP reset during BIST stops it, and the block
-comes back as after BIST.
+the new run has finished. A core reset clears them too. ``BIST_STAT`` changes only on ``tck`` edges and shows the
+cleared flags from the edge that the interface specification (TAP and BIST) gives, so a scan from Run-Test/Idle
+with ``tck`` stopped since the reset still reads the result from before it. Software that reads the result after
+resetting the core therefore clocks ``tck`` once in Run-Test/Idle after the reset and before the scan. A bus reset
+or a TAP reset alone keeps done and the flags. A TAP reset during BIST stops it, and the block comes back as after
+BIST.
 
 Views
 =====

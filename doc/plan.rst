@@ -298,14 +298,16 @@ synchronized bus reset.
 =============  ============  ===========================================================================
 reset          minimum       what it does alone
 =============  ============  ===========================================================================
-``rst_n``      4 ``clk``     Clears the capture stage (all buffers free, capture starting again at buffer
-               cycles        0, a partial zone is dropped), the engine (idle, results invalid, ``RESULT``,
-                             ``CYCLES``, ``DELAY`` and ``MAG`` at 0, BIST select off) and the BIST
-                             controller, whose done and fail flags ``BIST_STAT`` then reads as 0. It also
-                             clears ``CTRL.RUN`` and the ``DONE`` and ``DROP`` interrupt status in the
-                             register block, so ``irq`` falls. Register settings, the
-                             preamble table, the estimate RAMs and ``PRE_LOST`` keep their values. A window
-                             access in flight completes or is refused as a whole.
+``rst_n``      4 ``clk``     Clears the capture stage (all buffers free, capture starting again at
+               cycles        buffer 0, a partial zone is dropped), the engine (idle, results invalid,
+                             ``RESULT``, ``CYCLES``, ``DELAY`` and ``MAG`` at 0, BIST select off) and
+                             the BIST controller with its done and fail flags. These reach ``BIST_STAT``
+                             only on ``tck`` edges, so it reads them as 0 from the ``tck`` edge that the
+                             interface specification (TAP and BIST) gives. The reset also clears
+                             ``CTRL.RUN`` and the ``DONE`` and ``DROP`` interrupt status in the register
+                             block, so ``irq`` falls. Register settings, the preamble table, the
+                             estimate RAMs and ``PRE_LOST`` keep their values. A window access in flight
+                             completes or is refused as a whole.
 ``aresetn``    4 ``aclk``    Resets the AXI4-Lite slave and every register to its reset value, including
                cycles        ``RUN`` = 0 and ``IRQ_EN`` = 0. An opportunity being resolved finishes with the
                              settings latched at its start and its results are frozen, but no new one starts

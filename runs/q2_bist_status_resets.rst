@@ -66,6 +66,17 @@ bist_gate_closed_in_reset.patch``). That step now leaves ``*.patch`` out, and st
 CI then passed on a clean clone of cf91b88 with an empty home folder, 26 of 26 steps in 12.9 minutes, with
 ``port-faults-bad: bist_status_resets fails on the damaged RTL, as it must`` among them.
 
+Later correction
+================
+
+The run captures on the fourth rising ``tck`` edge after each core reset, so it never scans with ``tck`` stopped
+through the reset. The integration notes' sentence written with it said that software reads 0x000 after resetting
+the core, without that bound. That is false for a host whose ``tck`` stands still between scans. Done reaches
+``BIST_STAT`` through the two-flop synchronizer on ``tck`` and the register that takes it on ``tck``
+(``rtl/ircr_bist.v``), and a scan from Run-Test/Idle captures on its third rising ``tck`` edge, so it reads the
+result from before the reset. The integration notes and the design specification's reset table were corrected to
+the interface specification's rule afterwards, from a reading of the RTL. No run was made for it.
+
 Not run
 =======
 
