@@ -71,7 +71,7 @@ with its stuck-at patterns from 1df363e in the same clone (41 files each). CI pa
 on a clean clone of cf91b88 (26 steps, 12.9 minutes). A later documents-only commit brings the integration notes
 and the design specification's reset table into line with the interface specification's rule, which gives the
 `tck` edge from which `BIST_STAT` shows a core reset, so a JTAG host that stops `tck` clocks it once before the
-scan. Run v13, `make signoff` from a clean
+scan; CI passed on a clean clone of it, 0665469 (26 steps, 11.4 minutes). Run v13, `make signoff` from a clean
 clone of 21a3e74 (1df363e with README and record text) in one run, rebuilt all six layouts byte for byte as run
 v12's and gave `SIGNOFF PASS` for all six configurations without `--record`; our own checks ended as in run v12 (`runs/v13_signoff.rst`).
 
